@@ -3,19 +3,21 @@
    spec.rst  bressay-ste implementation specification
    ==========================================================================
 
-======================================
+========================================
 bressay-ste implementation specification
-======================================
+========================================
 
 1. Design
 =========
 
 bressay-ste is a time-division exact-match table engine for one shared
 match stage of a switch die. It serves four ingress and four egress
-pipelines from eight single-port banks at 1.0 GHz in ASAP7. The ports,
-registers and ordering rules are given in the interface description. This
-document gives the implementation: levels, pipeline, partition interfaces,
-clocking, floorplan and the derivation of the main sizes.
+pipelines from eight single-port banks at 1.0 GHz in ASAP7. In slot s,
+pipeline p reads bank (p + s) mod 8, which holds its table s, so two
+pipelines never read one bank in one cycle. One cycle in 16 carries no
+lookups and is kept for table writes. The ports, registers and ordering
+rules are given in the interface description, and this document gives the
+implementation.
 
 2. Levels
 =========
@@ -192,3 +194,695 @@ one distribution register. The clk domain's distribution register drives
 the ``rst_n`` pin of every partition, and each partition registers it once
 more before use. A partition therefore leaves reset on the fourth clk edge
 after the synchronizer's first stage sees ``rst_n`` high.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The block has the two clocks listed below.
+
+.. table:: Clocks
+
+   =========  ==========  ========  =============================================
+   Clock      Port        Period    Registers
+   =========  ==========  ========  =============================================
+   clk        clk         1.000 ns  Lookup pipeline, slot count, tiles, crossbar,
+                                    update engine
+   ctl_clk    ctl_clk     2.000 ns  AXI4-Lite slave and its registers
+   =========  ==========  ========  =============================================
+
+ctl_clk is made from clk by a divide-by-2 outside the block, and its rising
+edges are aligned with every other rising edge of clk. The constraints
+declare it as a clock generated from clk with a division of 2 on the
+ctl_clk port, so every path between the two clocks is timed as a
+synchronous path and no crossing needs a synchronizer. Chip integration
+keeps the skew between the two clock ports within 50 ps in either
+direction. That skew is added to the setup and hold uncertainty of every
+path between the clocks, which gives 80 ps for setup and 58 ps for hold
+against 30 ps and 8 ps within one clock.
+
+A ctl_clk register is sampled by two clk edges. Every event that passes
+from ctl_clk to clk is therefore carried by a toggle or by logic that knows
+the ctl_clk phase, because a level pulse would be taken twice.
+
+The clk port is on the south edge at the die centre. The top's tree runs a
+trunk north to the spine band and feeds the partitions' clock pins at their
+spine edges and the top's own registers in the band and the columns. Each
+partition builds its own tree to a stated insertion delay, and the top
+balances its registers to the partitions' registers from their timing
+views. The SRAM clock pins hang on the register tree and get no tree of
+their own. The ctl_clk port is on the south edge beside the control port,
+and its tree serves only the west column.
+
+5.2 Reset synchronizers
+-----------------------
+
+Both resets are asynchronous at the pins. Each pin goes through a
+two-stage synchronizer (ste_reset_sync) in its own clock and one
+distribution register. Assertion and release both pass the two stages,
+and every logic register uses a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. The reset paths are listed below.
+
+.. table:: Reset distribution
+
+   ==========  =========  ============================================  =====================
+   Reset       Clock      Distribution register drives                  Registered again in
+   ==========  =========  ============================================  =====================
+   rst_n       clk        Top clk logic, rst_n pins of u_xbar and of    Each partition, once
+                          u_tile0 to u_tile3, active_version rule
+   ctl_rst_n   ctl_clk    AXI slave and registers, active_version rule  None
+   ==========  =========  ============================================  =====================
+
+The clk domain reads the ctl_clk distribution register directly for the
+active_version rule of section 9.7. That path is timed as a synchronous
+path.
+
+5.3 Minimum reset lengths
+-------------------------
+
+A reset must last until it has reached every register and has then cleared
+the longest pipeline or handshake behind it. The terms are listed below.
+
+.. table:: Minimum reset lengths
+
+   ====================================  ==========  ==============
+   Term                                  rst_n       ctl_rst_n
+                                         (clk)       (ctl_clk)
+   ====================================  ==========  ==============
+   Synchronizer stages                   2           2
+   Distribution register                 1           1
+   Partition input register              1           0
+   Lookup pipeline                       12          0
+   AXI channel registers                 0           1
+   Transfer between the clocks           0           4
+   Minimum length                        16          8
+   ====================================  ==========  ==============
+
+The transfer between the clocks is the command handshake and the copy of
+STATUS, which follows the clk domain with at most 4 ctl_clk cycles of
+delay. A request sampled on the fifth clk edge after the release of rst_n
+finds every stage out of reset (section 4.5).
+
+6. Modes
+========
+
+The block is timed and tested in the two modes listed below.
+
+.. table:: Modes
+
+   =======  =========  ==========  ============================================
+   Mode     clk        ctl_clk     scan_en
+   =======  =========  ==========  ============================================
+   func     1.000 ns   2.000 ns    0 by case analysis
+   shift    10.0 ns    10.0 ns     Free, timed at its 2.0 ns budget
+   =======  =========  ==========  ============================================
+
+Shift mode covers full-scan shift and capture at 100 MHz. In shift mode
+scan_en is left free and timed at its budget, because OpenSTA passes no
+clock edge through an ICG whose test enable is held at 1, and a constant
+scan_en would leave every gated register untimed. The flow's own
+constraints leave scan_en free in every mode, so shift paths get hold
+repair during placement and routing.
+
+The top's port budgets are the specification's and are listed below. Each
+delay counts from the mean clock arrival at the port registers, with a
+BUFx2_ASAP7_75t_R driver on every input and a 4 fF load on every output.
+
+.. table:: Top port budgets
+
+   =======================================  =====  ========  ===========  ============
+   Ports                                    Mode   Clock     Input delay  Output delay
+   =======================================  =====  ========  ===========  ============
+   ing_req_*, egr_req_*, idle_slot          func   clk       400 ps
+   ing_rsp_*, egr_rsp_*, active_version     func   clk                    450 ps
+   s_axi_*                                  func   ctl_clk   900 ps       1,000 ps
+   scan_en, scan_in, scan_out               shift  both      2,000 ps     2,000 ps
+   =======================================  =====  ========  ===========  ============
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and the fast corner, with extracted parasitics and 5% on-chip variation.
+
+7. Memories
+===========
+
+The design contains 34 single-port SRAM macros without write mask, listed
+below. Only the two wrappers name kit macros.
+
+.. table:: SRAM macros
+
+   ==============  =====  ================  ===============  =============
+   Use             Count  Wrapper           Kit macro        Size (um)
+   ==============  =====  ================  ===============  =============
+   Entry words     16     ste_sram_256x128  fakeram_256x128  16.72 x 84.0
+   Action words    16     ste_sram_256x128  fakeram_256x128  16.72 x 84.0
+   Queue data      1      ste_sram_256x128  fakeram_256x128  16.72 x 84.0
+   Queue command   1      ste_sram_256x32   fakeram7_256x32  8.36 x 42.0
+   ==============  =====  ================  ===============  =============
+
+Each bank has WAYS/2 entry macros and WAYS/2 action macros, two of each at
+WAYS = 4. Both kit macros have every signal pin on the left edge on M4 and
+their supply pins as M4 stripes. The kit gives only a typical timing view,
+so a 10% derate is applied to the macros, and every timing figure that
+rests on them is an estimate. The kit's behavioural model ORs a write into
+the stored word, so the project's own simulations use a model that replaces
+the word.
+
+8. Table format
+===============
+
+8.1 Entry and action words
+--------------------------
+
+An entry is the (64,57) SEC-DED codeword of the interface description
+(section 4.3). Bucket k is word k of every macro of its bank. The layout of
+one bank is given below for WAYS = 4.
+
+.. table:: Words of bucket k in one bank
+
+   ================  =====  ====================  ====================
+   Macro             Word   Bits 127:64           Bits 63:0
+   ================  =====  ====================  ====================
+   Entry macro 0     k      Entry of way 1        Entry of way 0
+   Entry macro 1     k      Entry of way 3        Entry of way 2
+   Action macro 0    k      Action of way 1       Action of way 0
+   Action macro 1    k      Action of way 3       Action of way 2
+   ================  =====  ====================  ====================
+
+A lookup reads every entry macro of its bank. A hit in way w enables only
+action macro w/2, and the response takes the half of the action word that
+holds way w.
+
+8.2 Queue words
+---------------
+
+The two queue macros are addressed by the queue slot. Their contents are
+given below.
+
+.. table:: Queue words
+
+   ========  =====  ===============  ==========================================
+   Macro     Width  Command          Contents
+   ========  =====  ===============  ==========================================
+   Command   32     Every command    The command word as pushed
+   Data      128    ENTRY_WRITE      The encoded entry word with the error
+                                     mask applied
+   Data      128    ACTION_WRITE     The action in bits 63:0
+   Data      128    Reads, COMMIT    Not written
+   ========  =====  ===============  ==========================================
+
+9. Update engine
+================
+
+9.1 Push
+--------
+
+A write to CMD is checked by the AXI slave against the rules of the
+interface description (section 6.3). A push that is malformed, that meets
+CORE_RESET at 1 or that is a read while the read-back state is active is
+refused in the ctl_clk domain. A refused push answers SLVERR, sets
+CMD_ERROR and changes nothing else, so ERR_ARM stays armed for the next
+accepted ENTRY_WRITE.
+
+For an ENTRY_WRITE, the slave encodes both 57-bit entries into codewords
+and XORs the 128-bit word with ERR_MASK3 to ERR_MASK0 when ERR_ARM is 1.
+The accepted push clears ERR_ARM. Because the word is encoded and masked at
+the push, the mask lands on the ENTRY_WRITE pushed after arming, however
+many commands are queued ahead of it.
+
+The slave then passes the command word, the data word and a toggle to the
+clk domain. Only the clk domain sees the queue drain, so it decides a push
+to a full queue. It writes both queue macros at the write pointer or
+refuses the push, and returns its verdict with an acknowledge toggle. The
+slave answers OKAY, or SLVERR with CMD_ERROR set, when the acknowledge
+arrives. If the clk domain enters reset before it acknowledges, the slave
+answers SLVERR.
+
+9.2 Queue
+---------
+
+The queue is a ring of 256 words in the two queue macros, with an 8-bit
+write pointer, an 8-bit read pointer and a 9-bit count that STATUS shows as
+QUEUE_COUNT. The macros are single port, so a push write and a head read
+never share a cycle. The head is read in a lookup cycle ahead of the idle
+cycle in which it issues, and a push waits in a holding register until the
+macros are free.
+
+9.3 Issue
+---------
+
+The engine sends the data beats of the head command on the write bus in
+lookup cycles (section 4.3). An ENTRY_WRITE has eight beats, an
+ACTION_WRITE four, and reads and COMMIT none. The write bus is shared by
+the four tiles and carries the beats of one command at a time. No data beat
+goes to a tile before edge t + 9 of that tile's previous command.
+
+When the port station's idle register is loaded with 1 on edge t, the
+engine loads the header on edge t + 1 unless the command is held. The
+command then belongs to idle cycle t. With one idle cycle in 16, the beats
+of the next command fit in the frame, even when it goes to the same tile,
+so every idle cycle can carry a command. A command is held in an idle cycle in the cases listed below. Lookups never
+wait for a command.
+
+.. table:: Reasons to hold a command
+
+   ==============  ==============================================  ====================================
+   Command         Held in an idle cycle when                      Reason
+   ==============  ==============================================  ====================================
+   Any             Its data beats are not all sent                 The tile needs the whole word
+   Any             A retire hold is running                        Old-version packets may be in flight
+   Action command  Its macro owes a write-back in this idle cycle  Write-backs go first
+   COMMIT          A write-back is owed in a later idle cycle      COMMIT waits for every earlier write
+   ==============  ==============================================  ====================================
+
+9.4 Write-back priority
+-----------------------
+
+An ACTION_WRITE is a read-modify-write in the tile. The action word is read
+in the idle cycle of the command and written back, with the new half, at
+the action stage of the second later idle cycle. The engine records the
+action macro of the commands issued in the last two idle cycles. It holds
+any action command to a macro that took an ACTION_WRITE two idle cycles
+earlier, because that macro owes its write-back in this idle cycle. One
+action macro therefore takes at most two ACTION_WRITEs in four idle cycles.
+
+The frozen design does not merge a pending write-back into a read. An
+action command issued in the idle cycle right after an ACTION_WRITE to the
+same word reads the word before the write-back. A second ACTION_WRITE then
+writes the stale half back and the first write is lost, and an ACTION_READ
+returns the stale word. The software rule of the interface description
+(section 8) avoids this. The post-sign-off ECO adds a merge beside the
+action macros so that such a read returns the merged word.
+
+9.5 COMMIT and retire
+---------------------
+
+COMMIT issues in an idle cycle t only when no write-back is owed in a later
+idle cycle. The engine loads the inverted active_version on edge t + 8. By
+then every earlier entry command has captured at its macro (edge t + 3 at
+the latest) and every earlier write-back too (edge t + 6 at the latest), so
+a request stamped with the new version sees every earlier write.
+
+The retire counter is loaded with RETIRE_CYCLES on edge t + 8 and counts
+down once per clk cycle. No command issues until it reaches 0. The counter
+is loaded at the start of a hold, so a write to RETIRE_CYCLES during a hold
+changes only later holds. COMMIT_BUSY is 1 from the push of a COMMIT to the
+end of its hold.
+
+9.6 Read-back
+-------------
+
+ENTRY_READ and ACTION_READ return the word on the tile's read-back bus in
+eight beats (section 4.4). The engine collects the beats into a 128-bit
+register and passes it with a toggle to READ_DATA0 to READ_DATA3, where
+READ_VALID is set. The read-back state starts when the slave accepts a read
+push and ends when READ_DATA3 is read while READ_VALID is 1, or at either
+reset. A read push is refused while the state is active, so only one read
+is queued or in flight, and a result is never overwritten while software
+reads it.
+
+9.7 Resets
+----------
+
+A reset of rst_n alone clears the lookup pipeline's valid bits, the slot
+state, the queue pointers and count, the tiles' write buffers and owed
+write-backs, and the read-back collection. The retire counter is held at
+RETIRE_CYCLES while the reset lasts and counts down from the release, so a
+full retire hold follows every reset of the clk domain. RETIRE_CYCLES is a
+ctl_clk register and keeps its value.
+
+active_version is reset only at a clk edge where both distribution
+registers are asserted, as at power-up. A reset of either domain alone
+never changes it. Both resets asserted together for at least 8 ctl_clk
+cycles give such an edge.
+
+The slave samples the clk domain's distribution register on every ctl_clk
+edge and sets CORE_RESET while it is asserted. ctl_rst_n clears CORE_RESET
+and takes priority over the set. A write of 1 clears it only while the
+sampled register is deasserted. If ctl_rst_n is released first, CORE_RESET
+is 1 until software clears it, and if rst_n is released first, it is 0.
+
+A reset of ctl_rst_n alone abandons the slave's transfer without a
+response, returns the registers to their reset values and ends the
+read-back state. A push already handed to the clk domain is completed
+there, and the queue keeps issuing. The push and acknowledge toggles are
+reset only at a clk edge where both distribution registers are asserted.
+While one side is in reset it keeps following the other side's toggle and
+drops what arrives, so a reset of one domain alone never creates a push.
+
+10. Clock gating and idle power
+===============================
+
+Every pipeline stage is gated per lane or per bank by a ste_clock_gate
+(ICGx1_ASAP7_75t_R) near the root of its partition's tree. The enable of a
+stage is the registered valid of the stage before it, and at a rotator
+output it is that valid rotated by the same slot. In the tiles' write path
+and on the macros' clock branches the enable also includes the bank's
+command strobe. Every enable is forced on during reset so that synchronous
+resets act, and the test enable of every gate is scan_en. Valid bits stay
+on the free clock.
+
+The port station ANDs its response with the ungated registered valid, so
+an invalid slot reads all zeros without clocking the response register.
+The rotators' select copy loads only in cycles where some lane is valid,
+which keeps the rotator muxes still in idle cycles. A macro is enabled only
+by a lookup or a command, and a lookup enables only the action macro that
+holds its hit way.
+
+With clocks running and no valid request, only the slot count, the valid
+bits, the update engine, the AXI slave and the clock trees up to the gates
+toggle. The specification limits standard-cell power in that state to 15%
+of the figure under sustained load. Both figures are taken on the final
+netlist, the sustained figure from the activity of the testbench's workload
+run and the idle figure from a stretch with clocks running and no valid
+request. Neither has been measured yet.
+
+Gates near the root make gated and free branches differ in insertion
+delay, which works against hold between the crossbar and the tiles. Each
+partition's tree is built to a stated insertion delay, the top is balanced
+to the partitions' registers, and hold is checked in flat timing at the
+fast corner.
+
+11. Sizes and margins
+=====================
+
+11.1 Cell counts
+----------------
+
+The requirements estimate the cells of each unit. The table below adds
+them up at about 0.11 um2 per ASAP7 cell. The first synthesis replaces
+these estimates.
+
+.. table:: Cell estimates
+
+   ===========  =========  ==========  =======  =============
+   Unit         Instances  Cells each  Cells    Area (um2)
+   ===========  =========  ==========  =======  =============
+   ste_tile     4          20,000      80,000   8,800
+   ste_xbar     1          18,000      18,000   1,980
+   top, own     1          10,000      10,000   1,100
+   Total                               108,000  11,880
+   ===========  =========  ==========  =======  =============
+
+11.2 Ways per bucket
+--------------------
+
+WAYS sets the table size and the macro count. Each bank has WAYS/2 entry
+and WAYS/2 action macros, so the design has 8 x WAYS + 2 macros with the
+two queue macros. The accepted values are compared below, with the tile
+width from section 12.2.
+
+.. table:: WAYS choices
+
+   ====  ================  ======  =========  ===============  ==============
+   WAYS  Entries per bank  Macros  Per tile   Tile width (um)  Die (um)
+   ====  ================  ======  =========  ===============  ==============
+   2     512               18      4          91               about 258 x 232
+   4     1,024             34      8          182              about 440 x 232
+   6     1,536             50      12         273              about 621 x 232
+   ====  ================  ======  =========  ===============  ==============
+
+WAYS = 4 is delivered, because it alone gives the outline of about 2:1
+that the specification asks for. WAYS = 6 would also add two ways to the
+compare in cycle 7, the tightest stage.
+
+11.3 Latency budget
+-------------------
+
+The response leaves exactly 12 cycles after its request. Nine of the
+cycles in section 3 are fixed by the port stations, the crossbar stations
+and the two macro reads. The three free cycles are listed below.
+
+.. table:: Free cycles
+
+   =====  ================================================================
+   Cycle  Work
+   =====  ================================================================
+   4      Wire from the crossbar's output registers to the tile input
+          register, up to about 200 um (estimated from the floorplan)
+   5      CRC-8 hash and the wire to the entry macros' address pins
+   7      SEC-DED correction of every way, compare, lowest hit way and
+          the action macro enable
+   =====  ================================================================
+
+Cycle 7 is the tightest, because the correction, the compare of every way
+and the choice of the lowest hit way all end at the action macro's enable.
+
+11.4 Spine buses
+----------------
+
+About 2,000 bus bits converge on the spine. The crossbar's ports are
+counted below.
+
+.. table:: Crossbar port bits
+
+   ============  =====  ===============================
+   Port          Bits   Edge
+   ============  =====  ===============================
+   lane_req_i    448    West (lanes 0 to 3), east (4 to 7)
+   lane_idle_i   1      West
+   lane_rsp_o    544    West (lanes 0 to 3), east (4 to 7)
+   bank_req_o    448    North (banks 0 to 3), south (4 to 7)
+   bank_idle_o   8      North, south
+   bank_rsp_i    552    North, south
+   Total         2,001
+   ============  =====  ===============================
+
+Each end of the crossbar carries 496 request and response pins in 30 um,
+where M4 and M6 give about 1,090 tracks. The top cannot route a wide bus
+past the crossbar, because above the partitions it has only the vertical
+M7. The write bus (16 data bits, a header bit and four valid bits) and the
+four read-back buses (17 bits each) therefore take 89 nets through the
+4 um channels above and below the crossbar, which hold about 250
+horizontal tracks on M2, M4 and M6.
+
+11.5 Timing margins
+-------------------
+
+The margins that every level is timed with are listed below.
+
+.. table:: Timing margins
+
+   ==========================================  ======================
+   Margin                                      Value
+   ==========================================  ======================
+   Setup uncertainty within one clock          30 ps
+   Hold uncertainty within one clock           8 ps
+   Port skew between clk and ctl_clk           50 ps, added to both
+   On-chip variation, early and late           5%
+   Derate on the SRAMs (typical view only)     10%
+   SLVT cells, every level                     at most 25%
+   ==========================================  ======================
+
+12. Floorplan
+=============
+
+12.1 Die
+--------
+
+The die is about 440 x 232 um (1.90:1). The crossbar is an east-west spine
+with two tiles to the north and two mirrored tiles to the south. Ingress
+pins are on the west edge and egress pins on the east edge, each in
+pipeline order from north to south, and the control port is on the south
+edge near the west corner. The regions are listed below.
+
+.. table:: Regions
+
+   ==============  ===============  ============================================
+   Region          Size (um)        Contents
+   ==============  ===============  ============================================
+   Tile (x4)       181.8 x 96.1     Eight macros along the outer edge, logic
+                                    strip along the spine edge
+   Spine band      368 x 32         ste_xbar in the middle, top port stations
+                                    and repeaters at both ends
+   ste_xbar        132 x 30         Stations and rotators
+   West column     50 x 232         Ingress pins and stations to the north,
+                                    update engine, queue macros and AXI slave
+                                    to the south
+   East column     14 x 232         Egress pins and stations
+   Channels        4                Between tiles, columns and the band
+   ==============  ===============  ============================================
+
+The die width is 50 + 4 + 181.8 + 4 + 181.8 + 4 + 14 = 439.6 um, and its
+height is 96.1 + 4 + 32 + 4 + 96.1 = 232.2 um. Tiles are placed R0
+(u_tile0, north-west), MY (u_tile1, north-east), MX (u_tile2, south-west)
+and R180 (u_tile3, south-east), so each tile's crossbar and write-bus pins
+face the spine near the die centre. Channels are at most 12 um, the
+specification's limit.
+
+12.2 Tile
+---------
+
+The eight macros of a tile stand in one row along its outer edge as four
+facing pairs. Within a pair the macros' pin edges face each other across a
+pin channel of 12 um, and neighbouring pairs abut back to back. A logic
+strip runs along the spine edge. The derivation is given below.
+
+.. table:: Tile derivation
+
+   ==========================================  =================================
+   Quantity                                    Value
+   ==========================================  =================================
+   Width, 4 x (16.72 + 12 + 16.72)             181.76 um
+   Standard cells, 20,000 x 0.11 um2           2,200 um2
+   Placeable area at 52%                       4,231 um2
+   Halo on each macro's pin and strip edge     2.5 um
+   Channels, 4 x (12 - 2 x 2.5) x 84           2,352 um2
+   Strip, needed 4,231 - 2,352                 1,879 um2
+   Strip height, (1,879 + 334) / 181.76        12.2 um
+   Height, 84 + 12.2 rounded to 356 rows       96.12 um
+   Utilization at the estimate                 52.1%
+   ==========================================  =================================
+
+The 334 um2 in the strip height are the halos along the strip edges of the
+eight macros (8 x 16.72 x 2.5). Rows are 0.27 um, and their count is even
+so that the mirrored copies keep their supply rails in place. The channels also hold the hold
+buffers at the macro inputs. Utilization is standard-cell area over the
+core less macros and halos.
+
+12.3 Crossbar and spine band
+----------------------------
+
+ste_xbar is about 30 um tall, which gives each of its west and east edges
+room for 496 pins (section 11.4). At 50% utilization its 1,980 um2 of cells
+need 3,960 um2, so it is about 132 um long. The spine band is 32 um tall,
+with the crossbar in its middle and the top's port stations and repeaters
+at both ends.
+
+12.4 Columns
+------------
+
+The west column is about 50 um wide. Its two queue macros (16.72 and
+8.36 um wide) face each other across a 12 um pin channel, 37.1 um in all,
+and a strip of about 12 um beside them holds the update engine and the AXI
+slave. The ingress stations and pins are in its northern part. The east
+column is about 14 um wide and holds only the egress stations, about 500
+registers and their pin buffers. The top's own 1,100 um2 of cells leave the
+columns and the band ends sparse, and the room goes to repeaters on the
+long routes between the columns and the tiles.
+
+13. Power grid and IR drop
+==========================
+
+The grid of each level is listed below.
+
+.. table:: Power grid
+
+   ==================  =========  ===========  ======================  =========
+   Level               Routing    Straps       Supply pins or feed     IR drop
+   ==================  =========  ===========  ======================  =========
+   ste_tile, ste_xbar  M1 to M6   M5 and M6    Pins on M6              1%
+   bressay_ste         M1 to M7   M7 and M8    M8 points, fixed pitch  2%
+   ==================  =========  ===========  ======================  =========
+
+The specification allows a static drop of 3% on each rail. A partition's
+drop adds to the top's, so the budget is shared as 2% for the top and 1%
+for each partition. The M5 straps cross the macros' M4 supply stripes. The
+drop analysis takes 2.0 mW for each 256x128 macro and 1.0 mW for the
+256x32, which is 16 mW for the eight macros of a tile and 3 mW for the two
+queue macros. Standard-cell power comes from the workload run's activity.
+
+14. Scan
+========
+
+Every flop is a mux-D scan flop (SDFHx1_ASAP7_75t_R). That cell has only an
+inverted output, so a chain can invert between flops. Every chain stays in
+one clock domain, and no chain ends on a synchronizer's first stage. The
+chains are listed below.
+
+.. table:: Scan chains
+
+   =============  ===========  =========  ====================================
+   Top chain      Level        Clock      Partition ports
+   =============  ===========  =========  ====================================
+   2t and 2t + 1  u_tile<t>    clk        scan_in[1:0], scan_out[1:0]
+   8 and 9        u_xbar       clk        scan_in[1:0], scan_out[1:0]
+   10             top          clk
+   11             top          ctl_clk
+   =============  ===========  =========  ====================================
+
+The scan ports are declared in the RTL of every level with scan_out tied to
+0, and the flow swaps the flops and stitches the chains by location. The
+clock gates' test enable is scan_en, so every gated register shifts.
+
+15. Verification and sign-off
+=============================
+
+15.1 Reference and models
+-------------------------
+
+A Python reference model of the interface description comes before the
+RTL. Its tests cover every rule, and its vectors of buckets and codewords
+are read by the testbench to check its own hash and encoder. Two Murphi
+models check the commit and retire protocol and the action
+read-modify-write pipeline. ``make model`` runs them outside CI with rumur.
+Their coverage, omissions and counterexamples are recorded in the
+model-checking notes. Neither model has been run yet.
+
+15.2 Testbench
+--------------
+
+One self-checking testbench tests the whole design at the top's ports,
+from the interface description, and checks a lookup only against buckets
+that it has written since reset. Its runs are listed below.
+
+.. table:: Testbench runs
+
+   ====================  ======================================================
+   Run                   Checks
+   ====================  ======================================================
+   +test=workload        Sustained traffic in every lane and bank, every
+                         response and its latency, the figures
+                         lookups_per_kcycle and latency_cycles, activity for
+                         power
+   +test=updates         Adds, deletes and changes with COMMIT and retire
+                         under traffic, the ordering outcomes, full queue,
+                         malformed commands
+   +test=ecc             Single and double errors planted with ERR_MASK, flags,
+                         correction, raw read-back
+   +test=resets          Each reset alone and both together at the minimum
+                         length, in traffic and in each cycle of a transfer,
+                         first access after each reset
+   +test=review          Cases of the first design review
+   +test=second_review   Cases of the second design review
+   +test=rmw_merge       An action command right after an ACTION_WRITE to the
+                         same word. It fails on the frozen design, is kept out
+                         of the sign-off runs and stands as an open item until
+                         the ECO
+   ====================  ======================================================
+
+The workload run must give at least 7,500 lookups per 1,000 cycles and a
+latency of 12 cycles.
+
+15.3 Sign-off
+-------------
+
+Each level is signed off by the installed ``signoff`` command with its own
+configuration, the partitions first and then the top. The project's own
+scripts cover the checks listed below.
+
+.. table:: Own checks
+
+   ============================  ===============================================
+   Check                         Pass condition
+   ============================  ===============================================
+   Scan shift simulation         Every chain shifts a pattern through intact
+   Four-state reset simulation   No control output unknown after reset (Icarus)
+   Flat timing                   All levels together with extracted parasitics
+                                 meet setup and hold at both corners
+   Floorplan and scan targets    Utilization, halos, pin sides, macro
+                                 orientation, chains and routing layers as
+                                 planned
+   SLVT share                    At most 25% of the cells of every level
+   Idle power                    At most 15% of the sustained figure
+   Clock-pin slew                Within the SDC's limit at every clock-tree pin,
+                                 where the SDC sets one
+   ============================  ===============================================
+
+CI runs the lock, design and testbench checks, the flow through global
+placement of ste_tile, the early sign-off of every level and the floorplan
+check. ``make signoff`` rebuilds every level to GDS, the ECO included, and
+runs the command and the own checks. Every miss stands in the open-item
+lists with its figure until a run gives SIGNOFF PASS at every level. No
+level has been built or signed off yet.
