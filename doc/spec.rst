@@ -224,8 +224,9 @@ path between the clocks, which gives 80 ps for setup and 58 ps for hold
 against 30 ps and 8 ps within one clock.
 
 A ctl_clk register is sampled by two clk edges. Every event that passes
-from ctl_clk to clk is therefore carried by a toggle or by logic that knows
-the ctl_clk phase, because a level pulse would be taken twice.
+from ctl_clk to clk is therefore carried by a request and acknowledge
+handshake, or by logic that knows the ctl_clk phase, because a one-cycle
+pulse would be taken twice.
 
 The clk port is on the south edge at the die centre. The top's tree runs a
 trunk north to the spine band and feeds the partitions' clock pins at their
@@ -399,25 +400,22 @@ given below.
 --------
 
 A write to CMD is checked by the AXI slave against the rules of the
-interface description (section 6.3). A push that is malformed, that meets
-CORE_RESET at 1 or that is a read while the read-back state is active is
-refused in the ctl_clk domain. A refused push answers SLVERR, sets
-CMD_ERROR and changes nothing else, so ERR_ARM stays armed for the next
-accepted ENTRY_WRITE.
+interface description (section 6.3). A malformed push, or one that meets
+CORE_RESET at 1, is refused at once. Otherwise the slave raises a push
+request that holds the command word steady until the clk domain raises its
+acknowledge, and the acknowledge falls again after the request does. Only
+the clk domain sees the queue drain and the read-back state, so it decides
+on a full queue and on a read push while a read is outstanding, and
+returns its verdict with the acknowledge. A refused push answers SLVERR,
+sets CMD_ERROR and changes nothing else, so ERR_ARM stays armed for the
+next accepted ENTRY_WRITE.
 
-For an ENTRY_WRITE, the slave encodes both 57-bit entries into codewords
-and XORs the 128-bit word with ERR_MASK3 to ERR_MASK0 when ERR_ARM is 1.
-The accepted push clears ERR_ARM. Because the word is encoded and masked at
-the push, the mask lands on the ENTRY_WRITE pushed after arming, however
-many commands are queued ahead of it.
-
-The slave then passes the command word, the data word and a toggle to the
-clk domain. Only the clk domain sees the queue drain, so it decides a push
-to a full queue. It writes both queue macros at the write pointer or
-refuses the push, and returns its verdict with an acknowledge toggle. The
-slave answers OKAY, or SLVERR with CMD_ERROR set, when the acknowledge
-arrives. If the clk domain enters reset before it acknowledges, the slave
-answers SLVERR.
+When the clk domain accepts an ENTRY_WRITE, it encodes both 57-bit entries
+into codewords, XORs the 128-bit word with ERR_MASK3 to ERR_MASK0 when
+ERR_ARM is 1, and writes both queue macros at the write pointer. The slave
+clears ERR_ARM when it sees the acceptance. Because the word is encoded and
+masked at the push, the mask lands on the ENTRY_WRITE pushed after arming,
+however many commands are queued ahead of it.
 
 9.2 Queue
 ---------
@@ -425,9 +423,9 @@ answers SLVERR.
 The queue is a ring of 256 words in the two queue macros, with an 8-bit
 write pointer, an 8-bit read pointer and a 9-bit count that STATUS shows as
 QUEUE_COUNT. The macros are single port, so a push write and a head read
-never share a cycle. The head is read in a lookup cycle ahead of the idle
-cycle in which it issues, and a push waits in a holding register until the
-macros are free.
+never share a cycle. The head is read ahead of the idle cycle in which it
+issues. A head read owns the macros for its cycle, and a push that meets
+it is written one cycle later.
 
 9.3 Issue
 ---------
@@ -523,13 +521,13 @@ and takes priority over the set. A write of 1 clears it only while the
 sampled register is deasserted. If ctl_rst_n is released first, CORE_RESET
 is 1 until software clears it, and if rst_n is released first, it is 0.
 
-A reset of ctl_rst_n alone abandons the slave's transfer without a
-response, returns the registers to their reset values and ends the
-read-back state. A push already handed to the clk domain is completed
-there, and the queue keeps issuing. The push and acknowledge toggles are
-reset only at a clk edge where both distribution registers are asserted.
-While one side is in reset it keeps following the other side's toggle and
-drops what arrives, so a reset of one domain alone never creates a push.
+A reset of the clk domain drops the acknowledge, and the slave abandons a
+raised push request with SLVERR as soon as it sees CORE_RESET. A reset of
+ctl_rst_n alone abandons the slave's transfer without a response, lowers
+the push request, returns the registers to their reset values and ends the
+read-back state. A push that the clk domain has already accepted stays in
+the queue, and the queue keeps issuing. Because the request and the
+acknowledge are levels, a reset of one domain alone never creates a push.
 
 10. Clock gating and idle power
 ===============================
