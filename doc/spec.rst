@@ -440,8 +440,8 @@ When the port station's idle register is loaded with 1 on edge t, the
 engine loads the header on edge t + 1 unless the command is held. The
 command then belongs to idle cycle t. With one idle cycle in 16, the beats
 of the next command fit in the frame, even when it goes to the same tile,
-so every idle cycle can carry a command. A command is held in an idle cycle in the cases listed below. Lookups never
-wait for a command.
+so every idle cycle can carry a command. A command is held in an idle
+cycle in the cases listed below. Lookups never wait for a command.
 
 .. table:: Reasons to hold a command
 
@@ -493,8 +493,8 @@ end of its hold.
 
 ENTRY_READ and ACTION_READ return the word on the tile's read-back bus in
 eight beats (section 4.4). The engine collects the beats into a 128-bit
-register and passes it with a toggle to READ_DATA0 to READ_DATA3, where
-READ_VALID is set. The read-back state starts when the slave accepts a read
+register, which the slave reads as READ_DATA0 to READ_DATA3 once the last
+beat is in, and READ_VALID is set from then. The read-back state starts when the slave accepts a read
 push and ends when READ_DATA3 is read while READ_VALID is 1, or at either
 reset. A read push is refused while the state is active, so only one read
 is queued or in flight, and a result is never overwritten while software
@@ -692,8 +692,8 @@ edge near the west corner. The regions are listed below.
    ==============  ===============  ============================================
    Tile (x4)       181.8 x 96.1     Eight macros along the outer edge, logic
                                     strip along the spine edge
-   Spine band      368 x 32         ste_xbar in the middle, top port stations
-                                    and repeaters at both ends
+   Spine band      368 x 32         ste_xbar in the middle, repeaters at both
+                                    ends
    ste_xbar        132 x 30         Stations and rotators
    West column     50 x 232         Ingress pins and stations to the north,
                                     update engine, queue macros and AXI slave
@@ -735,9 +735,9 @@ strip runs along the spine edge. The derivation is given below.
 
 The 334 um2 in the strip height are the halos along the strip edges of the
 eight macros (8 x 16.72 x 2.5). Rows are 0.27 um, and their count is even
-so that the mirrored copies keep their supply rails in place. The channels also hold the hold
-buffers at the macro inputs. Utilization is standard-cell area over the
-core less macros and halos.
+so that the mirrored copies keep their supply rails in place. The channels
+also take the hold buffers at the macro inputs. Utilization is
+standard-cell area over the core less macros and halos.
 
 12.3 Crossbar and spine band
 ----------------------------
@@ -745,8 +745,7 @@ core less macros and halos.
 ste_xbar is about 30 um tall, which gives each of its west and east edges
 room for 496 pins (section 11.4). At 50% utilization its 1,980 um2 of cells
 need 3,960 um2, so it is about 132 um long. The spine band is 32 um tall,
-with the crossbar in its middle and the top's port stations and repeaters
-at both ends.
+with the crossbar in its middle and the top's repeaters at both ends.
 
 12.4 Columns
 ------------
