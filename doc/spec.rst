@@ -89,7 +89,7 @@ are packed with lane or bank 0 in the low bits.
    lane_req_i       in     448    Request of each lane, 56 bits, from the
                                   port station register (edge n)
    lane_idle_i      in     1      idle_slot registered with the requests
-   bank_req_o       out    448    Request of each bank, 56 bits; valid is 0
+   bank_req_o       out    448    Request of each bank, 56 bits, with valid 0
                                   unless the request is looked up (edge n + 2)
    bank_idle_o      out    8      Idle flag to each bank (edge n + 2)
    bank_rsp_i       in     552    Response of each bank, 69 bits {valid, ecc,
@@ -98,7 +98,7 @@ are packed with lane or bank 0 in the low bits.
    ===============  =====  =====  ===========================================
 
 The slot count is kept on the in-station stage. A lane that is valid while
-the slot is not known or in an idle cycle is not looked up: its valid bit
+the slot is not known or in an idle cycle is not looked up. Its valid bit
 to the bank is 0, and the crossbar answers it with the not-looked-up code
 at the response rotator. The response rotator uses the slot of the request,
 delayed by eight cycles.
