@@ -64,9 +64,9 @@ The clock, reset and scan ports are listed in the table below.
 
 ``ctl_clk`` rises with every other rising edge of ``clk``. Chip integration
 must keep the skew between the two clock ports within 50 ps in either
-direction; the constraints add this skew to every path between the clocks.
-Both resets are asynchronous at the pins and are synchronized inside the
-block. Both clocks must run while a reset is asserted. In functional mode
+direction. The constraints add this skew to every path between the clocks.
+In shift mode both clock ports run at 100 MHz with aligned edges. Both
+resets are asynchronous at the pins and are synchronized inside the block. Both clocks must run while a reset is asserted. In functional mode
 ``scan_en`` and every ``scan_in`` bit must be held at 0. ``scan_out`` is
 undefined in functional mode.
 
@@ -275,7 +275,8 @@ writes.
    =======  ===============  =====  ==========================================
    Offset   Name             Type   Description
    =======  ===============  =====  ==========================================
-   0x000    ID               RO     16'h5354, 8'h01, WAYS
+   0x000    ID               RO     Bits 31:16 16'h5354, 15:8 8'h01,
+                                    7:0 WAYS
    0x004    STATUS           mixed  Status, see 5.2
    0x008    RETIRE_CYCLES    RW     Retire hold in clk cycles, bits 19:0
    0x00C    ERR_ARM          RW     Bit 0: apply ERR_MASK to the next
@@ -297,7 +298,8 @@ writes.
    =======  ===============  =====  ==========================================
 
 Reset values are 0, except RETIRE_CYCLES, which resets to 1024, and STATUS,
-whose fields follow the state of the engine. CMD reads as 0 with OKAY.
+whose fields follow the state of the engine. A write to RETIRE_CYCLES takes
+effect at the next hold that starts, and 0 gives no hold. CMD reads as 0 with OKAY.
 
 5.2 STATUS
 ----------
@@ -376,7 +378,8 @@ ENTRY_WRITE takes two entries of 57 bits. CMD_DATA0 holds key[31:0] of way
 2m, CMD_DATA1 holds {valid, live[1:0], tag[5:0], key[47:32]} of way 2m in
 bits 24:0, and CMD_DATA2 and CMD_DATA3 hold way 2m + 1 in the same way. The
 engine encodes both entries when the command is pushed, and XORs the
-128-bit word with ERR_MASK3..0 if ERR_ARM is 1. That push clears ERR_ARM.
+128-bit word with ERR_MASK3..0 if ERR_ARM is 1. An accepted ENTRY_WRITE
+push clears ERR_ARM, and a refused push leaves it set.
 ERR_MASK keeps its value, so one armed mask applies to exactly one pushed
 ENTRY_WRITE, however many commands are queued ahead of it.
 
@@ -484,8 +487,8 @@ The table below gives what each reset does alone.
    AXI transfer          Completes; a push gets SLVERR       Abandoned, no response
    ====================  ==================================  ==========================
 
-active_version is reset to 0 only when both resets are asserted together, as
-at power-up. A reset of either domain alone never changes the version that
+active_version is reset to 0 only when both resets are asserted together
+for at least 8 ctl_clk cycles, as at power-up. A reset of either domain alone never changes the version that
 packets are stamped with, so software reads it back from STATUS before it
 stages changes.
 
@@ -495,7 +498,8 @@ domain is out of reset. A write of 1 while the clk domain is in reset
 leaves it set. With power-up release orders this gives two cases. If
 ``ctl_rst_n`` rises first, CORE_RESET is 1 and software clears it with one
 write. If ``rst_n`` rises first, CORE_RESET is 0. Pushes are refused while
-CORE_RESET is 1.
+CORE_RESET is 1. Software clears it by writing 1 and reading STATUS until
+the bit reads 0.
 
 After every reset of the clk domain, the first table command is held for a
 full RETIRE_CYCLES, as after a COMMIT, because packets stamped with either
@@ -519,10 +523,12 @@ address or resource.
                                                until ENGINE_BUSY is 0 the order is free, but a
                                                lookup never sees a mix of two words.
    Two commands to one entry word              Carried out in queue order.
-   ACTION_WRITE or ACTION_READ directly after  The second command reads the word before the first
-   an ACTION_WRITE to the same action word     write-back and returns or writes back stale data,
-                                               so the first write is lost. Software must put
-                                               another command between them.
+   ACTION_WRITE directly after an              The second command may read the word before the
+   ACTION_WRITE to the same action word        first write-back, and then writes back stale data
+   (next command in queue order)               for the other half, so the first write is lost.
+                                               Software must put another command between them.
+   ACTION_READ directly after an ACTION_WRITE  May return the word without the first write. Nothing
+   to the same action word                     is lost.
    Commands to a macro that owes a write-back  Held until a later idle cycle; write-backs go first.
    COMMIT with writes pending                  COMMIT waits for them, write-backs included.
    Push to a full queue                        SLVERR, CMD_ERROR set, queue unchanged.
@@ -530,4 +536,8 @@ address or resource.
    is read
    Valid request in an idle cycle              Not looked up, code 3'b111, IDLE_REQUEST set.
    Two matching ways                           Lowest way's action, ecc[2] set.
+   Lookup of an action word while a command    The lookup returns its own way's action as stored
+   reads or writes it back                     before or after the write-back, never a mix.
+   Read of READ_DATA3 and a read push at the   The read is served first, so the push is accepted
+   same time                                   if READ_VALID was 1.
    ==========================================  ===================================================
