@@ -1,0 +1,70 @@
+{
+  "top": "ste_xbar",
+  "files": [
+    "rtl/ste_pkg.sv",
+    "rtl/ste_clock_gate.sv",
+    "rtl/ste_rotator.sv",
+    "rtl/ste_xbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bressay_ste_tb",
+    "files": [
+      "rtl/ste_reset_sync.sv",
+      "rtl/ste_sram_256x128.sv",
+      "rtl/ste_sram_256x32.sv",
+      "rtl/ste_secded_enc.sv",
+      "rtl/ste_secded_dec.sv",
+      "rtl/ste_hash.sv",
+      "rtl/ste_entry_match.sv",
+      "rtl/ste_bank.sv",
+      "rtl/ste_tile.sv",
+      "rtl/ste_port_station.sv",
+      "rtl/ste_idle_station.sv",
+      "rtl/ste_cmd_queue.sv",
+      "rtl/ste_update_engine.sv",
+      "rtl/ste_axi_slave.sv",
+      "rtl/bressay_ste.sv",
+      "tb/bressay_ste_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model_vectors.txt"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_xbar",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ste_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ste_xbar.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
