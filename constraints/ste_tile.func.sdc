@@ -1,0 +1,62 @@
+# ==========================================================================
+# ste_tile.func.sdc  bank tile constraints, functional mode
+# ==========================================================================
+
+# Units are ps and fF.
+
+# ==========================================================================
+# Clock clk
+# ==========================================================================
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have only a typical view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set data_inputs [get_ports {req_i* idle_i* wbus_* rst_n scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# Banks from the crossbar
+set_input_delay  {*}$outside -max 550 [get_ports {req_i* idle_i*}]
+set_input_delay  {*}$outside -min 0   [get_ports {req_i* idle_i*}]
+set_output_delay {*}$outside -max 550 [get_ports rsp_o*]
+set_output_delay {*}$outside -min 0   [get_ports rsp_o*]
+
+# Write and read-back buses of the update engine
+set_input_delay  {*}$outside -max 700 [get_ports wbus_*]
+set_input_delay  {*}$outside -min 0   [get_ports wbus_*]
+set_output_delay {*}$outside -max 700 [get_ports rbus_*]
+set_output_delay {*}$outside -min 0   [get_ports rbus_*]
+
+# Registered reset from the top
+set_input_delay  {*}$outside -max 600 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
+# Scan at the functional period
+set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+
+# ==========================================================================
+# Mode
+# ==========================================================================
+
+# Scan is off in functional mode. The flow removes this case analysis, so
+# that shift paths are repaired for hold at the functional period.
+set_case_analysis 0 [get_ports scan_en]

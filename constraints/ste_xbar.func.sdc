@@ -1,0 +1,58 @@
+# ==========================================================================
+# ste_xbar.func.sdc  crossbar constraints, functional mode
+# ==========================================================================
+
+# Units are ps and fF.
+
+# ==========================================================================
+# Clock clk
+# ==========================================================================
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set data_inputs [get_ports {lane_req_i* lane_idle_i bank_rsp_i* rst_n scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# Lanes from the port stations
+set_input_delay  {*}$outside -max 600 [get_ports {lane_req_i* lane_idle_i}]
+set_input_delay  {*}$outside -min 0   [get_ports {lane_req_i* lane_idle_i}]
+set_output_delay {*}$outside -max 600 [get_ports lane_rsp_o*]
+set_output_delay {*}$outside -min 0   [get_ports lane_rsp_o*]
+
+# Banks in the tiles
+set_output_delay {*}$outside -max 550 [get_ports {bank_req_o* bank_idle_o*}]
+set_output_delay {*}$outside -min 0   [get_ports {bank_req_o* bank_idle_o*}]
+set_input_delay  {*}$outside -max 550 [get_ports bank_rsp_i*]
+set_input_delay  {*}$outside -min 0   [get_ports bank_rsp_i*]
+
+# Registered reset from the top
+set_input_delay  {*}$outside -max 600 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
+# Scan at the functional period
+set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+
+# ==========================================================================
+# Mode
+# ==========================================================================
+
+# Scan is off in functional mode. The flow removes this case analysis, so
+# that shift paths are repaired for hold at the functional period.
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,64 @@
+# ==========================================================================
+# place.tcl  electrical repair, legal placement and setup repair
+# ==========================================================================
+
+source flow/setup.tcl
+load_stage 4_gpl
+estimate_parasitics -placement
+
+# ==========================================================================
+# Electrical repair
+# ==========================================================================
+
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Setup repair
+# ==========================================================================
+
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+check_placement -verbose
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+set reports $out/reports
+report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/place_hold.txt
+report_cell_usage -file $reports/place_cells.txt
+report_design_area > $reports/place_area.txt
+
+# Figures for the run table, in ps and um2.
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set figures [open $reports/place_figures.txt w]
+puts $figures [format "setup_wns_ps %.1f" [expr {min(0, [sta::worst_slack -scene ss -max])}]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -scene ss -max]]
+puts $figures [format "hold_wns_ps %.1f" [expr {min(0, [sta::worst_slack -scene ff -min])}]]
+puts $figures [format "cell_area_um2 %.1f" $area]
+puts $figures "cells $cells"
+puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+close $figures
+
+save_stage 5_place
