@@ -27,8 +27,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports {req_i* idle_i* wbus_* rst_n scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# Drivers and loads
+# Timing models are written without drivers, because write_timing_model
+# would add the clock port's driver to every arc.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Banks from the crossbar
@@ -48,7 +52,10 @@ set_input_delay  {*}$outside -max 600 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Scan at the functional period
-set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+# scan_en is static in this mode, so its budget only asks the flow for a
+# tree that settles within one period.
+set_input_delay  {*}$outside -max 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 400 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -27,8 +27,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports {req_i* idle_i* wbus_* rst_n scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# Drivers and loads
+# Timing models are written without drivers, because write_timing_model
+# would add the clock port's driver to every arc.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Banks from the crossbar

@@ -70,23 +70,28 @@ switch $level {
         set target 0.52
         set sram [macros_of fakeram_256x128]
         lassign [macro_size [lindex $sram 0]] macro_width macro_height
-        set width [outline_width [expr {8 * $macro_width + 4 * 11.9}]]
-        set channel [expr {($width - 8 * $macro_width) / 4}]
+
+        # The spine strip keeps 16 rows below the macro halo. The pin
+        # channels then widen until the free area holds the cells at the
+        # target, since they carry most of the macros' 2,128 signal pins.
+        set macro_rows [expr {int(ceil(($macro_height + $halo) / $row))}]
+        set rows [expr {$macro_rows + 16 + ($macro_rows % 2)}]
+        set height [expr {$rows * $row + 2 * $margin}]
+        set strip_height [expr {$rows * $row - $macro_height - $halo}]
+        set free_needed [expr {$cell_area / $target}]
+        set channel [expr {2 * $halo}]
+        while {1} {
+            set width [outline_width [expr {8 * $macro_width + 4 * $channel}]]
+            set channel [expr {($width - 8 * $macro_width) / 4}]
+            set free [expr {$width * $strip_height + 4 * ($channel - 2 * $halo) * $macro_height}]
+            if {$free >= $free_needed} {
+                break
+            }
+            set channel [expr {$channel + 0.054}]
+        }
         if {$channel > $pin_channel_limit} {
             utl::error FLW 20 "Pin channel of $channel um is over $pin_channel_limit um."
         }
-
-        # The logic strip grows until the free area holds the cells at the
-        # target. The macro row is one band, so its halo is one strip.
-        set macro_band [expr {$macro_height + $halo}]
-        set free_needed [expr {$cell_area / $target}]
-        set channel_rows_area [expr {4 * ($channel - 2 * $halo) * $macro_height}]
-        set strip_height [expr {($free_needed - $channel_rows_area) / $width}]
-        set rows [expr {int(ceil(($strip_height + $macro_band) / $row))}]
-        if {$rows % 2} {
-            incr rows
-        }
-        set height [expr {$rows * $row + 2 * $margin}]
     }
     ste_xbar {
         set target 0.50

@@ -7,7 +7,7 @@ source flow/scan.tcl
 load_stage 3_pdn
 
 set density [dict get {ste_tile 0.62 ste_xbar 0.60 bressay_ste 0.60} $level]
-global_placement -density $density -skip_io
+global_placement -density $density -skip_io -timing_driven
 
 # ==========================================================================
 # Scan chains

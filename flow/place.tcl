@@ -19,8 +19,17 @@ estimate_parasitics -placement
 # Setup repair
 # ==========================================================================
 
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
+estimate_parasitics -placement
+
+# SLVT is kept for what LVT can't mend, and its share is reported below
+# against the limit of a quarter of the cells.
+if {[sta::worst_slack -scene ss -max] < 0} {
+    unset_dont_use [get_lib_cells *_SL]
+    repair_timing -setup -setup_margin 0 -repair_tns 0
+    detailed_placement
+}
 optimize_mirroring
 estimate_parasitics -placement
 check_placement -verbose
@@ -53,9 +62,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set figures [open $reports/place_figures.txt w]
-puts $figures [format "setup_wns_ps %.1f" [expr {min(0, [sta::worst_slack -scene ss -max])}]]
+puts $figures [format "setup_worst_slack_ps %.1f" [sta::worst_slack -scene ss -max]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -scene ss -max]]
-puts $figures [format "hold_wns_ps %.1f" [expr {min(0, [sta::worst_slack -scene ff -min])}]]
+puts $figures [format "hold_worst_slack_ps %.1f" [sta::worst_slack -scene ff -min]]
 puts $figures [format "cell_area_um2 %.1f" $area]
 puts $figures "cells $cells"
 puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]

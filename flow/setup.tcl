@@ -80,7 +80,7 @@ proc read_flow_constraints {} {
 
 proc set_flow_cells {} {
     global platform
-    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* ICG* DHL* DLL* *_SL}]
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICG* DHL* DLL* *_SL}]
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }
