@@ -101,8 +101,9 @@ A request is sampled on every clk rising edge. Its layout is given below.
    47:0      key        Lookup key
    ========  =========  ===================================================
 
-A response is driven from a register. The response of a request sampled on
-edge n is sampled by the pipeline on edge n + 12. Its layout is given below.
+A response is driven from a register through one AND gate with the
+registered valid bit. The response of a request sampled on edge n is
+sampled by the pipeline on edge n + 12. Its layout is given below.
 
 .. table:: Response layout
 
