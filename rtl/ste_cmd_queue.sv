@@ -182,27 +182,22 @@ module ste_cmd_queue
   logic [7:0]   head_bucket_q;
   logic [127:0] head_data_q;
 
+  // The buffer is read only while head_valid_q is set, so it has no reset
+  // and its clock gate needs no reset override.
   ste_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (fetch_q | reset),
+    .enable      (fetch_q),
     .test_enable (scan_en),
     .gclk        (head_clk)
   );
 
-  always_ff @(posedge head_clk)
-    if (reset) begin
-      head_opcode_q <= '0;
-      head_bank_q   <= '0;
-      head_way_q    <= '0;
-      head_bucket_q <= '0;
-      head_data_q   <= '0;
-    end else begin
-      head_opcode_q <= command_rdata[2:0];
-      head_bank_q   <= command_rdata[5:3];
-      head_way_q    <= command_rdata[8:6];
-      head_bucket_q <= command_rdata[23:16];
-      head_data_q   <= data_rdata;
-    end
+  always_ff @(posedge head_clk) begin
+    head_opcode_q <= command_rdata[2:0];
+    head_bank_q   <= command_rdata[5:3];
+    head_way_q    <= command_rdata[8:6];
+    head_bucket_q <= command_rdata[23:16];
+    head_data_q   <= data_rdata;
+  end
 
   assign head_valid_o  = head_valid_q;
   assign head_opcode_o = head_opcode_q;

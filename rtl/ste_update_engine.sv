@@ -157,17 +157,17 @@ module ste_update_engine
   assign header_word      = {head_opcode, head_bank[0], head_way, 1'b0, head_bucket};
   assign head_tile_select = 4'b0001 << head_tile;
 
+  // A tile takes wbus_data only with its valid, so the data register has no
+  // reset.
   ste_clock_gate u_wbus_gate (
     .clk         (clk),
-    .enable      (send_beat | send_header | reset),
+    .enable      (send_beat | send_header),
     .test_enable (scan_en),
     .gclk        (wbus_clk)
   );
 
   always_ff @(posedge wbus_clk)
-    if (reset)
-      wbus_data_q <= '0;
-    else if (send_header)
+    if (send_header)
       wbus_data_q <= header_word;
     else
       wbus_data_q <= head_data[16*beat_count_q[2:0] +: 16];
@@ -312,18 +312,16 @@ module ste_update_engine
 
   assign collect_done = beat_valid_q & (collect_count_q == 3'd7);
 
+  // The slave shows the collection only with READ_VALID, so it has no reset.
   ste_clock_gate u_collect_gate (
     .clk         (clk),
-    .enable      (beat_valid_q | reset),
+    .enable      (beat_valid_q),
     .test_enable (scan_en),
     .gclk        (collect_clk)
   );
 
   always_ff @(posedge collect_clk)
-    if (reset)
-      collect_q <= '0;
-    else
-      collect_q <= {beat_data_q, collect_q[127:16]};
+    collect_q <= {beat_data_q, collect_q[127:16]};
 
   assign read_data_o = collect_q;
 
