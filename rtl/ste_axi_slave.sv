@@ -305,7 +305,9 @@ module ste_axi_slave
       end
     end
 
-  assign s_axi_bvalid = bvalid_q;
+  // The valid outputs drop with the reset itself, a cycle before their
+  // registers clear, so no handshake completes while the slave is in reset.
+  assign s_axi_bvalid = bvalid_q & ctl_rst_n;
   assign s_axi_bresp  = bresp_q;
 
   assign push_request_o = push_request_q;
@@ -443,7 +445,7 @@ module ste_axi_slave
     else
       rdata_q <= read_value;
 
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q & ctl_rst_n;
   assign s_axi_rresp  = rresp_q;
   assign s_axi_rdata  = rdata_q;
 
