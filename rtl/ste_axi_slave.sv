@@ -364,33 +364,49 @@ module ste_axi_slave
     end
 
   // ========================================================================
+  // Read address
+  // ========================================================================
+
+  logic       rvalid_q;
+  logic       ar_accept;
+  logic [9:0] ar_word;
+
+  assign s_axi_arready = ctl_rst_n & !rvalid_q;
+  assign ar_accept     = s_axi_arvalid & s_axi_arready;
+  assign ar_word       = s_axi_araddr[11:2];
+
+  // ========================================================================
   // Read-back ownership
   // ========================================================================
 
-  // READ_DATA3 read with a result present hands the result back. The taken
-  // flag stays up until the clk domain has dropped its ready flag, so the old
-  // result never shows again.
+  // A READ_DATA3 read with a result present hands the result back. The
+  // taken flag stays up until the clk domain has dropped its ready flag, so
+  // the old result never shows again.
   logic result_taken_q;
   logic read_valid;
 
   assign read_valid = result_ready_i & !result_taken_q;
 
+  always_ff @(posedge ctl_clk)
+    if (reset)
+      result_taken_q <= 1'b0;
+    else if (ar_accept && ar_word == READ_DATA_WORD + 10'd3 && read_valid)
+      result_taken_q <= 1'b1;
+    else if (!result_ready_i)
+      result_taken_q <= 1'b0;
+
+  assign result_taken_o = result_taken_q;
+
   // ========================================================================
-  // Read channel
+  // Read data
   // ========================================================================
 
-  logic        rvalid_q;
   logic [1:0]  rresp_q;
   logic [31:0] rdata_q;
-  logic        ar_accept;
-  logic [9:0]  ar_word;
   logic [31:0] status_value;
   logic [31:0] read_value;
   logic        read_mapped;
-
-  assign s_axi_arready = ctl_rst_n & !rvalid_q;
-  assign ar_accept     = s_axi_arvalid & s_axi_arready;
-  assign ar_word       = s_axi_araddr[11:2];
+  logic        r_clk;
 
   assign status_value = {7'd0, queue_count_i, 8'd0,
                          engine_busy_i, active_version_i, commit_busy_i, read_pending_i,
@@ -430,8 +446,6 @@ module ste_axi_slave
       rvalid_q <= 1'b0;
     end
 
-  logic r_clk;
-
   ste_clock_gate u_r_gate (
     .clk         (ctl_clk),
     .enable      (ar_accept | reset),
@@ -448,15 +462,5 @@ module ste_axi_slave
   assign s_axi_rvalid = rvalid_q & ctl_rst_n;
   assign s_axi_rresp  = rresp_q;
   assign s_axi_rdata  = rdata_q;
-
-  always_ff @(posedge ctl_clk)
-    if (reset)
-      result_taken_q <= 1'b0;
-    else if (ar_accept && ar_word == READ_DATA_WORD + 10'd3 && read_valid)
-      result_taken_q <= 1'b1;
-    else if (!result_ready_i)
-      result_taken_q <= 1'b0;
-
-  assign result_taken_o = result_taken_q;
 
 endmodule
