@@ -275,9 +275,12 @@ module ste_tile
   reg [1:0] writeback_valid;
 
   wire       writeback_fire;
+  wire [1:0] written;
   wire [1:0] allocate;
 
   assign writeback_fire = count_idle & (writeback_parity ? writeback_valid[1] : writeback_valid[0]);
+  assign written[0]     = writeback_fire & ~writeback_parity;
+  assign written[1]     = writeback_fire & writeback_parity;
   assign allocate[0]    = action_write & ~writeback_parity;
   assign allocate[1]    = action_write & writeback_parity;
 
@@ -287,7 +290,7 @@ module ste_tile
       writeback_valid  <= 2'b00;
     end else begin
       writeback_parity <= writeback_parity ^ count_idle;
-      writeback_valid  <= allocate | (writeback_valid & ~({2{writeback_fire}} & {writeback_parity, ~writeback_parity}));
+      writeback_valid  <= allocate | (writeback_valid & ~written);
     end
   end
 
