@@ -4,7 +4,7 @@
     "rtl/ste_pkg.sv",
     "rtl/ste_clock_gate.sv",
     "rtl/ste_sram_256x128.sv",
-    "rtl/ste_secded_dec.sv",
+    "rtl/ste_secded_enc.sv",
     "rtl/ste_hash.sv",
     "rtl/ste_entry_match.sv",
     "rtl/ste_bank.sv",
@@ -28,7 +28,7 @@
     "files": [
       "rtl/ste_reset_sync.sv",
       "rtl/ste_sram_256x32.sv",
-      "rtl/ste_secded_enc.sv",
+      "rtl/ste_secded_dec.sv",
       "rtl/ste_rotator.sv",
       "rtl/ste_xbar.sv",
       "rtl/ste_port_station.sv",
