@@ -1,0 +1,305 @@
+..
+   ==========================================================================
+   model_check.rst  Murphi models of the update protocols
+   ==========================================================================
+
+===================================
+bressay-ste protocol model checking
+===================================
+
+1. Models
+=========
+
+The update engine rewrites tables while packets are in flight, and its
+action writes read a macro in one idle cycle and write it in a later one.
+Both protocols are checked with Murphi before the engine's RTL is written,
+in two models sized at the smallest configuration in which requests
+collide.
+
+The message model (``formal/commit_retire.m``) follows table changes through
+the staging queue, the tiles, COMMIT and the retire hold, against packets
+that are looked up in an ingress table and later in an egress table. The
+pipeline model (``formal/action_rmw.m``) follows one tile's action
+read-modify-write edge by edge, with the engine's holds and the write bus.
+
+``make model`` runs both outside CI. Each model is translated by rumur (the
+Debian package of that name), compiled with ``cc -O2 -mcx16`` and run with
+two threads (``MODEL_THREADS``). The same target builds five variants that
+each break one rule, and it fails unless every variant stops with its own
+counterexample.
+
+2. Message model
+================
+
+2.1 Contents
+------------
+
+The model holds the agents below. A command, write-back or COMMIT that
+reaches a state which does not expect it stops the run with an error.
+
+.. table:: Agents of the message model
+
+   ==============  ==========================================================
+   Agent           State
+   ==============  ==========================================================
+   Software        Phase of the current change, commands still to push
+   Update engine   Queue of 4, issue in idle cycles, the ACTION_WRITEs of
+                   the last two idle cycles, COMMIT in flight, retire hold,
+                   active_version, CORE_RESET
+   Tiles           One entry word of two ways and the action of each way,
+                   in an ingress table and an egress table, and one owed
+                   write-back per table
+   Packets         Two, each stamped with active_version, then looked up
+                   in the ingress table and in the egress table
+   Core reset      One ``rst_n`` alone, at any time before the last change
+   ==============  ==========================================================
+
+Software makes two changes of the key's action, each as the interface
+description prescribes in section 6.5. It pushes, in any order, an
+ACTION_WRITE of the new action into the free way of each table and an
+ENTRY_WRITE of each table's word, with the old way live only in the old
+version and the new way live only in the new one. It then pushes COMMIT and
+the two ENTRY_WRITEs that normalize the live bits, and starts the next change
+when ENGINE_BUSY is 0. After a core reset it clears CORE_RESET and reads back
+active_version. If the version has flipped, it pushes the normalizing writes
+again, otherwise it stages the whole change again.
+
+A packet makes its egress lookup before its age passes FLIGHT ticks. The
+retire hold counts RETIRE ticks from the flip.
+
+2.2 Properties
+--------------
+
+The model checks the properties below.
+
+.. table:: Properties of the message model
+
+   ==============================================================  ============
+   Property                                                        Kind
+   ==============================================================  ============
+   The ingress and egress lookups of a packet return the same      Assertion
+   action, so no packet sees one pipeline's new entry beside
+   another's old one
+   No packet misses the key                                        Assertion
+   A write-back never rewrites an action that active_version or    Assertion
+   a packet in flight can see
+   COMMIT flips only when no write-back is owed                    Assertion
+   Every change is made from every reachable state                 Liveness
+   Every state except the end has an enabled rule                  Deadlock
+   ==============================================================  ============
+
+2.3 What it leaves out
+----------------------
+
+Time is counted in ticks, and any number of idle cycles fits in one tick.
+Idle cycles are taken far enough apart that every command of one idle cycle
+lands before the next one, which holds for idle cycles at least nine cycles
+apart. Idle cycles in a row are covered by the pipeline model.
+
+The tables hold one bucket and one key, entries carry no ECC, and reads,
+``ctl_rst_n`` and the delay of STATUS are not modelled. Software never
+pushes two ACTION_WRITEs to one table within two idle cycles, so the
+engine's write-back hold is exercised only in the pipeline model.
+
+3. Pipeline model
+=================
+
+3.1 Contents
+------------
+
+Each step of the model is one clk edge, and every cycle is an idle cycle or
+a lookup cycle by free choice, so frames of any length and idle cycles in a
+row occur. Timing follows section 4.3 of the implementation specification.
+The header leaves the engine on edge t + 1, an entry command reaches its
+macro on t + 4 and an action command on t + 6, the write-back goes at the
+action stage of the second later idle cycle, and COMMIT flips on t + 8. The
+engine sends the next beat to the tile no earlier than t + 9. The model
+holds the state below.
+
+.. table:: State of the pipeline model
+
+   ==============  ==========================================================
+   Part            State
+   ==============  ==========================================================
+   Idle flags      Flag of each of the last six cycles, by pipeline stage
+   Update engine   Queue, data beats loaded for the head, gap left on the
+                   write bus, macro of the ACTION_WRITE in each of the last
+                   two idle cycles, COMMIT in flight, retire hold
+   Tile            Command held from its header to edge t + 8, up to two
+                   owed write-backs, counted with the idle flag at the
+                   action stage
+   Action macros   Two macros of two words, each word two halves
+   Software        Three commands per run (ENTRY_WRITE, ACTION_WRITE,
+                   ACTION_READ or COMMIT), at any time, at most one read
+                   outstanding, with the data each half must end with
+   ==============  ==========================================================
+
+The stalls are the ones the specification states: the hold of a command on
+a macro that owes a write-back, the hold of COMMIT while a write-back is
+owed in a later idle cycle, the retire hold, and the gap on the write bus.
+There is no bypass. The software rule of the interface description, section
+8, is two switches, one for an ACTION_WRITE and one for an ACTION_READ
+directly after an ACTION_WRITE to the same word.
+
+3.2 Properties
+--------------
+
+The model checks the properties below. Lookups may enable any action macro
+in a lookup cycle, so a command access outside an idle cycle is counted as
+a collision with a lookup.
+
+.. table:: Properties of the pipeline model
+
+   ==============================================================  ============
+   Property                                                        Kind
+   ==============================================================  ============
+   A write-back never meets another access on its macro            Assertion
+   A command reaches the action macro only in an idle cycle        Assertion
+   A write-back never returns a half to older data                 Assertion
+   Every half ends with the data last written to it                Invariant
+   ACTION_READ returns the data last written before its push       Assertion
+   The tile never owes more than two write-backs                   Assertion
+   COMMIT flips only when every earlier write has landed           Assertion
+   A header never reaches a tile that still holds a command        Assertion
+   Every command completes from every reachable state              Liveness
+   No state only leads back to itself                              Deadlock
+   ==============================================================  ============
+
+3.3 What it leaves out
+----------------------
+
+A run has three commands, the fewest in which three action commands meet
+on one macro. With four commands the model passed with 9,052,002 states in
+428 s, which is over the five-minute limit, so it was cut to three. The
+model has one tile, the entry macros only as the landing time of
+ENTRY_WRITE, and no ECC, resets, read-back bus or write buffer contents.
+
+4. Decisions
+============
+
+The specification leaves the points below open. The models take the choice
+given here.
+
+.. table:: Decisions taken for the models
+
+   ====  ==============================================  ========================================
+   No.   Open point                                      Choice
+   ====  ==============================================  ========================================
+   1     Section 4.3 of the implementation               The header counts as a beat, so a tile
+         specification keeps data beats away from a      gets at most one header in 8 edges and
+         tile until t + 9, but not the header. A read    holds one command at a time.
+         header in the next idle cycle would reach a
+         tile that still holds the previous command.
+   2     The retire hold must outlast every packet       RETIRE_CYCLES must be longer than the
+         stamped with the old version, but no bound on   longest time from stamping a packet to
+         RETIRE_CYCLES is stated.                        its egress lookup.
+   3     Software recovery after ``rst_n`` alone is not  Software clears CORE_RESET, reads back
+         stated.                                         the version, and normalizes again if it
+                                                         has flipped, else stages the change
+                                                         again.
+   4     A COMMIT taken in the eight cycles before       It may flip or not. Software reads the
+         ``rst_n`` falls.                                version back, so both are safe.
+   5     The adjacent-command hazard of section 8 of     The first write is lost only when the
+         the interface description depends on the frame  next idle cycle comes at least 12 cycles
+         length.                                         later. With idle cycles at most 11
+                                                         cycles apart, the second write waits for
+                                                         its data beats, meets the write-back
+                                                         hold and reads the merged word. An
+                                                         ACTION_READ reads stale data whenever
+                                                         the next idle cycle is 8 or more cycles
+                                                         on.
+   ====  ==============================================  ========================================
+
+5. Results
+==========
+
+The figures below were produced by ``make model`` with rumur 2025.02.02 and
+two threads. A variant stops at its first counterexample, and its state
+count depends on the order in which the threads search.
+
+.. table:: Model checking results
+
+   ============================  ==========  ===========  ======  ===========================
+   Model                         States      Rules fired  Time    Verdict
+   ============================  ==========  ===========  ======  ===========================
+   commit_retire                 2,047,488   9,107,686    30 s    No error
+   action_rmw                    674,174     2,634,460    34 s    No error
+   commit_retire_short_retire    457,446     1,813,606    1 s     Counterexample 6.1
+   commit_retire_no_reset_hold   390,813     1,598,133    2 s     Counterexample 6.2
+   commit_retire_in_place        631         1,341        0 s     Counterexample 6.3
+   action_rmw_no_write_rule      156,665     617,086      1 s     Counterexample 6.4
+   action_rmw_no_read_rule       156,468     730,830      2 s     Counterexample 6.5
+   ============================  ==========  ===========  ======  ===========================
+
+Every property of sections 2.2 and 3.2 was also seen to fail on a copy of
+its model with the guarding rule removed. Those copies are not kept.
+
+6. Counterexamples
+==================
+
+6.1 Retire hold no longer than the flight
+-----------------------------------------
+
+With RETIRE equal to FLIGHT, a packet stamped with the old version just
+before the flip makes its ingress lookup after the normalizing ENTRY_WRITE
+of the ingress table has landed, and its egress lookup before that of the
+egress table. It gets the new action at ingress and the old one at egress.
+This gives decision 2.
+
+6.2 No retire hold after a core reset
+-------------------------------------
+
+A packet stamped with the old version looks up the ingress table, COMMIT
+flips, and ``rst_n`` clears the retire hold together with the queue.
+Software recovers and pushes the normalizing writes again, which land at
+once, and the packet's egress lookup sees the new action.
+
+6.3 Action rewritten in place
+-----------------------------
+
+Software changes the action of the live way by ACTION_WRITE instead of
+adding the key in the free way. The write-back rewrites an action that
+active_version can see, and a packet between its lookups gets the new
+action at egress after the old one at ingress.
+
+6.4 Adjacent ACTION_WRITEs to one word
+--------------------------------------
+
+ACTION_WRITEs A and B to the two halves of one word issue in consecutive
+idle cycles, the second at least 12 cycles after the first. B reads the
+word at its action stage before A's write-back, which is owed in the next
+idle cycle, and two idle cycles later writes back A's half with its old
+data.
+
+6.5 ACTION_READ directly after an ACTION_WRITE
+----------------------------------------------
+
+An ACTION_READ issued in the idle cycle after an ACTION_WRITE to the same
+word reads the word before the write-back and returns it without the new
+half.
+
+7. Tests
+========
+
+Each counterexample, and the collision that the engine's hold prevents,
+becomes a testbench test, as listed below.
+
+.. table:: Tests from the models
+
+   ===============================================  ==========================================
+   Case                                             Testbench run
+   ===============================================  ==========================================
+   6.1 later commands wait RETIRE_CYCLES after      To be covered by updates
+   the flip
+   6.2 first command after ``rst_n`` alone waits    To be covered by resets and second_review
+   RETIRE_CYCLES
+   6.3 change across an ingress and an egress       To be covered by review
+   table with packets in flight
+   6.4 adjacent ACTION_WRITEs to the two halves     To be covered by updates, in 16-cycle
+   of one word, first write lost                    frames
+   6.5 ACTION_READ directly after an ACTION_WRITE   To be covered by updates
+   returns the old word
+   Three ACTION_WRITEs and an ACTION_READ to one    To be covered by review
+   macro in consecutive idle cycles, all data
+   kept
+   ===============================================  ==========================================
