@@ -223,12 +223,12 @@ count depends on the order in which the threads search.
    Model                         States      Rules fired  Time    Verdict
    ============================  ==========  ===========  ======  ===========================
    commit_retire                 2,047,488   9,107,686    30 s    No error
-   action_rmw                    674,174     2,634,460    34 s    No error
-   commit_retire_short_retire    457,446     1,813,606    1 s     Counterexample 6.1
-   commit_retire_no_reset_hold   390,813     1,598,133    2 s     Counterexample 6.2
+   action_rmw                    674,174     2,634,460    32 s    No error
+   commit_retire_short_retire    422,341     1,688,241    2 s     Counterexample 6.1
+   commit_retire_no_reset_hold   626,385     2,610,789    2 s     Counterexample 6.2
    commit_retire_in_place        631         1,341        0 s     Counterexample 6.3
-   action_rmw_no_write_rule      156,665     617,086      1 s     Counterexample 6.4
-   action_rmw_no_read_rule       156,468     730,830      2 s     Counterexample 6.5
+   action_rmw_no_write_rule      541,224     2,348,904    5 s     Counterexample 6.4
+   action_rmw_no_read_rule       344,866     1,475,364    3 s     Counterexample 6.5
    ============================  ==========  ===========  ======  ===========================
 
 Every property of sections 2.2 and 3.2 was also seen to fail on a copy of

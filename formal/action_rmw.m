@@ -172,13 +172,13 @@ begin
     if owed[entry].valid then
       owed[entry].seen := owed[entry].seen + 1;
       if owed[entry].seen = 2 then
-        alias wb : owed[entry] do
+        alias write_back : owed[entry] do
           for half : Half do
-            assert wb.data[half] >= macro_data[wb.macro][wb.word][half]
+            assert write_back.data[half] >= macro_data[write_back.macro][write_back.word][half]
               "ACTION_WRITE data lost by a later write-back";
           end;
-          macro_data[wb.macro][wb.word] := wb.data;
-          accesses[wb.macro] := accesses[wb.macro] + 1;
+          macro_data[write_back.macro][write_back.word] := write_back.data;
+          accesses[write_back.macro] := accesses[write_back.macro] + 1;
           unlanded := unlanded - 1;
         end;
         undefine owed[entry];

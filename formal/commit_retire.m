@@ -437,35 +437,35 @@ end;
 -- Packets and time
 -- ==========================================================================
 
-ruleset packet : 0..PACKETS-1 do
-  alias p : packets[packet] do
+ruleset index : 0..PACKETS-1 do
+  alias packet : packets[index] do
 
   rule "packet is stamped"
-    p.state = FREE & phase != DONE
+    packet.state = FREE & phase != DONE
   ==>
   begin
-    p.state := STAMPED;
-    p.version := version;
-    p.age := 0;
+    packet.state := STAMPED;
+    packet.version := version;
+    packet.age := 0;
   end;
 
   rule "ingress lookup"
-    p.state = STAMPED
+    packet.state = STAMPED
   ==>
   begin
-    p.ingress := lookup(INGRESS, p.version);
-    assert p.ingress != MISS "ingress lookup misses the key";
-    p.state := BETWEEN;
+    packet.ingress := lookup(INGRESS, packet.version);
+    assert packet.ingress != MISS "ingress lookup misses the key";
+    packet.state := BETWEEN;
   end;
 
   rule "egress lookup"
-    p.state = BETWEEN
+    packet.state = BETWEEN
   ==>
   begin
-    assert lookup(EGRESS, p.version) = p.ingress
+    assert lookup(EGRESS, packet.version) = packet.ingress
       "packet sees one pipeline's new entry beside another's old one";
-    undefine p;
-    p.state := FREE;
+    undefine packet;
+    packet.state := FREE;
   end;
 
   end;
