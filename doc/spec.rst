@@ -195,6 +195,72 @@ the ``rst_n`` pin of every partition, and each partition registers it once
 more before use. A partition therefore leaves reset on the fourth clk edge
 after the synchronizer's first stage sees ``rst_n`` high.
 
+4.6 Port budgets
+----------------
+
+Every partition port has a register on one side, either inside the
+partition or in the top or the other partition. A path across a port has
+the 1,000 ps clk period less the 30 ps setup uncertainty, and the
+partition's share, the wire in the top and the far side's share must fit
+in it. An input delay is the time spent outside the partition, and an
+output delay is the time left for the outside. Every delay counts from the
+mean clock arrival, with a minimum of 0.
+
+Between the crossbar and a tile the pins face each other across the 4 um
+channel of the spine band, with the crossbar's bank pins at the same
+positions as the tiles' spine pins. 100 ps is kept for that wire, and the
+rest is shared equally, so bank_req_o and req_i each see 550 ps outside.
+The port stations stand in the columns, up to about 130 um of wire from
+the crossbar's ends, so the top takes 600 ps on the lane ports. The write
+and read-back buses run up to about 250 um from the update engine in the
+west column to the tiles' spine pins, so the top takes 700 ps there and
+the tile registers them at its boundary. The registered reset is
+distributed from one register in the top to all five partitions.
+
+The budgets of ste_xbar in functional mode are listed below.
+
+.. table:: ste_xbar port budgets
+
+   ==========================  =====  ====================================  ==========
+   Ports                       Dir    Register outside                      Delay (ps)
+   ==========================  =====  ====================================  ==========
+   lane_req_i, lane_idle_i     in     Port station and idle station         600
+   lane_rsp_o                  out    Port station response register        600
+   bank_req_o, bank_idle_o     out    Tile input register                   550
+   bank_rsp_i                  in     Tile response register                550
+   rst_n                       in     Top reset distribution register       600
+   ==========================  =====  ====================================  ==========
+
+The budgets of ste_tile in functional mode are listed below.
+
+.. table:: ste_tile port budgets
+
+   ==========================================  =====  ====================================  ==========
+   Ports                                       Dir    Register outside                      Delay (ps)
+   ==========================================  =====  ====================================  ==========
+   req_i, idle_i                               in     Crossbar request rotator register     550
+   rsp_o                                       out    Crossbar response station register    550
+   wbus_valid_i, wbus_header_i, wbus_data_i    in     Update engine write bus register      700
+   rbus_valid_o, rbus_data_o                   out    Update engine read-back register      700
+   rst_n                                       in     Top reset distribution register       600
+   ==========================================  =====  ====================================  ==========
+
+The scan ports of both partitions are budgeted as listed below. In shift
+mode the top's scan ports have 2,000 ps outside, and the top's own wiring
+to a partition takes another 1,000 ps. In functional mode scan_en is held
+at 0 by case analysis, so its functional budget only asks the flow, which
+leaves scan_en free, for a tree that settles within one period.
+
+.. table:: Partition scan port budgets
+
+   ==========================  =====  ==================  ===================
+   Ports                       Dir    func (ps)           shift (ps)
+   ==========================  =====  ==================  ===================
+   scan_en                     in     0                   3,000
+   scan_in                     in     400                 3,000
+   scan_out                    out    400                 3,000
+   ==========================  =====  ==================  ===================
+
 5. Clocks and resets
 ====================
 

@@ -93,6 +93,40 @@ switch $level {
             utl::error FLW 20 "Pin channel of $channel um is over $pin_channel_limit um."
         }
     }
+    bressay_ste {
+        # The die follows from the partitions' outlines. The west column
+        # holds both queue macros above each other with their logic beside
+        # them, and the east column the egress stations.
+        set tile [lindex [macros_of ste_tile] 0]
+        set xbar [lindex [macros_of ste_xbar] 0]
+        lassign [macro_size $tile] tile_width tile_height
+        lassign [macro_size $xbar] xbar_width xbar_height
+        set west_column 36.0
+        set east_column 14.4
+        set gap [tile_gap $xbar_width 6.0]
+
+        # The crossbar's origin sits on the M6 pitch and the M4 pitch, so
+        # its side pins stay on the top's tracks. Its channels to the
+        # tiles stay between 4 and 12 um.
+        set south_tile_y $margin
+        set xbar_y [expr {ceil(($south_tile_y + $tile_height + 4.0) / 0.192) * 0.192}]
+        set north_tile_y [expr {$xbar_y + $xbar_height + 4.0}]
+        set height [expr {$north_tile_y + $tile_height + $margin}]
+        set height [expr {ceil($height / $row) * $row}]
+        set north_tile_y [expr {$height - $margin - $tile_height}]
+        set west_tile_x $west_column
+        set east_tile_x [expr {$west_tile_x + $tile_width + $gap}]
+        set centre [expr {$west_tile_x + $tile_width + $gap / 2}]
+        set xbar_x [expr {$centre - $xbar_width / 2}]
+        set width [expr {ceil(($east_tile_x + $tile_width + $east_column) / 0.054) * 0.054}]
+        set core_rows [expr {int(($height - 2 * $margin) / $row)}]
+        set target 0.0
+        foreach {name limit} [list north [expr {$north_tile_y - $xbar_y - $xbar_height}] south [expr {$xbar_y - $south_tile_y - $tile_height}]] {
+            if {$limit > $pin_channel_limit} {
+                utl::error FLW 22 "Channel $name of the crossbar is $limit um, over $pin_channel_limit um."
+            }
+        }
+    }
     ste_xbar {
         set target 0.50
         set rows 108
@@ -102,10 +136,18 @@ switch $level {
 }
 
 utl::info FLW 21 [format "Die %.3f x %.3f um, cells %.1f um2, target %.0f%%." $width $height $cell_area [expr {100 * $target}]]
+if {$level eq "bressay_ste"} {
+    utl::info FLW 23 [format "Tile gap %.3f um, crossbar at %.3f %.3f, channels %.3f and %.3f um." $gap $xbar_x $xbar_y \
+        [expr {$north_tile_y - $xbar_y - $xbar_height}] [expr {$xbar_y - $south_tile_y - $tile_height}]]
+}
 
 set core [list 0 $margin $width [expr {$height - $margin}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+
+# Partitions route to M6, the top to M7.
+set top_layer [expr {$level eq "bressay_ste" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ==========================================================================
 # Macros
@@ -136,6 +178,28 @@ if {$level eq "ste_tile"} {
     }
 }
 
+if {$level eq "bressay_ste"} {
+    # Tile 0 is placed as drawn and the others mirrored, so that every
+    # tile's spine pins face the crossbar near the die centre.
+    set placements [list \
+        u_tile0 $west_tile_x $north_tile_y R0 \
+        u_tile1 $east_tile_x $north_tile_y MY \
+        u_tile2 $west_tile_x $south_tile_y MX \
+        u_tile3 $east_tile_x $south_tile_y R180 \
+        u_xbar  $xbar_x      $xbar_y       R0]
+    foreach {name x y orientation} $placements {
+        place_at [$block findInst $name] $x $y $orientation
+    }
+
+    # The queue macros stand against the west edge above the control
+    # pins, mirrored so that their pins face the update engine's logic.
+    set queue_data [lindex [macros_of fakeram_256x128] 0]
+    set queue_command [lindex [macros_of fakeram7_256x32] 0]
+    lassign [macro_size $queue_data] data_width data_height
+    place_at $queue_data $halo [snap [expr {$margin + 12.0}] 0.048] MY
+    place_at $queue_command $halo [snap [expr {$margin + 12.0 + $data_height + 2 * $halo + 2.0}] 0.048] MY
+}
+
 # ==========================================================================
 # Rows and taps
 # ==========================================================================
@@ -146,12 +210,34 @@ tapcell -distance 25 \
     -halo_width_x $halo \
     -halo_width_y $halo
 
+if {$level eq "bressay_ste"} {
+    # Rows in the gaps between the tiles stop 6 um short of the crossbar,
+    # where its supply grid leaves their rails no room for vias.
+    set xbar_box [[$block findInst u_xbar] getBBox]
+    set reach [expr {round(6.0 * $units)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box dx] < 3 * $units && [$box yMax] > [$xbar_box yMin] - $reach && [$box yMin] < [$xbar_box yMax] + $reach} {
+            foreach inst [$block getInsts] {
+                set cell [$inst getBBox]
+                if {![[$inst getMaster] isBlock] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+                        && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            odb::dbRow_destroy $row
+        }
+    }
+}
+
 # ==========================================================================
 # Pins
 # ==========================================================================
 
+# Pins are as wide as the layer's minimum and long enough for its minimum
+# area. M5 runs north and south, M4 and M6 east and west.
 proc pin {name layer x y} {
-    set size [expr {$layer eq "M6" ? {0.032 0.096} : {0.024 0.096}}]
+    set size [dict get {M4 {0.096 0.024} M5 {0.024 0.096} M6 {0.096 0.032}} $layer]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
@@ -164,8 +250,7 @@ switch $level {
         }
     }
     ste_xbar {
-        set tile_width [outline_width [expr {8 * 16.72 + 4 * 11.9}]]
-        set gap [tile_gap $tile_width $width 6.0]
+        set gap [tile_gap $width 6.0]
         set centre [expr {$width / 2}]
 
         # Bank pins mirror the tiles' spine pins across each channel.
@@ -205,13 +290,59 @@ switch $level {
             }
         }
 
-        # Idle flag, reset and scan enter below the last ingress lane.
-        set y 0.492
+        # Idle flag, reset and scan come from the west column and enter on
+        # the south edge near the west corner.
+        set x 1.164
         foreach name {lane_idle_i rst_n scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
-            pin $name M4 0 $y
-            set y [expr {$y + 0.192}]
+            pin $name M5 $x 0
+            set x [expr {$x + 0.192}]
         }
     }
+}
+
+if {$level eq "bressay_ste"} {
+    # Lookup ports in pipeline order from north to south, ingress on the
+    # west edge and egress on the east, beside the north tiles' lower half.
+    # Requests use M4 and responses M6.
+    foreach {side x} [list ing 0 egr $width] {
+        set top [expr {$north_tile_y + 48.0}]
+        for {set pipeline 0} {$pipeline < 4} {incr pipeline} {
+            for {set bit 0} {$bit < 56} {incr bit} {
+                pin "${side}_req_$pipeline\[$bit\]" M4 $x [expr {[snap [expr {$top - $bit * 0.096}] 0.048] + 0.012}]
+            }
+            for {set bit 0} {$bit < 68} {incr bit} {
+                pin "${side}_rsp_$pipeline\[$bit\]" M6 $x [expr {[snap [expr {$top - $bit * 0.064}] 0.064] + 0.016}]
+            }
+            set top [expr {$top - 6.0}]
+        }
+        if {$side eq "ing"} {
+            pin idle_slot M4 0 [expr {[snap [expr {$top - 2.0}] 0.048] + 0.012}]
+            pin active_version M4 0 [expr {[snap [expr {$top - 2.4}] 0.048] + 0.012}]
+        }
+    }
+
+    # Control port, resets and scan on the south edge from the west corner.
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match s_axi_* $name]} {
+            lappend names $name
+        }
+    }
+    set names [lsort -dictionary $names]
+    lappend names ctl_clk rst_n ctl_rst_n scan_en
+    for {set bit 0} {$bit < 12} {incr bit} {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    set x [expr {2.0 + 0.012}]
+    foreach name $names {
+        pin $name M5 $x 0
+        set x [expr {$x + 0.192}]
+    }
+
+    # The clock enters at the die centre, below the gap between the south
+    # tiles, where the trunk rises to the spine.
+    pin clk M5 [expr {[snap [expr {$centre - 0.012}] 0.048] + 0.012}] 0
 }
 
 save_stage 2_floorplan

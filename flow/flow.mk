@@ -8,6 +8,8 @@ BUILD_ROOT  := build
 KIT_DIR     := $(BUILD_ROOT)/kit
 KIT_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Every level reads all of the RTL, package first, and elaborates from its
+# own top module.
 RTL_FILES := rtl/ste_pkg.sv $(sort $(filter-out rtl/ste_pkg.sv,$(wildcard rtl/*.sv)))
 FLOW_SETUP := flow/setup.tcl flow/plan.tcl flow/scan.tcl
 
@@ -49,12 +51,12 @@ endef
 
 define run_stage
 	@mkdir -p $(BUILD_ROOT)/$(1)/reports $(BUILD_ROOT)/$(1)/logs
-	@echo "$(1): $(2)"
+	@echo "$(1): $(2) $(3)"
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD_ROOT)/$(1) BUILD_ROOT=$(BUILD_ROOT) KIT_DIR=$(KIT_DIR) \
-	  THREADS=$(THREADS_$(1)) BLOCKS="$(BLOCKS_$(1))" \
+	  THREADS=$(THREADS_$(1)) BLOCKS="$(BLOCKS_$(1))" $(3) \
 	  openroad -no_splash -no_init -threads $(THREADS_$(1)) -exit flow/$(2).tcl \
-	  > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
-	  || (tail -25 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1)
+	  > $(BUILD_ROOT)/$(1)/logs/$(2)$(subst MODEL_CORNER=,_,$(3)).log 2>&1 \
+	  || (tail -25 $(BUILD_ROOT)/$(1)/logs/$(2)$(subst MODEL_CORNER=,_,$(3)).log; exit 1)
 endef
 
 define level_rules
@@ -92,9 +94,10 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/4_gpl.odb
 	$$(call run_stage,$(1),place)
 
 $$($(1)_DIR)/abstract.hash: $$($(1)_DIR)/5_place.odb FORCE
-	$$(call content_hash,flow/abstract.tcl $(FLOW_SETUP) constraints/$(1).abstract.sdc $$($(1)_SDC) $$($(1)_DIR)/5_place.odb)
+	$$(call content_hash,flow/abstract.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/5_place.odb)
 $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_ss.lib $$($(1)_DIR)/$(1)_ff.lib &: $$($(1)_DIR)/abstract.hash $$($(1)_DIR)/5_place.odb
-	$$(call run_stage,$(1),abstract)
+	$$(call run_stage,$(1),abstract,MODEL_CORNER=ss)
+	$$(call run_stage,$(1),abstract,MODEL_CORNER=ff)
 
 $(1).synth:     $$($(1)_DIR)/synth.v
 $(1).floorplan: $$($(1)_DIR)/2_floorplan.odb

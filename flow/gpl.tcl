@@ -23,6 +23,47 @@ if {$level eq "bressay_ste"} {
 # Checks
 # ==========================================================================
 
+# Every endpoint and port must be constrained.
+if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock]} {
+    utl::error FLW 30 "Unconstrained endpoints or ports, listed above."
+}
+
+# Every macro must be fixed inside the core, on the manufacturing grid, and
+# clear of every other macro.
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set illegal {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "[$inst getName] outside the core"
+    }
+    if {$x % $grid || $y % $grid} {
+        lappend illegal "[$inst getName] off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend illegal "[$inst getName] not fixed"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend illegal "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+if {[llength $illegal]} {
+    utl::error FLW 31 "Illegal macros: [join $illegal {, }]"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max > $out/reports/gpl_slack.txt
 report_tns >> $out/reports/gpl_slack.txt

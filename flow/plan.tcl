@@ -60,11 +60,12 @@ proc tile_outer_pins {} {
     return $pins
 }
 
-# Gap between the west and east tiles. The tiles' M5 pins and the
-# crossbar's, centred on the gap, are then all on the top's tracks.
-proc tile_gap {tile_width xbar_width minimum} {
+# Gap between the west and east tiles. Tile widths leave 0.024 um over the
+# M5 pitch, so the tiles' M5 pins and the crossbar's, centred on the gap,
+# are all on the top's tracks when this holds.
+proc tile_gap {xbar_width minimum} {
     set gap 0.024
-    while {$gap < $minimum || ![on_pitch [expr {$tile_width + $gap / 2 - $xbar_width / 2}] 0.048]} {
+    while {$gap < $minimum || ![on_pitch [expr {0.024 + $gap / 2 - $xbar_width / 2}] 0.048]} {
         set gap [expr {$gap + 0.048}]
     }
     return $gap

@@ -28,10 +28,10 @@ proc read_physical_views {} {
 
 # Setup is judged at SS and hold at FF. The SRAMs have one typical view,
 # which serves both corners under the derate in the constraints.
-proc read_timing_views {} {
+proc read_timing_views {{corners {ss ff}}} {
     global kit blocks
-    define_corners ss ff
-    foreach corner {ss ff} {
+    define_corners {*}$corners
+    foreach corner $corners {
         set tag [string toupper $corner]
         foreach family {AO INVBUF OA SEQ SIMPLE} {
             foreach vt {RVT LVT SLVT} {
@@ -85,9 +85,9 @@ proc set_flow_cells {} {
     set_wire_rc -clock -layer M5
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {ss ff}}} {
     global out
-    read_timing_views
+    read_timing_views $corners
     read_db $out/$stage.odb
     read_flow_constraints
     set_flow_cells

@@ -23,11 +23,24 @@ foreach macro {fakeram_256x128 fakeram7_256x32} {
     read_liberty -lib $kit/$macro.lib
 }
 
+# Hardened partitions are kept as black boxes with their ports alone.
 set slang_options [list --top $level]
 foreach block $blocks {
     lappend slang_options --blackboxed-module $block
 }
 read_slang {*}$slang_options {*}$rtl_files
+
+# The black-box import gives each block instance its generate variables as
+# parameters, which the layout tools' netlist reader refuses.
+foreach block $blocks {
+    tee -q -o $out/blackbox_cells.il dump t:$block
+    set dump [open $out/blackbox_cells.il]
+    set text [read $dump]
+    close $dump
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $text] {
+        setparam -unset $name t:$block
+    }
+}
 hierarchy -check -top $level
 
 # ==========================================================================

@@ -1,0 +1,32 @@
+# ==========================================================================
+# abstract.tcl  abstract and timing model of a placed partition
+# ==========================================================================
+
+# One corner is loaded in each session. With both loaded, the fast model
+# takes the slow clock-to-output and hides hold misses at the top.
+set corner $::env(MODEL_CORNER)
+set ::timing_model 1
+
+source flow/setup.tcl
+load_stage 5_place $corner
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# The top joins the supply on the M6 straps alone, so the rail ends on M1
+# and M2 at the outline stay out of the abstract.
+set tech [ord::get_db_tech]
+foreach net {VDD VSS} {
+    foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] < 6} {
+                odb::dbBPin_destroy $bpin
+                break
+            }
+        }
+    }
+}
+
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
