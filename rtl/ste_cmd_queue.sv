@@ -48,10 +48,12 @@ module ste_cmd_queue
   logic       acknowledge_q;
   logic       refused_q;
   logic [8:0] count_q;
+  logic [8:0] count_up;
+  logic [8:0] count_down;
 
   assign push_opcode  = push_command_i[2:0];
   assign push_is_read = push_opcode == ENTRY_READ || push_opcode == ACTION_READ;
-  assign push_pending = push_request_i & !acknowledge_q & rst_n;
+  assign push_pending = push_request_i & !acknowledge_q;
   assign push_refused = count_q[8] | (push_is_read & read_refused_i);
 
   // A head fetch owns the macros for its cycle, and the push answers one
@@ -168,8 +170,16 @@ module ste_cmd_queue
       else if (pop_i)
         head_valid_q <= 1'b0;
 
-      count_q <= count_q + 9'(push_write) - 9'(pop_i);
+      // The late push and pop strobes only choose between sums formed
+      // ahead of them.
+      if (push_write && !pop_i)
+        count_q <= count_up;
+      else if (pop_i && !push_write)
+        count_q <= count_down;
     end
+
+  assign count_up   = count_q + 9'd1;
+  assign count_down = count_q - 9'd1;
 
   // ========================================================================
   // Head buffer

@@ -216,6 +216,7 @@ module ste_update_engine
 
   logic [2:0]  commit_wait_q;
   logic [19:0] retire_count_q;
+  logic        retire_running_q;
   logic        collector_busy_q;
   logic        hold_macro;
   logic        hold_commit;
@@ -225,7 +226,7 @@ module ste_update_engine
   assign hold_macro  = head_uses_action & owed_now_valid_q & (owed_now_macro_q == head_macro);
   assign hold_commit = head_commit & owed_next_valid_q;
   assign hold_read   = head_read & collector_busy_q;
-  assign hold_retire = (commit_wait_q != 3'd0) | (retire_count_q != 20'd0);
+  assign hold_retire = (commit_wait_q != 3'd0) | retire_running_q;
 
   assign issue = idle_i & head_valid & beats_done & !hold_macro & !hold_commit & !hold_read & !hold_retire;
 
@@ -245,7 +246,6 @@ module ste_update_engine
   always_ff @(posedge clk)
     if (reset) begin
       commit_wait_q   <= '0;
-      retire_count_q  <= retire_cycles_i;
       commit_retire_q <= 1'b0;
     end else begin
       if (issue && head_commit)
@@ -254,14 +254,20 @@ module ste_update_engine
         commit_wait_q <= commit_wait_q - 3'd1;
 
       if (commit_load)
-        retire_count_q <= retire_cycles_i;
-      else if (retire_count_q != 20'd0)
-        retire_count_q <= retire_count_q - 20'd1;
-
-      if (commit_load)
         commit_retire_q <= 1'b1;
-      else if (retire_count_q == 20'd0)
+      else if (!retire_running_q)
         commit_retire_q <= 1'b0;
+    end
+
+  // The running flag stands for a count other than 0, so the decrement
+  // does not wait for a 20-bit zero test in the same cycle.
+  always_ff @(posedge clk)
+    if (reset || commit_load) begin
+      retire_count_q   <= retire_cycles_i;
+      retire_running_q <= retire_cycles_i != 20'd0;
+    end else if (retire_running_q) begin
+      retire_count_q   <= retire_count_q - 20'd1;
+      retire_running_q <= retire_count_q != 20'd1;
     end
 
   // Only a reset of both domains at once clears the version, so a reset of
@@ -375,9 +381,11 @@ module ste_update_engine
   logic [8:0] commits_queued_q;
   logic [3:0] flight_timer_q;
   logic       push_commit;
+  logic       issue_commit;
   logic       idle_request_hold_q;
 
-  assign push_commit = push_accepted & (push_command_i[2:0] == COMMIT);
+  assign push_commit  = push_accepted & (push_command_i[2:0] == COMMIT);
+  assign issue_commit = issue & head_commit;
 
   // Every issue and every idle cycle with a write-back restarts the timer,
   // which outlasts the last macro access of that idle cycle.
@@ -386,7 +394,10 @@ module ste_update_engine
       commits_queued_q <= '0;
       flight_timer_q   <= '0;
     end else begin
-      commits_queued_q <= commits_queued_q + 9'(push_commit) - 9'(issue & head_commit);
+      if (push_commit && !issue_commit)
+        commits_queued_q <= commits_queued_q + 9'd1;
+      else if (issue_commit && !push_commit)
+        commits_queued_q <= commits_queued_q - 9'd1;
 
       if (issue || (idle_i && owed_now_valid_q))
         flight_timer_q <= 4'd8;
