@@ -109,10 +109,10 @@ module ste_update_engine
   // Data beats
   // ========================================================================
 
-  // A tile reads the beats of its last command until the eighth edge after
-  // the idle register showed that command's idle cycle. The timer is loaded
-  // with the header, one edge after the idle register, so a beat to that
-  // tile leaves on the ninth edge at the earliest.
+  // A tile holds its last command and reads its beats until the eighth edge
+  // after the idle register showed that command's idle cycle. The timer is
+  // loaded with the header, one edge after the idle register, so the next
+  // beat or header to that tile leaves on the ninth edge at the earliest.
   logic [3:0] beat_count_q;
   logic [2:0] tile_timer_q [4];
   logic       beats_done;
@@ -218,17 +218,19 @@ module ste_update_engine
   logic [19:0] retire_count_q;
   logic        retire_running_q;
   logic        collector_busy_q;
+  logic        hold_tile;
   logic        hold_macro;
   logic        hold_commit;
   logic        hold_read;
   logic        hold_retire;
 
+  assign hold_tile   = !head_commit & !tile_quiet;
   assign hold_macro  = head_uses_action & owed_now_valid_q & (owed_now_macro_q == head_macro);
   assign hold_commit = head_commit & owed_next_valid_q;
   assign hold_read   = head_read & collector_busy_q;
   assign hold_retire = (commit_wait_q != 3'd0) | retire_running_q;
 
-  assign issue = idle_i & head_valid & beats_done & !hold_macro & !hold_commit & !hold_read & !hold_retire;
+  assign issue = idle_i & head_valid & beats_done & !hold_tile & !hold_macro & !hold_commit & !hold_read & !hold_retire;
 
   // ========================================================================
   // Commit and retire hold
