@@ -326,8 +326,8 @@ writing 0 has no effect.
    24:16    QUEUE_COUNT     RO     Commands in the staging queue, 0 to 256
    =======  ==============  =====  ===========================================
 
-STATUS is read from registers in the ctl_clk domain that follow the clk
-domain with at most 4 ctl_clk cycles of delay.
+STATUS fields that follow the clk domain are read from its registers
+directly, with no added delay.
 
 6. Table commands
 =================
@@ -464,8 +464,9 @@ A request sampled from the 5th clk rising edge after ``rst_n`` rises is
 answered; until the first idle cycle it gets the not-looked-up code. A
 request sampled in the 12 cycles before ``rst_n`` falls, while it is low,
 or in the first 4 edges after it rises, gets either its correct response
-or an all-zero slot. While ``ctl_rst_n`` is low the AXI slave asserts none
-of its ready or valid outputs.
+or an all-zero slot. From the third ctl_clk edge after ``ctl_rst_n`` falls
+until it rises, the AXI slave asserts none of its ready or valid outputs. A
+transfer that completes before that edge is carried out.
 
 7.2 A reset of one domain
 -------------------------
@@ -488,8 +489,9 @@ The table below gives what each reset does alone.
    AXI transfer          Completes; a push gets SLVERR       Abandoned, no response
    ====================  ==================================  ==========================
 
-active_version is reset to 0 only when both resets are asserted together
-for at least 8 ctl_clk cycles, as at power-up. A reset of either domain alone never changes the version that
+active_version is reset to 0 only at a clk edge at which both domains are
+held in reset, as at power-up. Both resets held low together for their
+minimum lengths always reach such an edge. A reset of either domain alone never changes the version that
 packets are stamped with, so software reads it back from STATUS before it
 stages changes.
 

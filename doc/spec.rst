@@ -160,7 +160,7 @@ captures at the entry macro on edge t + 4, and an action command at the
 action macro on edge t + 6, both qualified by the idle flag of that stage.
 
 The tile uses the data beats of a command until edge t + 8, so the engine
-sends no data beat to that tile before edge t + 9.
+sends no data beat and no header to that tile before edge t + 9.
 
 An ACTION_WRITE reads the action word on edge t + 6 and registers the word,
 merged with the new half, in a write-back register on edge t + 7. It writes
