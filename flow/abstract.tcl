@@ -14,15 +14,22 @@ set_clock_latency -source 0 [all_clocks]
 
 # The top joins the supply on the M6 straps alone, so the rail ends on M1
 # and M2 at the outline stay out of the abstract.
-set tech [ord::get_db_tech]
 foreach net {VDD VSS} {
-    foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+    set bterm [[ord::get_db_block] findBTerm $net]
+    foreach bpin [$bterm getBPins] {
+        set kept {}
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] < 6} {
-                odb::dbBPin_destroy $bpin
-                break
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] >= 6} {
+                lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $kept {
+            odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus FIRM
     }
 }
 

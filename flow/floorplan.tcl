@@ -211,13 +211,11 @@ tapcell -distance 25 \
     -halo_width_y $halo
 
 if {$level eq "bressay_ste"} {
-    # Rows in the gaps between the tiles stop 6 um short of the crossbar,
-    # where its supply grid leaves their rails no room for vias.
-    set xbar_box [[$block findInst u_xbar] getBBox]
-    set reach [expr {round(6.0 * $units)}]
+    # The gaps between the tiles keep no rows. Their 2 um slivers hold few
+    # cells, and the supply grid could not reach their rails.
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box dx] < 3 * $units && [$box yMax] > [$xbar_box yMin] - $reach && [$box yMin] < [$xbar_box yMax] + $reach} {
+        if {[$box dx] < 3 * $units} {
             foreach inst [$block getInsts] {
                 set cell [$inst getBBox]
                 if {![[$inst getMaster] isBlock] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]

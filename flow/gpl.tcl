@@ -6,27 +6,9 @@ source flow/setup.tcl
 source flow/scan.tcl
 load_stage 3_pdn
 
-set density [dict get {ste_tile 0.62 ste_xbar 0.60 bressay_ste 0.60} $level]
-global_placement -density $density -skip_io -timing_driven
-
 # ==========================================================================
-# Scan chains
+# Macros
 # ==========================================================================
-
-if {$level eq "bressay_ste"} {
-    stitch_scan_chains {10 clk 11 ctl_clk}
-} else {
-    stitch_scan_chains {0 clk 1 clk}
-}
-
-# ==========================================================================
-# Checks
-# ==========================================================================
-
-# Every endpoint and port must be constrained.
-if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock]} {
-    utl::error FLW 30 "Unconstrained endpoints or ports, listed above."
-}
 
 # Every macro must be fixed inside the core, on the manufacturing grid, and
 # clear of every other macro.
@@ -62,6 +44,65 @@ foreach inst $macros {
 }
 if {[llength $illegal]} {
     utl::error FLW 31 "Illegal macros: [join $illegal {, }]"
+}
+
+# ==========================================================================
+# Global placement
+# ==========================================================================
+
+set density [dict get {ste_tile 0.62 ste_xbar 0.60 bressay_ste 0.60} $level]
+global_placement -density $density -skip_io -timing_driven
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+
+if {$level eq "bressay_ste"} {
+    stitch_scan_chains {10 clk 11 ctl_clk}
+} else {
+    stitch_scan_chains {0 clk 1 clk}
+}
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# Every endpoint and port must be constrained. An output that a tie cell
+# drives, such as a response bit that is always 0, has no path to time.
+proc tied_off {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set unconstrained {}
+foreach problem [sta::check_timing_cmd 1 1 0 1 1 0 0] {
+    foreach name [lrange $problem 1 end] {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || ![tied_off [$port getNet]]} {
+            lappend unconstrained $name
+        }
+    }
+}
+if {[llength $unconstrained]} {
+    utl::error FLW 30 "Unconstrained endpoints or ports: [join [lrange $unconstrained 0 19] {, }]"
 }
 
 estimate_parasitics -placement

@@ -36,12 +36,12 @@ if {$level ne "bressay_ste"} {
 # Top
 # ==========================================================================
 
-# The top's own rows get rails on M1 and M2, stacked up to straps on M7
-# and M8 that cover the whole die. The partitions' M6 supply pins and the
-# queue macros' M4 pins join the M7 straps.
+# The top's own rows get rails on M1 and M2 and straps on M5 and M6 like a
+# partition, and straps on M7 and M8 over the whole die. The partitions'
+# M6 pins and the queue macros' M4 pins join the M7 straps.
 if {$level eq "bressay_ste"} {
-    # One M7 pair runs up the gap between the tiles, whose narrow rows no
-    # other strap reaches.
+    # One M7 pair runs over the gap between the tiles, where the clock
+    # trunk rises.
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set west [[$block findInst u_tile0] getBBox]
@@ -52,19 +52,21 @@ if {$level eq "bressay_ste"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M8
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $strap_offset
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
     add_pdn_connect -grid core -layers {M1 M2}
-    add_pdn_connect -grid core -layers {M2 M7}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
     add_pdn_connect -grid core -layers {M7 M8}
 
-    # The partitions' grid repeats the M7 and M8 straps over them. pdngen's
-    # default vias between M6 and M7 break the cut spacing rule.
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ste_tile ste_xbar} -halo {0 0 0 0}
-    add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $strap_offset
-    add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+    # pdngen's default vias between M6 and M7 break the cut spacing rule.
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+    # The M7 straps cross the partitions and join their M6 supply pins.
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ste_tile ste_xbar} -halo {0 0 0 0} -grid_over_boundary
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-    add_pdn_connect -grid partitions -layers {M7 M8}
 
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo {2 2 2 2}
     add_pdn_connect -grid sram -layers {M4 M7}

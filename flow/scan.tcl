@@ -103,6 +103,7 @@ proc keep_synchronizer_off_ends {chain} {
 }
 
 # The RTL ties every scan output low, through a buffer that insbuf added.
+# The tie goes too once nothing else reads it.
 proc remove_tie_driver {out_net} {
     foreach iterm [$out_net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -116,11 +117,18 @@ proc remove_tie_driver {out_net} {
             }
         }
         odb::dbInst_destroy $inst
-        if {$input_net ne "" && $input_net ne "NULL"} {
-            remove_tie_driver $input_net
-            if {[llength [$input_net getITerms]] == 0 && [llength [$input_net getBTerms]] == 0} {
-                odb::dbNet_destroy $input_net
+        if {$input_net eq "" || $input_net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach other [$input_net getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
             }
+        }
+        if {$loads == 0 && [llength [$input_net getBTerms]] == 0} {
+            remove_tie_driver $input_net
+            odb::dbNet_destroy $input_net
         }
     }
 }

@@ -72,6 +72,12 @@ proc read_flow_constraints {} {
     global level
     read_constraints constraints/$level.func.sdc
     unset_case_analysis [get_ports scan_en]
+
+    # scan_en changes only between shift and capture, at the 10 ns shift
+    # period, so its setup is timed over ten functional periods and its
+    # hold as usual.
+    set_multicycle_path -setup 10 -end -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -end -from [get_ports scan_en]
 }
 
 # ==========================================================================

@@ -1,0 +1,11 @@
+level,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,cell_area_um2,cells,run
+ste_tile,place,-327.1,-5147.5,-8.5,-,-,1804.4,11388,ste_tile_scan_sizing
+ste_tile,place,-39.8,-2916.5,-8.7,-,-,1752.6,10542,ste_tile_scan_sizing
+ste_tile,place,+11.5,0,-8.7,-,-,1743.1,10492,ste_tile_scan_enable
+ste_xbar,place,+9.4,0,+12.8,-,-,1870.4,12850,ste_xbar_place
+bressay_ste,pdn,-,-,-,-,-,-,-,bressay_ste_pdn
+bressay_ste,place,-277.0,-1332.8,-48.1,-,-,1519.4,9494,bressay_ste_place
+bressay_ste,place,+14.8,0,-8854.9,-,-,1555.8,9842,bressay_ste_place
+ste_tile,place,+12.2,0,-8.6,-,-,1754.7,10526,bressay_ste_place
+ste_xbar,place,+11.1,0,+2.4,-,-,1754.6,12168,bressay_ste_place
+bressay_ste,place,+5.0,0,-45.0,-,-,1547.3,9767,bressay_ste_place
