@@ -66,6 +66,10 @@ module bressay_ste_tb;
 
   localparam int UNKNOWN = -1;
 
+  localparam int POWER_CORE_FIRST    = 0;
+  localparam int POWER_CONTROL_FIRST = 1;
+  localparam int POWER_MINIMUM       = 2;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -211,7 +215,7 @@ module bressay_ste_tb;
   endfunction
 
   // ==========================================================================
-  // Reference: bucket hash and SEC-DED code
+  // Bucket hash and SEC-DED code
   // ==========================================================================
 
   logic [5:0]  column [57];
@@ -245,7 +249,8 @@ module bressay_ste_tb;
     return {^body, body};
   endfunction
 
-  // 0 clean, 1 single error corrected, 2 double error
+  // Returns 0 for a clean word, 1 for a corrected single error and 2 for a
+  // double error.
   function automatic int decode_word(logic [63:0] word, output logic [56:0] data);
     logic [5:0] syndrome;
     syndrome = word[62:57] ^ check_bits(word[56:0]);
@@ -329,7 +334,7 @@ module bressay_ste_tb;
     mark_dirty(bank, bucket);
   endfunction
 
-  // Drop the newest states of a bucket that the design never carried out
+  // states never carried out
   function automatic void drop_states_from(int bank, int bucket, int order);
     while (history[bank][bucket].size() > 1 && history[bank][bucket][$].order >= order)
       void'(history[bank][bucket].pop_back());
@@ -341,7 +346,7 @@ module bressay_ste_tb;
     foreach (dirty[i]) drop_states_from(dirty[i] / BUCKETS, dirty[i] % BUCKETS, order);
   endfunction
 
-  // Every pushed command is in its macro
+  // every push landed
   function automatic void settle_all();
     int keep [$];
     int bank;
@@ -358,7 +363,7 @@ module bressay_ste_tb;
     dirty = keep;
   endfunction
 
-  // Every command pushed before the given order is in its macro
+  // pushes before a COMMIT landed
   function automatic void settle_before(int order);
     int keep [$];
     int bank;
@@ -436,12 +441,12 @@ module bressay_ste_tb;
   logic [47:0] focus_probes [TABLES][$];
   int          focus_percent = 0;
 
-  // single request for the latency figure
+  // latency request
   bit          shot_armed  = 0;
   int          shot_lane   = 0;
   int          shot_edge   = -1;
 
-  // retire and issue timing probe: bank 0, pipeline 0, slot 0
+  // watched key
   logic [63:0] watch_action   = '0;
   int          watch_bucket   = 0;
   bit          watch_prepared = 0;
@@ -452,7 +457,7 @@ module bressay_ste_tb;
   int          watch_edges [$];
   logic [67:0] watch_responses [$];
 
-  // packets looked up in ingress and later in egress
+  // ingress and egress packets
   bit          packets_on      = 0;
   int          ingress_lane    = 1;
   int          ingress_slot    = 0;
@@ -501,10 +506,8 @@ module bressay_ste_tb;
   int slot_state        = SLOT_UNKNOWN;
   int slot_counter      = 0;
   bit core_low          = 1;
-  int core_fall_edge    = 0;
   int core_rise_edge    = -100;
-  bit control_low       = 1;
-  int control_fall_edge = 0;
+  int control_quiet_edge = 5;
   int control_rise_edge = -100;
 
   int lookups_checked  = 0;
@@ -526,7 +529,6 @@ module bressay_ste_tb;
   int   pending_commits   [$];
   int   flip_edges        [$];
   logic av_history        [64];
-  int   av_change_edge    = 0;
 
   // ==========================================================================
   // Command model state
@@ -553,7 +555,7 @@ module bressay_ste_tb;
   int           idle_request_model  = 0;
   int           sticky_change_edge [3] = '{default: 0};
 
-  // push in flight on the AXI port, applied when the transfer is accepted
+  // push on the AXI port
   bit           push_waiting        = 0;
   bit           push_apply          = 0;
   bit           push_applied        = 0;
@@ -571,7 +573,7 @@ module bressay_ste_tb;
   event         tick;
 
   // ==========================================================================
-  // Lane step: every falling clk edge
+  // Lane step
   // ==========================================================================
 
   always @(negedge clk) begin
@@ -616,11 +618,9 @@ module bressay_ste_tb;
         av_reset_pending = 0;
         pending_commits.delete();
         if (value !== 1'b0) fail("active_version is not 0 after both resets");
-        if (av_model !== 1'b0) av_change_edge = e;
         av_model = 1'b0;
       end else if (value !== av_model) begin
         av_model = value;
-        av_change_edge = e;
       end
       return;
     end
@@ -632,7 +632,6 @@ module bressay_ste_tb;
         flip_edges.push_back(e);
       end
       av_model = value;
-      av_change_edge = e;
     end
   endfunction
 
@@ -930,7 +929,7 @@ module bressay_ste_tb;
   function automatic void axi_monitor();
     bit quiet;
     quiet = !ctl_rst_n || edge_count <= control_rise_edge + 2;
-    if (!ctl_rst_n && edge_count >= control_fall_edge + 8) begin
+    if (!ctl_rst_n && edge_count >= control_quiet_edge) begin
       if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
         fail("the AXI slave drives a ready or valid while ctl_rst_n is low");
     end
@@ -965,8 +964,8 @@ module bressay_ste_tb;
     do @(tick); while (ctl_clk !== 1'b0);
   endtask
 
-  // The simulator copies a task body into every call site, so each AXI channel
-  // is driven by one server process and the tasks below only hand over to it.
+  // Each AXI channel is driven by one server process, and the tasks below only
+  // hand over to it, because the simulator copies a task body into every call site.
   logic [11:0] write_request_address = '0;
   logic [31:0] write_request_data    = '0;
   logic [3:0]  write_request_strobe  = '0;
@@ -1214,7 +1213,7 @@ module bressay_ste_tb;
 
   function automatic void check_sticky(logic [31:0] status, int start, int position, int index, int model, string name);
     if (model == UNKNOWN) return;
-    if (start < sticky_change_edge[index] + 12) return;
+    if (start < sticky_change_edge[index] + 6) return;
     if (int'(status[position]) != model) fail($sformatf("STATUS.%s reads %0d, expected %0d", name, status[position], model));
   endfunction
 
@@ -1246,7 +1245,7 @@ module bressay_ste_tb;
     return av_model ? 2'b10 : 2'b01;
   endfunction
 
-  // Model of a command that the design has taken into its queue
+  // accepted command
   function automatic void apply_push(logic [31:0] command, logic [127:0] stored);
     logic [2:0]    opcode;
     int            bank;
@@ -1422,7 +1421,6 @@ module bressay_ste_tb;
   function automatic void assert_core_reset();
     rst_n = 1'b0;
     core_low = 1;
-    core_fall_edge = edge_count;
     for (int e = edge_count - (LATENCY - 2); e <= edge_count + 1; e++)
       for (int lane = 0; lane < LANES; lane++)
         if (ring[e % RING][lane].sampled == e) ring[e % RING][lane].allow_zero = 1;
@@ -1439,18 +1437,19 @@ module bressay_ste_tb;
     core_low = 0;
     core_rise_edge = edge_count;
     slot_state = SLOT_UNKNOWN;
+    pending_commits.delete();
     if (judge_from == 1 << 30) judge_from = core_rise_edge + 1;
   endfunction
 
+  // The slave must be quiet from the third ctl_clk edge after the fall, and
+  // ctl_clk rises with the odd clk edges.
   function automatic void assert_control_reset();
     ctl_rst_n = 1'b0;
-    control_low = 1;
-    control_fall_edge = edge_count;
+    control_quiet_edge = edge_count + ((edge_count % 2 == 1) ? 2 : 1) + 4;
   endfunction
 
   function automatic void release_control_reset();
     ctl_rst_n = 1'b1;
-    control_low = 0;
     control_rise_edge = edge_count;
     write_outstanding = 0;
     read_outstanding = 0;
@@ -1484,8 +1483,8 @@ module bressay_ste_tb;
     return choices[random_below(choices.size())];
   endfunction
 
-  // The watched key is looked up right after every idle cycle, so the first
-  // changed answer names the idle cycle that carried the write
+  // The watched key is looked up in the first cycle after each idle cycle, and
+  // its first changed answer therefore names the idle cycle that carried the write.
   function automatic int watched_issue_edge(logic hit, logic [63:0] action);
     for (int i = 0; i < watch_edges.size(); i++)
       if (watch_responses[i][64] == hit && (!hit || watch_responses[i][63:0] == action)) return watch_edges[i] - 1;
@@ -1493,11 +1492,11 @@ module bressay_ste_tb;
   endfunction
 
   // ==========================================================================
-  // Software: register access, commands and runs
+  // Software
   // ==========================================================================
 
-  // Class methods are compiled once, where module tasks would be copied into
-  // every call site.
+  // The software runs as class methods because the simulator compiles those once,
+  // where module tasks would be copied into every call site.
   class Software;
 
     // ==========================================================================
@@ -1525,7 +1524,7 @@ module bressay_ste_tb;
       end
     endtask
 
-    // Cross-check against the Python reference model's vectors
+    // Python model vectors
     task automatic check_model_vectors();
       int          file;
       int          count;
@@ -1629,7 +1628,7 @@ module bressay_ste_tb;
       read_register(ADDR_STATUS, status);
       if (status[15:8] != 8'd0 || status[31:25] != 7'd0) fail($sformatf("STATUS reserved bits set: %h", status));
       if (status[24:16] > 9'd256) fail($sformatf("QUEUE_COUNT %0d is over 256", status[24:16]));
-      if (!version_seen(status[BIT_ACTIVE_VERSION], start - 10, edge_count))
+      if (!version_seen(status[BIT_ACTIVE_VERSION], start - 2, edge_count))
         fail($sformatf("STATUS.ACTIVE_VERSION %b does not follow the port", status[BIT_ACTIVE_VERSION]));
       check_sticky(status, start, BIT_CORE_RESET, 0, core_reset_model, "CORE_RESET");
       check_sticky(status, start, BIT_CMD_ERROR, 1, cmd_error_model, "CMD_ERROR");
@@ -1699,8 +1698,8 @@ module bressay_ste_tb;
         fail($sformatf("push of command %h answered %b, expected SLVERR", command, reply));
     endtask
 
-    // A harmless command between two that must not be adjacent: an ACTION_WRITE
-    // to a scratch bucket that no lookup reads, alternating between its macros
+    // Pushes an ACTION_WRITE to a scratch bucket that no lookup reads, between two
+    // commands that must not be adjacent. Consecutive fillers use different macros.
     task automatic push_filler();
       logic [31:0] data [4];
       logic [1:0]  reply;
@@ -1864,7 +1863,7 @@ module bressay_ste_tb;
       for (int m = 0; m < WORDS; m++) push_entry_write(bank, bucket, m, plan_entry[2 * m], plan_entry[2 * m + 1]);
     endtask
 
-    // Whole bucket: actions first, then both entry words
+    // actions, then entry words
     task automatic write_bucket(input int bank, input int bucket);
       in_use[bank][bucket] = 1;
       push_plan_actions(bank, bucket);
@@ -1887,7 +1886,8 @@ module bressay_ste_tb;
             setup_action.push_back(plan_action[w]);
           end
         end
-      // one way of every bucket at a time, so no two adjacent writes share an action word
+      // Actions go one way of every bucket at a time, to keep two writes to one
+      // action word apart.
       for (int n = 0; n < WAYS; n++)
         for (int i = 0; i < setup_place.size(); i++)
           if (setup_entry[i * WAYS + (2 * n) % WAYS + n / 2][56])
@@ -1900,7 +1900,8 @@ module bressay_ste_tb;
       end
     endtask
 
-    // Clears an entry word that holds a live way, so a lost or an extra write shows in lookups
+    // Clears an entry word with a live way, which makes a lost or an extra write
+    // visible to lookups.
     task automatic push_observable_change();
       int            bank;
       int            bucket;
@@ -1941,20 +1942,28 @@ module bressay_ste_tb;
     // Power-up and traffic
     // ==========================================================================
 
-    // Power-up: both resets low from time 0. With ctl_rst_n released first
-    // the run itself releases rst_n.
-    task automatic power_up(input bit control_first);
+    // Both resets are low from time 0. With ctl_rst_n released first, the run
+    // releases rst_n itself.
+    task automatic power_up(input int order);
       wait_cycles(1);
       while (ctl_clk !== 1'b1) @(tick);
-      if (control_first) begin
-        wait_cycles(16);
-        release_control_reset();
-      end else begin
-        wait_cycles(24);
-        release_core_reset();
-        wait_cycles(32);
-        release_control_reset();
-      end
+      case (order)
+        POWER_CONTROL_FIRST: begin
+          wait_cycles(16);
+          release_control_reset();
+        end
+        POWER_MINIMUM: begin
+          wait_cycles(16);
+          release_core_reset();
+          release_control_reset();
+        end
+        default: begin
+          wait_cycles(24);
+          release_core_reset();
+          wait_cycles(32);
+          release_control_reset();
+        end
+      endcase
       wait_cycles(2);
     endtask
 
@@ -1962,6 +1971,10 @@ module bressay_ste_tb;
       valid_percent = percent;
       stamp_version = stamp;
       traffic_on = 1;
+    endtask
+
+    task automatic wait_frame_start();
+      do @(tick); while (idle_slot !== 1'b1);
     endtask
 
     task automatic freeze_engine();
@@ -1973,13 +1986,13 @@ module bressay_ste_tb;
       idle_mode = IDLE_PERIODIC;
     endtask
 
-    // One W1C write, then STATUS until the bit reads 0
-    task automatic clear_core_reset();
+    // one write, then polling
+    task automatic clear_core_reset(input bit must_be_set = 1);
       logic [31:0] status;
       int          reads;
       while (edge_count < core_rise_edge + 24) @(tick);
       read_status(status);
-      if (!status[BIT_CORE_RESET]) fail("CORE_RESET is not set after rst_n");
+      if (must_be_set && !status[BIT_CORE_RESET]) fail("CORE_RESET is not set after rst_n");
       write_register(ADDR_STATUS, 32'h1);
       reads = 0;
       do begin
@@ -2027,7 +2040,7 @@ module bressay_ste_tb;
     endtask
 
     // ==========================================================================
-    // Run: sustained workload
+    // Workload run
     // ==========================================================================
 
     task automatic run_workload();
@@ -2053,7 +2066,7 @@ module bressay_ste_tb;
       $display("FIGURE latency_cycles %0d", latency);
       if (latency != LATENCY) fail($sformatf("latency %0d cycles, the specification's is %0d", latency, LATENCY));
 
-      // steady traffic window of whole frames
+      // steady traffic window
       window = 2048;
       start_traffic(100, 0);
       wait_cycles(LATENCY + 4);
@@ -2066,7 +2079,7 @@ module bressay_ste_tb;
       if (measured_lookups * 1000 / window < 7500)
         fail($sformatf("%0d lookups in %0d cycles is under 7.5 per cycle", measured_lookups, window));
 
-      // idle window: clocks and frames only
+      // idle window
       traffic_on = 0;
       quiet_invalid = 1;
       wait_cycles(LATENCY + 4);
@@ -2077,10 +2090,10 @@ module bressay_ste_tb;
     endtask
 
     // ==========================================================================
-    // Run: updates, COMMIT and retire under traffic
+    // Updates run
     // ==========================================================================
 
-    // Retire hold check from the watched write behind a COMMIT
+    // hold before the watched write
     task automatic check_issue(input string what, input int start, input int hold, input logic hit);
       int issued;
       wait_watch(hit, watch_action, hold + 300);
@@ -2127,7 +2140,7 @@ module bressay_ste_tb;
       program_retire(80);
       start_traffic(100, 1);
 
-      // R9 tables: pipeline 1 reads bank 3 in slot 2, pipeline 6 reads bank 7 in slot 1
+      // R9 tables
       ingress_lane = 1;
       ingress_slot = 2;
       egress_lane = 6;
@@ -2155,7 +2168,7 @@ module bressay_ste_tb;
       push_entry_write(bank_b, bucket_b, 0, make_entry(1'b1, 2'b11, tag_b, egress_key), '0);
       wait_engine_idle();
 
-      // R9: one change across an ingress and an egress table with packets in flight
+      // R9 change with packets
       pair_ingress.push_back(old_a);
       pair_egress.push_back(old_b);
       packets_on = 1;
@@ -2172,7 +2185,7 @@ module bressay_ste_tb;
       pair_egress.push_back(new_b);
       wait_engine_idle();
 
-      // COMMIT with a write queued behind it
+      // write queued behind COMMIT
       freeze_engine();
       arm_watch();
       push_commit();
@@ -2182,7 +2195,7 @@ module bressay_ste_tb;
       check_issue("write behind a COMMIT", flip_edges[$], retire_model, 1'b1);
       wait_commit_done();
 
-      // normalize after the retire hold
+      // normalization after the hold
       push_entry_write(bank_a, bucket_a, 0, '0, make_entry(1'b1, 2'b11, tag_a, ingress_key));
       push_entry_write(bank_b, bucket_b, 0, '0, make_entry(1'b1, 2'b11, tag_b, egress_key));
       wait_engine_idle();
@@ -2192,7 +2205,7 @@ module bressay_ste_tb;
       if (packets_checked < 10) fail($sformatf("only %0d packets were checked", packets_checked));
       note($sformatf("%0d packets checked across the change", packets_checked));
 
-      // RETIRE_CYCLES written during a hold changes only the next hold, and 0 gives none
+      // RETIRE_CYCLES written during a hold
       program_retire(300);
       freeze_engine();
       arm_watch();
@@ -2213,7 +2226,7 @@ module bressay_ste_tb;
       wait_commit_done();
       program_retire(80);
 
-      // adds and deletes under one COMMIT, then normalization
+      // adds and deletes
       for (int round = 0; round < 3; round++) begin
         changed.delete();
         staged.delete();
@@ -2271,7 +2284,8 @@ module bressay_ste_tb;
         wait_engine_idle();
       end
 
-      // COMMIT directly behind an ACTION_WRITE to a way live only in the new version
+      // COMMIT behind an ACTION_WRITE
+      // The ACTION_WRITE goes to a way that only the new version sees.
       new_version = !av_model;
       bank = 5;
       bucket = free_bucket(bank);
@@ -2289,7 +2303,7 @@ module bressay_ste_tb;
       wait_cycles(300);
       focus_percent = 0;
 
-      // ACTION_READ directly after an ACTION_WRITE: old or new word, nothing lost
+      // ACTION_READ after ACTION_WRITE
       bank = 1;
       bucket = free_bucket(bank);
       way = random_below(WAYS);
@@ -2316,7 +2330,7 @@ module bressay_ste_tb;
       push_read(OP_ACTION_READ, bank, bucket, way / 2);
       check_read_back("the ACTION_WRITE before a direct ACTION_READ");
 
-      // two writes to one entry word leave in queue order
+      // two writes, one word
       bank = 6;
       bucket = free_bucket(bank);
       data = make_entry(1'b1, 2'b11, table_tag(6, 0), 48'd0);
@@ -2347,7 +2361,7 @@ module bressay_ste_tb;
     endfunction
 
     // ==========================================================================
-    // Run: register map, malformed commands and a full queue
+    // Register map and queue run
     // ==========================================================================
 
     task automatic register_map();
@@ -2377,7 +2391,7 @@ module bressay_ste_tb;
       write_register(ADDR_RETIRE_CYCLES, 32'd5, EXPECT_SLVERR, 4'b0000);
       expect_register(ADDR_RETIRE_CYCLES, 32'd1024);
 
-      // address bits 1:0 and field widths
+      // unused address bits, widths
       write_register(ADDR_RETIRE_CYCLES + 12'd3, 32'h123);
       expect_register(ADDR_RETIRE_CYCLES + 12'd2, 32'h123);
       write_register(ADDR_RETIRE_CYCLES, 32'hFFFF_FFFF);
@@ -2399,12 +2413,12 @@ module bressay_ste_tb;
         write_register(ADDR_ERR_MASK0 + 12'(4 * i), 32'd0);
       end
 
-      // STATUS writes change only W1C bits
+      // writes to STATUS
       write_register(ADDR_STATUS, 32'h0000_0000);
       write_register(ADDR_STATUS, 32'hFFFF_FFF8);
       expect_status(32'h01FF_007F, 32'h0000_0000, "STATUS after writes to read-only bits");
 
-      // a read and a write at the same time
+      // concurrent read and write
       fork
         write_register(ADDR_ERR_MASK0, 32'hA5A5_5A5A);
         expect_register(ADDR_ID, ID_VALUE);
@@ -2440,7 +2454,7 @@ module bressay_ste_tb;
       add_probes_for_entry(bank, bucket);
       wait_engine_idle();
 
-      // malformed commands while no idle cycle lets a command leave
+      // malformed commands
       freeze_engine();
       malformed = '{
         command_word(3'd0, 0, 0, 0), command_word(3'd6, 0, 0, 0), command_word(3'd7, 1, 2, 3),
@@ -2479,7 +2493,7 @@ module bressay_ste_tb;
       expect_status(32'h01FF_0000, 32'h0000_0000, "queue after malformed commands");
       clear_status(32'h2);
 
-      // a CMD write with partial strobes pushes nothing and changes nothing
+      // CMD with partial strobes
       data[1] = 32'h0;
       data[3] = 32'h0;
       set_command_data(data, 4);
@@ -2487,7 +2501,8 @@ module bressay_ste_tb;
       write_register(ADDR_CMD, command_word(OP_ENTRY_WRITE, bank, 0, bucket), EXPECT_SLVERR, 4'b0000);
       expect_status(32'h01FF_0002, 32'h0000_0000, "after CMD writes with partial strobes");
 
-      // fill the queue: 254 writes to free buckets of bank 6, then two to one word
+      // full queue
+      // The last two of the 256 writes go to one word and show the queue order.
       data = '{default: '0};
       set_command_data(data, 4);
       first_bucket = -1;
@@ -2507,7 +2522,7 @@ module bressay_ste_tb;
       expect_status(32'h01FF_0082, 32'h0100_0082, "push to a full queue");
       clear_status(32'h2);
 
-      // drain with every cycle idle
+      // fast drain
       traffic_on = 0;
       idle_mode = IDLE_ALWAYS;
       wait_engine_idle();
@@ -2521,7 +2536,7 @@ module bressay_ste_tb;
     endtask
 
     // ==========================================================================
-    // Run: ECC errors planted with ERR_MASK
+    // ECC run
     // ==========================================================================
 
     task automatic arm_mask(input logic [127:0] mask);
@@ -2553,7 +2568,7 @@ module bressay_ste_tb;
       end
     endfunction
 
-    // One bucket from the plan, with an error mask per entry word
+    // planned bucket with masks
     task automatic plant_bucket(input int bank, input int bucket, input logic [127:0] mask_low_word,
                                 input logic [127:0] mask_high_word);
       in_use[bank][bucket] = 1;
@@ -2578,21 +2593,21 @@ module bressay_ste_tb;
       focus_percent = 40;
       setup_tables(1);
 
-      // single error in a key bit of way 0
+      // single key-bit error
       bucket = free_bucket(1);
       plan_keys(1, bucket, 3);
       plant_bucket(1, bucket, bits_mask(5, -1), '0);
       push_read(OP_ENTRY_READ, 1, bucket, 0);
       check_read_back("raw word with a single error");
 
-      // check bit and parity bit errors, a corrected valid bit, an empty way with an error
+      // check, parity and valid bits
       bucket = free_bucket(2);
       plan_keys(2, bucket, 3);
       plant_bucket(2, bucket, bits_mask(58, 127), bits_mask(56, 64 + 3));
       push_read(OP_ENTRY_READ, 2, bucket, 1);
       check_read_back("raw word with errors in two ways");
 
-      // double error in way 1, whose key is repeated in way 3
+      // double error, key repeated
       bucket = free_bucket(4);
       plan_keys(4, bucket, 2);
       plan_entry[3] = plan_entry[1];
@@ -2600,23 +2615,23 @@ module bressay_ste_tb;
       push_read(OP_ENTRY_READ, 4, bucket, 0);
       check_read_back("raw word with a double error");
 
-      // double error in way 0 beside a single error in way 2
+      // double beside single error
       bucket = free_bucket(5);
       plan_keys(5, bucket, 4);
       plant_bucket(5, bucket, bits_mask(10, 40), bits_mask(20, -1));
 
-      // two matching ways, one with a corrected error
+      // two matching ways
       bucket = free_bucket(6);
       plan_keys(6, bucket, 4);
       plan_entry[2] = plan_entry[0];
       plant_bucket(6, bucket, '0, bits_mask(20, -1));
 
-      // single errors in all four ways from two masks
+      // single errors in every way
       bucket = free_bucket(7);
       plan_keys(7, bucket, 4);
       plant_bucket(7, bucket, bits_mask(1, 64 + 2), bits_mask(7, 64 + 9));
 
-      // double errors in both ways of one word, the other word clean
+      // double errors in one word
       bucket = free_bucket(3);
       plan_keys(3, bucket, 4);
       plant_bucket(3, bucket, bits_mask(0, 63) | bits_mask(64 + 30, 64 + 31), '0);
@@ -2625,7 +2640,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       wait_cycles(400);
 
-      // ten writes held by a retire hold, then the armed write
+      // armed write behind ten
       program_retire(600);
       push_commit();
       wait_flips();
@@ -2657,7 +2672,7 @@ module bressay_ste_tb;
     endtask
 
     // ==========================================================================
-    // Runs: resets
+    // Reset runs
     // ==========================================================================
 
     task automatic core_reset_pulse(input int length);
@@ -2673,7 +2688,7 @@ module bressay_ste_tb;
       release_control_reset();
     endtask
 
-    // The design kept either the old or the new word, and the model follows it
+    // old or new word
     function automatic void resolve_entry_word(int bank, int bucket, int word, logic [127:0] seen, logic [127:0] old_word,
                                                logic [127:0] new_word, string what);
       bucket_state_t state;
@@ -2724,11 +2739,15 @@ module bressay_ste_tb;
       watchdog_cycles = 40000;
       program_retire(100);
       start_traffic(100, 0);
+      random_key_percent = 5;
       prepare_watch();
       setup_tables(2);
       wait_engine_idle();
+      push_commit();
+      wait_commit_done();
+      if (av_model !== 1'b1) fail("active_version is not 1 after the first COMMIT");
 
-      // mid-traffic and mid-transfer with commands queued
+      // reset with commands queued
       freeze_engine();
       order = push_order + 1;
       for (int n = 0; n < 3; n++) push_observable_change();
@@ -2752,7 +2771,7 @@ module bressay_ste_tb;
       expect_status(32'h0000_0003, 32'h0000_0003, "push refused while CORE_RESET is set");
       clear_status(32'h2);
 
-      // one W1C write, then the first write waits a full retire hold from the release
+      // retire hold after rst_n
       arm_watch();
       clear_core_reset();
       push_watch_hit();
@@ -2760,7 +2779,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       program_retire(48);
 
-      // a push during rst_n is refused, and the transfer completes
+      // push during rst_n
       fork
         core_reset_pulse(16);
         begin
@@ -2771,7 +2790,7 @@ module bressay_ste_tb;
       clear_core_reset();
       clear_status(32'h2);
 
-      // rst_n while an action write-back is owed: the word is old or new, never mixed
+      // owed write-back dropped
       bank = 5;
       bucket = free_bucket(bank);
       way = random_below(WAYS);
@@ -2793,7 +2812,7 @@ module bressay_ste_tb;
       read_back(word);
       resolve_action_word(bank, bucket, way / 2, word, old_word, new_word, "action word after rst_n with a write-back owed");
 
-      // minimum length from random points with frames running through the reset
+      // random reset points
       for (int n = 0; n < 3; n++) begin
         wait_cycles(random_below(24));
         core_reset_pulse(16);
@@ -2801,7 +2820,7 @@ module bressay_ste_tb;
         wait_cycles(40);
       end
 
-      // rst_n during a CMD push: the transfer completes, the word is old or new
+      // reset during a push
       bank = 2;
       bucket = random_known_bucket(bank);
       wait_engine_idle();
@@ -2837,6 +2856,7 @@ module bressay_ste_tb;
       watchdog_cycles = 40000;
       program_retire(48);
       start_traffic(100, 0);
+      random_key_percent = 5;
       prepare_watch();
       setup_tables(2);
       wait_engine_idle();
@@ -2844,7 +2864,7 @@ module bressay_ste_tb;
       wait_commit_done();
       version = av_model;
 
-      // mid-traffic and mid-transfer at the minimum length, then a read at the first edge
+      // reset mid-transfer
       fork
         axi_write(ADDR_ERR_MASK0, 32'h1234_5678, 4'hF, reply, abandoned);
         begin
@@ -2862,7 +2882,7 @@ module bressay_ste_tb;
       for (int i = 0; i < 4; i++) expect_register(ADDR_CMD_DATA0 + 12'(4 * i), 32'd0);
       expect_status(32'h01FF_007F, {25'd0, version, 6'd0}, "STATUS after ctl_rst_n");
 
-      // queued commands stay and issue after the running hold, whose length stays as loaded
+      // queue and hold kept
       program_retire(300);
       freeze_engine();
       arm_watch();
@@ -2882,7 +2902,7 @@ module bressay_ste_tb;
       if (active_version !== version) fail("ctl_rst_n alone changed active_version");
       program_retire(48);
 
-      // the read-back state ends
+      // read-back state ended
       bank = 1;
       bucket = random_known_bucket(bank);
       push_read(OP_ENTRY_READ, bank, bucket, 0);
@@ -2897,7 +2917,7 @@ module bressay_ste_tb;
       check_read_back("read after ctl_rst_n ended the state");
       program_retire(48);
 
-      // during a CMD push: no response, the word is old or new
+      // reset during a push
       bank = 6;
       bucket = random_known_bucket(bank);
       for (int offset = 1; offset < 12; offset += 4) sweep_control_push(bank, bucket, offset);
@@ -2924,6 +2944,7 @@ module bressay_ste_tb;
       data[3] = 32'd0;
       set_command_data(data, 4);
       unresolved[bank][bucket] = 1;
+      wait_frame_start();
       fork
         begin
           wait_drive();
@@ -2942,6 +2963,8 @@ module bressay_ste_tb;
       wait_engine_idle();
       push_read(OP_ENTRY_READ, bank, bucket, 0);
       read_back(word);
+      note($sformatf("ctl_rst_n %0d cycles into a push: %s, word %s", offset, abandoned ? "abandoned" : "answered",
+                     word == new_word ? "written" : "kept"));
       resolve_entry_word(bank, bucket, 0, word, old_word, new_word, $sformatf("ctl_rst_n %0d cycles into a push", offset));
       previous_valid = 0;
     endtask
@@ -2953,14 +2976,18 @@ module bressay_ste_tb;
       int         order;
 
       watchdog_cycles = 40000;
+
+      // minimum-length power-up
+      clear_core_reset(0);
       program_retire(48);
       start_traffic(100, 0);
+      random_key_percent = 5;
       setup_tables(2);
       wait_engine_idle();
       push_commit();
       wait_commit_done();
 
-      // at their minimum lengths, mid-traffic and mid-transfer, with commands queued
+      // both with commands queued
       freeze_engine();
       order = push_order + 1;
       for (int n = 0; n < 3; n++) push_observable_change();
@@ -2991,7 +3018,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       wait_cycles(64);
 
-      // rst_n released first: CORE_RESET stays clear without a write
+      // rst_n released first
       push_commit();
       wait_commit_done();
       wait_cycles(random_below(8));
@@ -3010,7 +3037,7 @@ module bressay_ste_tb;
       wait_cycles(200);
     endtask
 
-    // each reset swept over every clk cycle of a CMD push
+    // resets swept over a push
     task automatic run_resets_sweep();
       int           bank;
       int           bucket;
@@ -3030,7 +3057,8 @@ module bressay_ste_tb;
       bank = 2;
       bucket = random_known_bucket(bank);
 
-      for (int offset = 0; offset < 16; offset++) begin
+      // The offsets cover the push, its acceptance and the idle cycle that issues it.
+      for (int offset = 0; offset < 32; offset++) begin
         wait_engine_idle();
         old_word = {last_state(bank, bucket).word[1], last_state(bank, bucket).word[0]};
         entry = make_entry(1'b1, 2'b11, table_tag(2, 0), 48'd0);
@@ -3042,6 +3070,7 @@ module bressay_ste_tb;
         data[3] = 32'd0;
         set_command_data(data, 4);
         unresolved[bank][bucket] = 1;
+        wait_frame_start();
         fork
           begin
             wait_drive();
@@ -3064,6 +3093,8 @@ module bressay_ste_tb;
         push_read(OP_ENTRY_READ, bank, bucket, 0);
         read_back(word);
         if (reply == SLVERR && word != old_word) fail($sformatf("a refused push at offset %0d changed the word", offset));
+        note($sformatf("rst_n %0d cycles into a push: %s, word %s", offset, reply == OKAY ? "OKAY" : "SLVERR",
+                       word == new_word ? "written" : "kept"));
         resolve_entry_word(bank, bucket, 0, word, old_word, new_word, $sformatf("rst_n %0d cycles into a push", offset));
         previous_valid = 0;
       end
@@ -3073,7 +3104,7 @@ module bressay_ste_tb;
     endtask
 
     // ==========================================================================
-    // Runs: design review cases
+    // Design review runs
     // ==========================================================================
 
     task automatic push_idle_pattern(input int lookups, input int idles);
@@ -3081,18 +3112,19 @@ module bressay_ste_tb;
       for (int i = 0; i < idles; i++) idle_script.push_back(1'b1);
     endtask
 
-    // R1 slot anchoring, R4 invalid slots, R7 rst_n during a retire wait
+    // R1, R4 and R7
     task automatic run_review_slots();
       logic version;
 
       watchdog_cycles = 40000;
       program_retire(48);
       start_traffic(100, 0);
+      random_key_percent = 5;
       setup_tables(2);
       wait_engine_idle();
       expect_status(32'h0000_0004, 32'h0, "IDLE_REQUEST before any request in an idle cycle");
 
-      // two and three idle cycles in a row, long and short frames, writes between
+      // runs of idle cycles
       push_idle_pattern(15, 2);
       push_idle_pattern(20, 3);
       push_idle_pattern(100, 1);
@@ -3105,7 +3137,7 @@ module bressay_ste_tb;
       while (idle_script.size() > 0) @(tick);
       wait_engine_idle();
 
-      // rst_n alone mid-traffic, first idle two in a row
+      // two idle cycles after rst_n
       idle_script.delete();
       push_idle_pattern(16 + 30, 2);
       core_reset_pulse(16);
@@ -3113,7 +3145,7 @@ module bressay_ste_tb;
       while (idle_script.size() > 0) @(tick);
       wait_cycles(64);
 
-      // rst_n alone mid-traffic, late first idle
+      // late idle after rst_n
       idle_script.delete();
       push_idle_pattern(16 + 90, 1);
       core_reset_pulse(16);
@@ -3129,7 +3161,7 @@ module bressay_ste_tb;
       clear_status(32'h4);
       expect_status(32'h0000_0004, 32'h0, "IDLE_REQUEST after W1C");
 
-      // partial valid lanes with junk beside them
+      // partial valid lanes
       valid_percent = 40;
       for (int i = 0; i < 20; i++) push_idle_pattern(1 + random_below(30), 1 + random_below(2));
       for (int n = 0; n < 6; n++) write_random_free_action();
@@ -3137,7 +3169,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       valid_percent = 100;
 
-      // R7: rst_n alone during a retire wait
+      // R7 retire wait
       program_retire(400);
       push_commit();
       wait_flips();
@@ -3156,7 +3188,7 @@ module bressay_ste_tb;
       wait_cycles(100);
     endtask
 
-    // R2 lookups in an action macro being written, R3 back-to-back action commands, R4 writes under load
+    // R2, R3 and R4
     task automatic run_review_actions();
       int          buckets [3];
       logic [56:0] entry;
@@ -3171,7 +3203,7 @@ module bressay_ste_tb;
       for (int i = 0; i < 3; i++) in_use[bank][buckets[i]] = 1;
       setup_tables(2);
 
-      // words 17, 40 and 99 of action macro 0 in bank 3, live in ways 0 and 2
+      // words 17, 40 and 99
       for (int i = 0; i < 3; i++) begin
         plan_keys(bank, buckets[i], 0);
         for (int w = 0; w < WAYS; w += 2) begin
@@ -3185,7 +3217,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       focus_percent = 70;
 
-      // three ACTION_WRITEs to one macro back to back, then a read of the first word
+      // R3 three writes, one read
       freeze_engine();
       for (int i = 0; i < 3; i++) push_action_write(bank, buckets[i], 1, random64());
       push_read(OP_ACTION_READ, bank, buckets[0], 0);
@@ -3197,7 +3229,7 @@ module bressay_ste_tb;
       push_read(OP_ACTION_READ, bank, buckets[2], 0);
       check_read_back("action word 99");
 
-      // the written ways go live and hit with their new actions
+      // written ways go live
       for (int i = 0; i < 3; i++) begin
         entry = make_entry(1'b1, 2'b11, table_tag(4 + i, slot_of(bank, 4 + i)), 48'd0);
         entry[47:0] = key_for(entry[53:48], buckets[i]);
@@ -3207,7 +3239,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       wait_cycles(200);
 
-      // read-modify-write of the other half of words hit in the same frames
+      // other halves under load
       for (int round = 0; round < 4; round++)
         for (int i = 0; i < 3; i++) push_action_write(bank, buckets[i], 3, random64());
       push_read(OP_ACTION_READ, bank, buckets[0], 1);
@@ -3215,7 +3247,7 @@ module bressay_ste_tb;
       push_read(OP_ACTION_READ, bank, buckets[2], 1);
       check_read_back("action word 99, ways 2 and 3");
 
-      // action writes to free ways over every bank under full load, then partial lanes
+      // free-way writes under load
       for (int n = 0; n < 24; n++) write_random_free_action();
       wait_engine_idle();
       valid_percent = 55;
@@ -3231,7 +3263,7 @@ module bressay_ste_tb;
     endfunction
 
     // ==========================================================================
-    // Run: second design review cases
+    // Second design review run
     // ==========================================================================
 
     task automatic run_second_review();
@@ -3246,7 +3278,7 @@ module bressay_ste_tb;
 
       watchdog_cycles = 40000;
 
-      // (2) ctl_rst_n released first: CORE_RESET set, W1C ignored while the clk domain is in reset
+      // (2) ctl_rst_n released first
       wait_cycles(12);
       expect_status(32'h0000_0001, 32'h1, "CORE_RESET with ctl_rst_n released first");
       write_register(ADDR_STATUS, 32'h1);
@@ -3261,7 +3293,7 @@ module bressay_ste_tb;
       setup_tables(1);
       wait_engine_idle();
 
-      // (1) ctl_rst_n alone while active_version is 1
+      // (1) ctl_rst_n at version 1
       push_commit();
       wait_commit_done();
       version = av_model;
@@ -3272,7 +3304,7 @@ module bressay_ste_tb;
       expect_status(32'h0000_0041, 32'h0000_0040, "STATUS after ctl_rst_n with active_version 1");
       program_retire(48);
 
-      // (3) rst_n alone during a retire hold: later writes wait a full hold from the release
+      // (3) rst_n in a hold
       program_retire(300);
       push_commit();
       wait_flips();
@@ -3285,7 +3317,7 @@ module bressay_ste_tb;
       program_retire(48);
       wait_engine_idle();
 
-      // (5) the armed mask skips other commands and refused pushes, and hits the next accepted ENTRY_WRITE
+      // (5) armed mask
       bucket = free_bucket(0);
       plan_keys(0, bucket, 2);
       push_plan_actions(0, bucket);
@@ -3309,7 +3341,7 @@ module bressay_ste_tb;
       check_read_back("word written after the armed one");
       wait_engine_idle();
 
-      // (6) a second read push while a result is unread
+      // (6) second read push
       other = random_known_bucket(7);
       freeze_engine();
       push_read(OP_ENTRY_READ, 7, other, 0);
@@ -3333,7 +3365,7 @@ module bressay_ste_tb;
       push_read(OP_ACTION_READ, 7, other, 0);
       check_read_back("read after the state ended");
 
-      // READ_DATA3 and a read push at the same edge: the read is served first
+      // READ_DATA3 with a push
       push_read(OP_ENTRY_READ, 7, other, 1);
       do begin
         read_status(status);
@@ -3357,11 +3389,23 @@ module bressay_ste_tb;
       if (push_edge < read_edge && read_active) fail("a read push before READ_DATA3 was accepted");
       if (read_active) check_read_back("read pushed with READ_DATA3");
       clear_status(32'h2);
+
+      // (2) rst_n released first
+      wait_engine_idle();
+      while (ctl_clk !== 1'b1) @(tick);
+      assert_core_reset();
+      assert_control_reset();
+      wait_cycles(16);
+      release_core_reset();
+      wait_cycles(32);
+      release_control_reset();
+      wait_cycles(24);
+      expect_status(32'h0000_0041, 32'h0, "CORE_RESET with rst_n released first");
       wait_cycles(100);
     endtask
 
     // ==========================================================================
-    // Run: merged action writes to one word, failing on the frozen design
+    // Merged action write run
     // ==========================================================================
 
     task automatic run_rmw_merge();
@@ -3384,7 +3428,8 @@ module bressay_ste_tb;
       write_bucket(bank, bucket);
       wait_engine_idle();
 
-      // both halves of one action word written in consecutive idle cycles
+      // adjacent writes to one word
+      // This run fails on the frozen design, which loses the first write.
       freeze_engine();
       allow_hazard = 1;
       push_action_write(bank, bucket, 0, random64());
@@ -3396,7 +3441,7 @@ module bressay_ste_tb;
       resume_frames();
       check_read_back("both halves of one action word written back to back");
 
-      // both ways go live and return their own actions
+      // both ways go live
       entry_low = make_entry(1'b1, 2'b11, table_tag(0, slot_of(bank, 0)), 48'd0);
       entry_low[47:0] = key_for(entry_low[53:48], bucket);
       entry_high = make_entry(1'b1, 2'b11, table_tag(1, slot_of(bank, 1)), 48'd0);
@@ -3442,7 +3487,9 @@ module bressay_ste_tb;
     software.check_reference();
     software.check_model_vectors();
 
-    software.power_up(test_name == "second_review");
+    if (test_name == "second_review") software.power_up(POWER_CONTROL_FIRST);
+    else if (test_name == "resets" && case_name == "both") software.power_up(POWER_MINIMUM);
+    else software.power_up(POWER_CORE_FIRST);
 
     case ({test_name, "/", case_name})
       "workload/":         software.run_workload();
