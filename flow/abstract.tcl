@@ -33,7 +33,7 @@ foreach net {VDD VSS} {
     }
 }
 
-write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+    write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }

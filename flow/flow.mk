@@ -3,7 +3,7 @@
 # ==========================================================================
 
 FLOW_LEVELS := ste_tile ste_xbar bressay_ste
-FLOW_STAGES := synth floorplan pdn gpl place abstract
+FLOW_STAGES := synth floorplan pdn gpl place abstract image
 BUILD_ROOT  := build
 KIT_DIR     := $(BUILD_ROOT)/kit
 KIT_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,9 +29,9 @@ BLOCKS_bressay_ste := ste_tile ste_xbar
 # and ABC read them often.
 $(KIT_DIR)/views.stamp:
 	@mkdir -p $(KIT_DIR)
-	@for file in $(KIT_LIBRARY)/asap7sc7p5t_{AO,OA,SIMPLE}_{R,L,SL}VT_{SS,FF}_nldm_211120.lib.gz \
-	  $(KIT_LIBRARY)/asap7sc7p5t_INVBUF_{R,L,SL}VT_{SS,FF}_nldm_220122.lib.gz \
-	  $(KIT_LIBRARY)/asap7sc7p5t_SEQ_{R,L,SL}VT_{SS,FF}_nldm_220123.lib; do \
+	@for file in $(KIT_LIBRARY)/asap7sc7p5t_{AO,OA,SIMPLE}_{R,L,SL}VT_{SS,TT,FF}_nldm_211120.lib.gz \
+	  $(KIT_LIBRARY)/asap7sc7p5t_INVBUF_{R,L,SL}VT_{SS,TT,FF}_nldm_220122.lib.gz \
+	  $(KIT_LIBRARY)/asap7sc7p5t_SEQ_{R,L,SL}VT_{SS,TT,FF}_nldm_220123.lib; do \
 	  name=$$(basename $$file | sed -E 's/_nldm_[0-9]+\.lib(\.gz)?$$/.lib/'); \
 	  case $$file in *.gz) gunzip -c $$file > $(KIT_DIR)/$$name ;; *) cp $$file $(KIT_DIR)/$$name ;; esac; \
 	done
@@ -62,7 +62,8 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD_ROOT)/$(1)
 $(1)_SDC := constraints/$(1).func.sdc
-$(1)_BLOCK_VIEWS := $(foreach block,$(BLOCKS_$(1)),$(BUILD_ROOT)/$(block)/$(block).lef $(BUILD_ROOT)/$(block)/$(block)_ss.lib $(BUILD_ROOT)/$(block)/$(block)_ff.lib)
+$(1)_VIEWS := $(BUILD_ROOT)/$(1)/views
+$(1)_BLOCK_VIEWS := $(foreach block,$(BLOCKS_$(1)),$(BUILD_ROOT)/$(block)/views/$(block).lef $(BUILD_ROOT)/$(block)/views/$(block)_ss.lib $(BUILD_ROOT)/$(block)/views/$(block)_ff.lib)
 
 $$($(1)_DIR)/synth.hash: FORCE
 	$$(call content_hash,flow/synth.tcl $(RTL_FILES))
@@ -95,8 +96,10 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/4_gpl.odb
 
 $$($(1)_DIR)/abstract.hash: $$($(1)_DIR)/5_place.odb FORCE
 	$$(call content_hash,flow/abstract.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/5_place.odb)
-$$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_ss.lib $$($(1)_DIR)/$(1)_ff.lib &: $$($(1)_DIR)/abstract.hash $$($(1)_DIR)/5_place.odb
+$$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1)_ss.lib $$($(1)_VIEWS)/$(1)_tt.lib $$($(1)_VIEWS)/$(1)_ff.lib &: $$($(1)_DIR)/abstract.hash $$($(1)_DIR)/5_place.odb
+	@mkdir -p $$($(1)_VIEWS)
 	$$(call run_stage,$(1),abstract,MODEL_CORNER=ss)
+	$$(call run_stage,$(1),abstract,MODEL_CORNER=tt)
 	$$(call run_stage,$(1),abstract,MODEL_CORNER=ff)
 
 $(1).synth:     $$($(1)_DIR)/synth.v
@@ -104,7 +107,11 @@ $(1).floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1).pdn:       $$($(1)_DIR)/3_pdn.odb
 $(1).gpl:       $$($(1)_DIR)/4_gpl.odb
 $(1).place:     $$($(1)_DIR)/5_place.odb
-$(1).abstract:  $$($(1)_DIR)/$(1).lef
+$(1).abstract:  $$($(1)_VIEWS)/$(1).lef
+$(1).image:     $$($(1)_DIR)/5_place.odb
+	@LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) BUILD_ROOT=$(BUILD_ROOT) KIT_DIR=$(KIT_DIR) THREADS=2 IMAGE_STAGE=5_place \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/image.tcl > $$($(1)_DIR)/logs/image.log 2>&1 \
+	  || (tail -25 $$($(1)_DIR)/logs/image.log; exit 1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

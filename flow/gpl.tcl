@@ -101,6 +101,7 @@ foreach problem [sta::check_timing_cmd 1 1 0 1 1 0 0] {
         }
     }
 }
+set unconstrained [lsort -unique $unconstrained]
 if {[llength $unconstrained]} {
     utl::error FLW 30 "Unconstrained endpoints or ports: [join [lrange $unconstrained 0 19] {, }]"
 }

@@ -22,12 +22,13 @@ proc read_physical_views {} {
     read_lef $platform/lef/fakeram_256x128.lef
     read_lef $platform/lef/fakeram7_256x32.lef
     foreach block $blocks {
-        read_lef $::env(BUILD_ROOT)/$block/$block.lef
+        read_lef $::env(BUILD_ROOT)/$block/views/$block.lef
     }
 }
 
-# Setup is judged at SS and hold at FF. The SRAMs have one typical view,
-# which serves both corners under the derate in the constraints.
+# Setup is judged at SS and hold at FF, and the partitions' typical
+# models use TT. The SRAMs have one typical view, which serves every
+# corner under the derate in the constraints.
 proc read_timing_views {{corners {ss ff}}} {
     global kit blocks
     define_corners {*}$corners
@@ -41,7 +42,7 @@ proc read_timing_views {{corners {ss ff}}} {
         read_liberty -corner $corner $kit/fakeram_256x128.lib
         read_liberty -corner $corner $kit/fakeram7_256x32.lib
         foreach block $blocks {
-            read_liberty -corner $corner $::env(BUILD_ROOT)/$block/${block}_${corner}.lib
+            read_liberty -corner $corner $::env(BUILD_ROOT)/$block/views/${block}_${corner}.lib
         }
     }
 }

@@ -252,9 +252,11 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] \
     [expr {[llength $misplaced] ? "[llength $misplaced] of $pins on the wrong side, first [lrange $misplaced 0 4]" : "$pins signal pins on their sides"}]
 
 if {$level eq "bressay_ste"} {
-    # Control pins stay in the western fifth of the south edge and clk at
-    # the die centre.
+    # Control pins stay in the western fifth of the south edge. clk enters
+    # below the gap between the south tiles, the centre line of the spine,
+    # because the die's own centre lies over a tile.
     set width [expr {$die_x1 - $die_x0}]
+    set spine_centre [expr {([lindex [box_of [$block findInst u_tile2]] 2] + [lindex [box_of [$block findInst u_tile3]] 0]) / 2 - $die_x0}]
     set far {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -265,12 +267,12 @@ if {$level eq "bressay_ste"} {
                 lappend far $name
             }
         }
-        if {$name eq "clk" && abs($x - $width / 2) > 5 * $units} {
+        if {$name eq "clk" && abs($x - $spine_centre) > 5 * $units} {
             lappend far clk
         }
     }
     verdict control_pins [expr {[llength $far] == 0}] \
-        [expr {[llength $far] ? "away from their place: [lrange $far 0 4]" : "control pins near the west corner, clk at the centre"}]
+        [expr {[llength $far] ? "away from their place: [lrange $far 0 4]" : "control pins near the west corner, clk on the spine's centre line"}]
 }
 
 # ==========================================================================
@@ -361,6 +363,26 @@ proc scan_load {net} {
     return ""
 }
 
+# The partition pin that a top scan input feeds, through buffers.
+proc block_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"
+                && [llength [[$iterm getInst] getITerms]] <= 4} {
+            set found [block_load [$output getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
 proc reaches_port {net name} {
     foreach port [$net getBTerms] {
         if {[$port getName] eq $name} {
@@ -400,13 +422,15 @@ foreach bterm [$block getBTerms] {
     }
     incr chain_count
     set net [$bterm getNet]
-    set partition ""
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set partition [[$iterm getInst] getName]
-        }
-    }
+    set partition [block_load $net]
     if {$partition ne ""} {
+        # The partition's own chain must come back out to the same index.
+        set inst [lindex $partition 0]
+        set pin [lindex $partition 1]
+        regsub {^scan_in} $pin scan_out out_pin
+        if {![reaches_port [[$inst findITerm $out_pin] getNet] "scan_out\[$index\]"]} {
+            lappend chain_problems "chain $index does not return from [$inst getName]"
+        }
         continue
     }
     set clocks {}
