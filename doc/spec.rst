@@ -248,8 +248,8 @@ The budgets of ste_tile in functional mode are listed below.
 The scan ports of both partitions are budgeted as listed below. In shift
 mode the top's scan ports have 2,000 ps outside, and the top's own wiring
 to a partition takes another 1,000 ps. In functional mode scan_en is held
-at 0 by case analysis, so its functional budget only asks the flow, which
-leaves scan_en free, for a tree that settles within one period.
+at 0 by case analysis. The flow leaves it free so that shift paths get
+hold repair, and times its setup over ten periods, as in shift mode.
 
 .. table:: Partition scan port budgets
 
