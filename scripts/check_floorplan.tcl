@@ -275,6 +275,49 @@ if {$level eq "bressay_ste"} {
         [expr {[llength $far] ? "away from their place: [lrange $far 0 4]" : "control pins near the west corner, clk on the spine's centre line"}]
 }
 
+if {$level eq "bressay_ste"} {
+    # Every partition pin sits on the top's tracks in its orientation, and
+    # each crossbar bank pin lines up with its tile pin across the channel.
+    set off_track 0
+    set misaligned 0
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ni {ste_tile ste_xbar}} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [lindex [$iterm getGeometries] 0] layer shape
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            switch [$layer getName] {
+                M4 { set on [expr {($y - 12) % 48 == 0}] }
+                M5 { set on [expr {($x - 12) % 48 == 0}] }
+                M6 { set on [expr {($y - 16) % 64 == 0}] }
+                default { set on 0 }
+            }
+            if {!$on} {
+                incr off_track
+            }
+            set net [$iterm getNet]
+            if {[$inst getName] ne "u_xbar" || $net eq "NULL" || ![string match bank_* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq "ste_tile"} {
+                    lassign [lindex [$other getGeometries] 0] other_layer other_shape
+                    if {([$other_shape xMin] + [$other_shape xMax]) / 2 != $x} {
+                        incr misaligned
+                    }
+                }
+            }
+        }
+    }
+    verdict partition_pins [expr {$off_track == 0 && $misaligned == 0}] \
+        "$off_track pins off the top's tracks, $misaligned crossbar and tile pin pairs not aligned"
+}
+
 # ==========================================================================
 # Routing layers
 # ==========================================================================
