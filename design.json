@@ -56,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=updates",
+      "+test=updates +case=queue",
+      "+test=ecc",
+      "+test=resets +case=core",
+      "+test=resets +case=control",
+      "+test=resets +case=both",
+      "+test=resets +case=sweep",
+      "+test=review +case=slots",
+      "+test=review +case=actions",
+      "+test=second_review"
     ]
   },
   "spec": "doc/spec.rst",

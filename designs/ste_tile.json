@@ -46,7 +46,17 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=updates",
+      "+test=updates +case=queue",
+      "+test=ecc",
+      "+test=resets +case=core",
+      "+test=resets +case=control",
+      "+test=resets +case=both",
+      "+test=resets +case=sweep",
+      "+test=review +case=slots",
+      "+test=review +case=actions",
+      "+test=second_review"
     ]
   },
   "spec": "doc/spec.rst",
