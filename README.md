@@ -1,0 +1,77 @@
+# bressay-ste
+
+bressay-ste is the exact-match table engine of one shared match stage of a
+switch die, implemented in ASAP7 at 1.0 GHz. It serves four ingress and four
+egress pipelines from eight single-port banks by time division: in slot s,
+pipeline p reads bank (p + s) mod 8, one cycle in 16 is kept for table
+writes, and every response leaves exactly 12 clk cycles after its request.
+Each bank holds 256 buckets of four SEC-DED protected entries. Tables are
+written through an AXI4-Lite port on a staging queue, with a version commit
+and delayed retire so that no packet sees one pipeline's new entry beside
+another's old one. The design has two hardened partitions, `ste_tile` (four
+copies, two banks each) and `ste_xbar` (the slot rotators), under the top
+`bressay_ste`.
+
+![bressay_ste placed on the partitions' abstracts](runs/bressay_ste_place.png)
+
+The design is **not signed off**. It is placed at every level. Clock trees,
+routing, GDS and the full sign-off runs have not been made yet.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure and the run that produced it. Placement figures use ideal clocks and
+placement parasitics, and rest on the typical-only SRAM views, so they are
+estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock at SS | 1.0 GHz, placed WNS no worse than -50 ps | ste_tile +12.2 ps, ste_xbar +11.1 ps, bressay_ste +5.0 ps | runs/bressay_ste_place.rst |
+| Hold at FF | met | not repaired yet (ste_tile -8.6 ps, bressay_ste -45.0 ps) | runs/bressay_ste_place.rst |
+| Latency | 12 cycles, fixed | 12 | runs/bench.rst |
+| Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
+| Placed cells | about 108,000 | 64,039 (4 x 10,526 + 12,168 + 9,767) | runs/sizing.rst |
+| SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
+| Utilization | tile 52%, crossbar 50% | tile 54.2% | runs/bressay_ste_place.rst |
+| Channels | at most 12 um | tile pin channels 10.03 um | runs/bressay_ste_place.rst |
+| Routing layers | partitions M6, top M7 | set in the flow; not routed yet | |
+| SLVT share | at most 25% of cells | 0% at every level | runs/runs.csv |
+| Static IR drop | 3% per rail in all | not run | |
+| Idle power | at most 15% of sustained | not run | |
+
+## Using the repository
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator 5, Python 3 with pytest, the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`, and, for `make model` only, the
+Debian package rumur.
+
+The test command is `make check`, which CI runs through `.ci/run`. It runs
+the reference model's tests, `signoff run --only lock,design,bench` and the
+mutants at every level, the flow of `ste_tile` through global placement with
+its floorplan and scan check, and `signoff run --early` on every level. Its
+last line gives the count of passed and failed steps.
+
+| Command | Result |
+|---|---|
+| `make check` | the checks above |
+| `make model` | the Murphi models of the commit and read-modify-write protocols |
+| `make ste_tile.place` | synthesis, floorplan, power grid and placement of one level (also `ste_xbar`, `bressay_ste`) |
+| `make ste_tile.abstract` | LEF and Liberty views of a placed partition |
+| `make ste_tile.image` | layout picture of the placed level |
+
+Build results go to `build/`, which can be a link to a cache folder.
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface description, design review, model checking, integration notes |
+| rtl/ | hand-written RTL, one module per file |
+| tb/ | the self-checking top-level testbench and its open items |
+| model/ | Python reference model and its tests |
+| formal/ | Murphi models |
+| constraints/ | SDC of every level in func and shift mode |
+| flow/ | Yosys and OpenROAD scripts, one per stage, driven by flow/flow.mk |
+| scripts/ | floorplan and scan check, CI check runner |
+| signoff/ | sign-off configurations, the specification's limits and open items |
+| runs/ | run table, run records and layout pictures |
+| tests/ | test inputs (tests/cases) and planted faults (tests/faults) |
