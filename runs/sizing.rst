@@ -37,7 +37,7 @@ At WAYS = 4 the levels placed as below (run ``bressay_ste_place``).
 
 The specification's estimate is about 108,000 placed cells and 34 macros.
 WAYS = 4 gives exactly 34 macros and 64,039 cells. WAYS = 6 adds about
-1,750 synthesized cells per tile, which brings the total to roughly 72,000
+1,750 synthesized cells per tile, which brings the total to about 73,000
 cells at the cost of 50 macros, and the tile row of eight macros in the
 floorplan no longer fits the outline. WAYS = 4 is therefore kept. The cell
 count stays below the estimate because the match compares codewords by
