@@ -165,8 +165,26 @@ if {$level eq "ste_tile"} {
     # mirrored, so both face their pins into the channel between them. The
     # macro's top edge sits on the M4 grid below the core's top edge.
     set macro_y [expr {floor(($height - $margin - $macro_height) / 0.048) * 0.048}]
+
+    # Each pair holds one bank's entry or action macros. Bank 0, whose
+    # spine pins come first from the inner corner, takes the two eastern
+    # pairs, and each bank's entry pair stands east of its action pair,
+    # nearer the pins that its hashed request comes from.
+    set order {}
+    foreach key {1,action 1,entry 0,action 0,entry} {
+        lassign [split $key ,] bank kind
+        foreach inst $sram {
+            if {[regexp "g_bank\\\\?\\\[$bank\\\\?\\\].*g_${kind}_macro" [$inst getName]]} {
+                lappend order $inst
+            }
+        }
+    }
+    if {[llength $order] != 8} {
+        utl::error FLW 24 "Found [llength $order] of the 8 bank macros by name."
+    }
+
     set slot 0
-    foreach inst $sram {
+    foreach inst $order {
         set pair [expr {$slot / 2}]
         set pair_x [expr {$pair * (2 * $macro_width + $channel)}]
         if {$slot % 2 == 0} {

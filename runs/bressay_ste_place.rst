@@ -35,7 +35,7 @@ The final run of all three levels is listed below.
    ===========  ==========  ==========  ==========  ==========  ======
    Level        Setup (ps)  TNS (ps)    Hold (ps)   Area (um2)  Cells
    ===========  ==========  ==========  ==========  ==========  ======
-   ste_tile     +12.2       0           -8.6        1,754.7     10,526
+   ste_tile     +10.0       0           -8.7        1,746.7     10,478
    ste_xbar     +11.1       0           +2.4        1,754.6     12,168
    bressay_ste  +5.0        0           -45.0       1,547.3     9,767
    ===========  ==========  ==========  ==========  ==========  ======
@@ -45,8 +45,10 @@ to the AXI slave's bvalid register on ctl_clk. The worst hold paths end at
 the queue macros' inputs, which need about 50 ps of hold at every corner.
 The crossbar's worst path starts at a request rotator select register,
 whose load repair split into a chain of 17 buffers (720 ps). The tile's
-worst path runs from a command opcode register to the slot data
-registers.
+worst path runs from its command valid register to the slot data
+registers. For this run bank 0's macros moved to the two eastern pairs,
+beside bank 0's spine pins, which took the tile from +12.2 to +10.0 ps
+and 8 um2 less area.
 
 Clocks are ideal, the SRAMs have a typical view only, parasitics come
 from placement, and the top sees the partitions through their models, so

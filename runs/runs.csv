@@ -7,5 +7,6 @@ bressay_ste,pdn,-,-,-,-,-,-,-,bressay_ste_pdn
 bressay_ste,place,-277.0,-1332.8,-48.1,-,-,1519.4,9494,bressay_ste_place
 bressay_ste,place,+14.8,0,-8854.9,-,-,1555.8,9842,bressay_ste_place
 ste_tile,place,+12.2,0,-8.6,-,-,1754.7,10526,bressay_ste_place
+ste_tile,place,+10.0,0,-8.7,-,-,1746.7,10478,bressay_ste_place
 ste_xbar,place,+11.1,0,+2.4,-,-,1754.6,12168,bressay_ste_place
 bressay_ste,place,+5.0,0,-45.0,-,-,1547.3,9767,bressay_ste_place
