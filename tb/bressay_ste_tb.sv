@@ -1,7 +1,8 @@
-`timescale 1ns/1ps
 // ==========================================================================
 // bressay_ste_tb.sv  self-checking top-level testbench
 // ==========================================================================
+
+`timescale 1ns/1ps
 
 module bressay_ste_tb;
 
@@ -285,6 +286,33 @@ module bressay_ste_tb;
     return (bank - pipeline + 8) % 8;
   endfunction
 
+  // The hash is linear, so a key change whose own hash is zero keeps the bucket
+  logic [7:0] key_bit_hash [48];
+
+  function automatic void build_key_bit_hash();
+    for (int i = 0; i < 48; i++) key_bit_hash[i] = bucket_of(6'd0, 48'd1 << i);
+  endfunction
+
+  // four key bits whose hashes cancel, with or without a chosen bit
+  function automatic logic [47:0] same_bucket_change(int with_bit, int without_bit);
+    int first;
+    int second;
+    logic [7:0] target;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      first = (with_bit >= 0 && with_bit < 48) ? with_bit : random_below(48);
+      second = random_below(48);
+      if (second == first || second == without_bit || first == without_bit) continue;
+      target = key_bit_hash[first] ^ key_bit_hash[second];
+      for (int third = random_below(48), n = 0; n < 48; n++, third = (third + 1) % 48)
+        for (int fourth = third + 1; fourth < 48; fourth++)
+          if ((key_bit_hash[third] ^ key_bit_hash[fourth]) == target && third != first && third != second
+              && fourth != first && fourth != second && third != without_bit && fourth != without_bit)
+            return (48'd1 << first) | (48'd1 << second) | (48'd1 << third) | (48'd1 << fourth);
+    end
+    fail("no four-bit key change keeps the bucket");
+    return '0;
+  endfunction
+
   function automatic logic [47:0] key_for(logic [5:0] tag, int bucket);
     logic [47:0] key;
     key = random_key();
@@ -432,6 +460,7 @@ module bressay_ste_tb;
   int          frame_length       = 16;
   int          frame_position     = 0;
   bit          idle_script [$];
+  int          idle_edges [$];
   int          idle_requests      = 0;
   bit          quiet_invalid      = 0;
 
@@ -507,7 +536,7 @@ module bressay_ste_tb;
   int slot_counter      = 0;
   bit core_low          = 1;
   int core_rise_edge    = -100;
-  int control_quiet_edge = 5;
+  int control_quiet_edge = 12;
   int control_rise_edge = -100;
 
   int lookups_checked  = 0;
@@ -708,6 +737,10 @@ module bressay_ste_tb;
       slot_counter = (slot_counter + 1) % 8;
     end
     idle_slot = idle;
+    if (idle) begin
+      idle_edges.push_back(target);
+      if (idle_edges.size() > 4096) void'(idle_edges.pop_front());
+    end
 
     idle_lane = -1;
     if (idle && idle_requests > 0 && traffic_on && !window) begin
@@ -1384,6 +1417,7 @@ module bressay_ste_tb;
     for (int w = 0; w < WAYS; w++)
       if (plan_entry[w][56] && plan_entry[w][55:54] != 2'b00) begin
         hit_probes[plan_entry[w][53:48]].push_back(plan_entry[w][47:0]);
+        miss_probes[plan_entry[w][53:48]].push_back(plan_entry[w][47:0] ^ same_bucket_change(-1, -1));
         if (plan_entry[w][55:54] == 2'b11) sure_probes[plan_entry[w][53:48]].push_back(plan_entry[w][47:0]);
       end
     for (pipeline = 0; pipeline < 8; pipeline++) begin
@@ -1483,6 +1517,18 @@ module bressay_ste_tb;
     return choices[random_below(choices.size())];
   endfunction
 
+  // the idle cycle of the given position at or after an edge
+  function automatic int idle_at_or_after(int edge_number, int position);
+    int seen;
+    seen = 0;
+    foreach (idle_edges[i])
+      if (idle_edges[i] >= edge_number) begin
+        seen++;
+        if (seen == position) return idle_edges[i];
+      end
+    return 1 << 30;
+  endfunction
+
   // The watched key is looked up in the first cycle after each idle cycle, and
   // its first changed answer therefore names the idle cycle that carried the write.
   function automatic int watched_issue_edge(logic hit, logic [63:0] action);
@@ -1504,6 +1550,7 @@ module bressay_ste_tb;
     // ==========================================================================
 
     task automatic check_reference();
+      logic [47:0] key;
       logic [56:0] data;
       logic [56:0] decoded;
       logic [63:0] word;
@@ -1511,6 +1558,11 @@ module bressay_ste_tb;
       if (column[0] != 6'b000011 || column[1] != 6'b000101 || column[56] != 6'b111111)
         fail("code columns differ from the specification's examples");
       if (encode_entry('0) != 64'd0) fail("the empty entry does not encode to zero");
+      for (int trial = 0; trial < 8; trial++) begin
+        key = random_key();
+        if (bucket_of(6'(trial), key) != bucket_of(6'(trial), key ^ same_bucket_change(trial, -1)))
+          fail("a four-bit key change moved the bucket");
+      end
       for (int trial = 0; trial < 16; trial++) begin
         data = {random64(), random64()};
         word = encode_entry(data);
@@ -1920,6 +1972,22 @@ module bressay_ste_tb;
       fail("no bucket holds a live way");
     endtask
 
+    // Writes an entry word again with its own entries
+    task automatic push_rewrite();
+      int          bank;
+      int          bucket;
+      int          word;
+      logic [56:0] low_entry;
+      logic [56:0] high_entry;
+      bank = random_below(8);
+      bucket = random_known_bucket(bank);
+      if (bucket < 0) return;
+      word = random_below(WORDS);
+      void'(decode_word(last_state(bank, bucket).word[2 * word], low_entry));
+      void'(decode_word(last_state(bank, bucket).word[2 * word + 1], high_entry));
+      push_entry_write(bank, bucket, word, low_entry, high_entry);
+    endtask
+
     task automatic write_random_free_action();
       int            bank;
       int            bucket;
@@ -2094,17 +2162,21 @@ module bressay_ste_tb;
     // ==========================================================================
 
     // hold before the watched write
-    task automatic check_issue(input string what, input int start, input int hold, input logic hit);
+    // The hold ends a few cycles after its nominal end, because a reset reaches
+    // the engine through its synchronizer, so the bound is the idle cycle of the
+    // watched write's queue position from 6 cycles after that end.
+    task automatic check_issue(input string what, input int start, input int hold, input logic hit, input int position = 1);
       int issued;
+      int latest;
       wait_watch(hit, watch_action, hold + 300);
       issued = watched_issue_edge(hit, watch_action);
-      note($sformatf("%s: hold started at edge %0d, write issued in idle cycle %0d", what, start, issued));
+      latest = idle_at_or_after(start + hold + 6, position);
+      note($sformatf("%s: hold started at edge %0d, write issued in idle cycle %0d, at the latest %0d", what, start, issued, latest));
       if (issued < 0) fail($sformatf("%s: the write never reached its bucket", what));
       else if (issued < start + hold - 1)
         fail($sformatf("%s: write issued %0d cycles after the hold started, RETIRE_CYCLES was %0d", what, issued - start, hold));
-      else if (issued > start + hold + 2 * frame_length + 4)
-        fail($sformatf("%s: write issued %0d cycles after the hold started, later than a hold of %0d allows",
-                       what, issued - start, hold));
+      else if (issued > latest)
+        fail($sformatf("%s: write issued in idle cycle %0d, after idle cycle %0d", what, issued, latest));
       watch_on = 0;
     endtask
 
@@ -2311,6 +2383,7 @@ module bressay_ste_tb;
       push_entry_write(bank, bucket, 1, '0, '0);
       old_action = random64();
       push_action_write(bank, bucket, way, old_action);
+      push_action_write(bank, bucket, way ^ 1, random64());
       wait_engine_idle();
       action = random64();
       freeze_engine();
@@ -2584,6 +2657,7 @@ module bressay_ste_tb;
 
     task automatic run_ecc();
       int           bucket;
+      int           error_bit [WAYS];
       int           held [$];
 
       watchdog_cycles = 40000;
@@ -2639,6 +2713,21 @@ module bressay_ste_tb;
       check_read_back("raw word with double errors in both ways");
       wait_engine_idle();
       wait_cycles(400);
+
+      // single errors at random bits of every way, with near misses
+      for (int round = 0; round < 2; round++)
+        for (int b = 0; b < BANKS; b++) begin
+          bucket = free_bucket(b);
+          plan_keys(b, bucket, 4);
+          for (int w = 0; w < WAYS; w++) error_bit[w] = random_below(54);
+          plant_bucket(b, bucket, bits_mask(error_bit[0], 64 + error_bit[1]), bits_mask(error_bit[2], 64 + error_bit[3]));
+          for (int w = 0; w < WAYS; w++) begin
+            focus_probes[plan_entry[w][53:48]].push_back(plan_entry[w][47:0] ^ same_bucket_change(error_bit[w], -1));
+            focus_probes[plan_entry[w][53:48]].push_back(plan_entry[w][47:0] ^ same_bucket_change(-1, error_bit[w]));
+          end
+        end
+      wait_engine_idle();
+      wait_cycles(600);
 
       // armed write behind ten
       program_retire(600);
@@ -2725,6 +2814,7 @@ module bressay_ste_tb;
 
     // rst_n alone
     task automatic run_resets_core();
+      int           start;
       logic [31:0]  data;
       logic [31:0]  status;
       logic [127:0] word;
@@ -2811,6 +2901,32 @@ module bressay_ste_tb;
       push_read(OP_ACTION_READ, bank, bucket, way / 2);
       read_back(word);
       resolve_action_word(bank, bucket, way / 2, word, old_word, new_word, "action word after rst_n with a write-back owed");
+
+      // first action command after a dropped write-back
+      program_retire(0);
+      bank = 2;
+      bucket = free_bucket(bank);
+      push_entry_write(bank, bucket, 0, '0, '0);
+      push_entry_write(bank, bucket, 1, '0, '0);
+      wait_engine_idle();
+      freeze_engine();
+      order = push_order + 1;
+      push_action_write(bank, bucket, 0, random64());
+      wait_cycles(24);
+      resume_frames();
+      wait_frame_start();
+      freeze_engine();
+      wait_cycles(8);
+      core_reset_pulse(16);
+      drop_states_from(bank, bucket, order);
+      clear_core_reset();
+      arm_watch();
+      push_action_write(bank, bucket, 1, random64());
+      push_watch_miss();
+      start = edge_count;
+      resume_frames();
+      check_issue("write behind the first action command after rst_n", start, 0, 1'b0, 2);
+      program_retire(48);
 
       // random reset points
       for (int n = 0; n < 3; n++) begin
@@ -3134,6 +3250,17 @@ module bressay_ste_tb;
       push_idle_pattern(8, 1);
       push_idle_pattern(9, 1);
       for (int n = 0; n < 8; n++) write_random_free_action();
+      while (idle_script.size() > 0) @(tick);
+      wait_engine_idle();
+
+      // full queue under short frames
+      freeze_engine();
+      for (int n = 0; n < 16; n++) begin
+        if (n % 2 == 0) write_random_free_action();
+        else push_rewrite();
+      end
+      for (int i = 0; i < 60; i++) push_idle_pattern(1 + random_below(3), 1 + (random_below(3) == 0));
+      resume_frames();
       while (idle_script.size() > 0) @(tick);
       wait_engine_idle();
 
@@ -3484,6 +3611,7 @@ module bressay_ste_tb;
     in_use[7][255] = 1;
 
     build_code();
+    build_key_bit_hash();
     software.check_reference();
     software.check_model_vectors();
 
