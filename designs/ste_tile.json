@@ -28,7 +28,6 @@
     "files": [
       "rtl/ste_reset_sync.sv",
       "rtl/ste_sram_256x32.sv",
-      "rtl/ste_secded_dec.sv",
       "rtl/ste_rotator.sv",
       "rtl/ste_xbar.sv",
       "rtl/ste_port_station.sv",

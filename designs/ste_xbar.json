@@ -26,7 +26,6 @@
       "rtl/ste_sram_256x128.sv",
       "rtl/ste_sram_256x32.sv",
       "rtl/ste_secded_enc.sv",
-      "rtl/ste_secded_dec.sv",
       "rtl/ste_hash.sv",
       "rtl/ste_entry_match.sv",
       "rtl/ste_bank.sv",
