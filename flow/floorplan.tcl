@@ -30,11 +30,10 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
     if {[$master isBlock]} {
         lappend macros $inst
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
     }
 }
 
@@ -55,8 +54,8 @@ proc macros_of {pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Halos are cut out of the rows, so they are part of the free area's
-# complement and every keep-out is exactly this wide.
+# The rows are cut back by the halo around every macro, so the halo is the
+# keep-out and is not counted as free area.
 set halo 2.0
 set pin_channel_limit 12.0
 set row [row_height]
@@ -119,8 +118,6 @@ switch $level {
         set centre [expr {$west_tile_x + $tile_width + $gap / 2}]
         set xbar_x [expr {$centre - $xbar_width / 2}]
         set width [expr {ceil(($east_tile_x + $tile_width + $east_column) / 0.054) * 0.054}]
-        set core_rows [expr {int(($height - 2 * $margin) / $row)}]
-        set target 0.0
         foreach {name limit} [list north [expr {$north_tile_y - $xbar_y - $xbar_height}] south [expr {$xbar_y - $south_tile_y - $tile_height}]] {
             if {$limit > $pin_channel_limit} {
                 utl::error FLW 22 "Channel $name of the crossbar is $limit um, over $pin_channel_limit um."
@@ -128,6 +125,8 @@ switch $level {
         }
     }
     ste_xbar {
+        # The crossbar is as tall as the spine band allows, so that each of
+        # its west and east edges holds the 496 pins of four lanes.
         set target 0.50
         set rows 108
         set height [expr {$rows * $row + 2 * $margin}]
@@ -135,7 +134,7 @@ switch $level {
     }
 }
 
-utl::info FLW 21 [format "Die %.3f x %.3f um, cells %.1f um2, target %.0f%%." $width $height $cell_area [expr {100 * $target}]]
+utl::info FLW 21 [format "Die %.3f x %.3f um, cells %.1f um2." $width $height $cell_area]
 if {$level eq "bressay_ste"} {
     utl::info FLW 23 [format "Tile gap %.3f um, crossbar at %.3f %.3f, channels %.3f and %.3f um." $gap $xbar_x $xbar_y \
         [expr {$north_tile_y - $xbar_y - $xbar_height}] [expr {$xbar_y - $south_tile_y - $tile_height}]]
