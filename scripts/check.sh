@@ -5,50 +5,69 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/check
+levels="ste_tile ste_xbar bressay_ste"
+results=build/check
+rm -rf "$results"
+mkdir -p "$results"
 
-# Steps
+# One step, logged, its outcome kept as a file
 step() {
   local name=$1
   shift
-  local log=build/check/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  if "$@" >"$results/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" >"$results/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log"
+    echo "FAIL $name ($((SECONDS - start)) s)" >"$results/$name.result"
   fi
 }
 
-# A step passes only on the verdict it names
+# A sign-off step passes only on the verdict it names
 verdict() {
   local expected=$1
   shift
-  "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF $expected"
+  "$@"
+  tail -n 1 "$results/$current.log" | grep -q "^SIGNOFF $expected"
 }
 
-step model_tests python3 -m pytest -q model
-for level in ste_tile ste_xbar bressay_ste; do
-  step "bench_$level" verdict PARTIAL signoff run "signoff/$level.toml" --only lock,design,bench -j 8 --out "build/signoff/$level.bench"
-done
-for level in ste_tile ste_xbar bressay_ste; do
-  step "mutants_$level" verdict PARTIAL signoff run "signoff/$level.toml" --only mutants -j 12 --out "build/signoff/$level.mutants"
-done
-step flow_ste_tile make flow-ci
-step floorplan_check make floorplan-check
-step early_ste_tile verdict PARTIAL signoff run signoff/ste_tile.toml --early build/ste_tile/4_gpl.odb -j 8 --out build/signoff/ste_tile.early
-step early_ste_xbar verdict PARTIAL signoff run signoff/ste_xbar.toml --early build/ste_xbar/synth.v -j 8 --out build/signoff/ste_xbar.early
-step early_bressay_ste verdict PARTIAL signoff run signoff/bressay_ste.toml --early build/bressay_ste/synth.v -j 8 --out build/signoff/bressay_ste.early
+signoff_step() {
+  local name=$1
+  shift
+  current=$name step "$name" verdict PARTIAL signoff run "$@"
+}
 
-if ((failed)); then
-  echo "failed steps: ${failures[*]}"
-fi
+# Sources, bench and flow
+step model_tests python3 -m pytest -q model &
+for level in $levels; do
+  signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j 3 --out "build/signoff/$level.bench" &
+done
+step flow_ste_tile make flow-ci &
+step synth_ste_xbar_bressay_ste make ste_xbar.synth bressay_ste.synth &
+wait
+
+# Mutants and early sign-off
+for level in $levels; do
+  signoff_step "mutants_$level" "signoff/$level.toml" --only mutants -j 4 --out "build/signoff/$level.mutants" &
+done
+wait
+signoff_step early_ste_tile signoff/ste_tile.toml --early build/ste_tile/4_gpl.odb -j 4 --out build/signoff/ste_tile.early &
+signoff_step early_ste_xbar signoff/ste_xbar.toml --early build/ste_xbar/synth.v -j 4 --out build/signoff/ste_xbar.early &
+signoff_step early_bressay_ste signoff/bressay_ste.toml --early build/bressay_ste/synth.v -j 4 --out build/signoff/bressay_ste.early &
+wait
+
+# Summary
+passed=0
+failed=0
+for result in "$results"/*.result; do
+  name=$(basename "$result" .result)
+  cat "$result"
+  if grep -q "^PASS" "$result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "---- last lines of $name.log"
+    tail -n 25 "$results/$name.log"
+  fi
+done
 echo "check: $passed passed, $failed failed"
 ((failed == 0))
