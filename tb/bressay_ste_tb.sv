@@ -293,6 +293,14 @@ module bressay_ste_tb;
     for (int i = 0; i < 48; i++) key_bit_hash[i] = bucket_of(6'd0, 48'd1 << i);
   endfunction
 
+  // The hash polynomial x^8 + x^2 + x + 1, shifted to a bit, is a four-bit key
+  // change that keeps the bucket within nine neighbouring bits.
+  function automatic logic [47:0] local_change(int lowest);
+    int base;
+    base = (lowest < 0) ? 0 : (lowest > 39) ? 39 : lowest;
+    return (48'h107) << base;
+  endfunction
+
   // four key bits whose hashes cancel, with or without a chosen bit
   function automatic logic [47:0] same_bucket_change(int with_bit, int without_bit);
     int first;
@@ -1562,6 +1570,8 @@ module bressay_ste_tb;
         key = random_key();
         if (bucket_of(6'(trial), key) != bucket_of(6'(trial), key ^ same_bucket_change(trial, -1)))
           fail("a four-bit key change moved the bucket");
+        if (bucket_of(6'(trial), key) != bucket_of(6'(trial), key ^ local_change(5 * trial)))
+          fail("a shifted polynomial moved the bucket");
       end
       for (int trial = 0; trial < 16; trial++) begin
         data = {random64(), random64()};
@@ -2658,6 +2668,8 @@ module bressay_ste_tb;
     task automatic run_ecc();
       int           bucket;
       int           error_bit [WAYS];
+      int           sweep_bucket [BANKS];
+      logic [56:0]  sweep_entry [BANKS][WAYS];
       int           held [$];
 
       watchdog_cycles = 40000;
@@ -2666,6 +2678,7 @@ module bressay_ste_tb;
       hit_percent = 80;
       focus_percent = 40;
       setup_tables(1);
+      watchdog_cycles = 60000;
 
       // single key-bit error
       bucket = free_bucket(1);
@@ -2728,6 +2741,44 @@ module bressay_ste_tb;
         end
       wait_engine_idle();
       wait_cycles(600);
+
+      // one corrected error swept over every data bit of every way
+      frame_length = 8;
+      focus_percent = 100;
+      for (int b = 0; b < BANKS; b++) begin
+        sweep_bucket[b] = free_bucket(b);
+        for (int w = 0; w < WAYS; w++) begin
+          sweep_entry[b][w] = make_entry(1'b1, 2'b11, table_tag((b - w + 8) % 8, w), 48'd0);
+          sweep_entry[b][w][47:0] = key_for(sweep_entry[b][w][53:48], sweep_bucket[b]);
+          push_action_write(b, sweep_bucket[b], w, random64());
+        end
+      end
+      for (int b = 0; b < BANKS; b++)
+        for (int m = 0; m < WORDS; m++)
+          push_entry_write(b, sweep_bucket[b], m, sweep_entry[b][2 * m], sweep_entry[b][2 * m + 1]);
+      for (int b = 0; b < BANKS; b++)
+        for (int m = 0; m < WORDS; m++)
+          for (int position = 0; position < 57; position++) begin
+            for (int w = 2 * m; w < 2 * m + 2; w++) begin
+              focus_probes[sweep_entry[b][w][53:48]].delete();
+              focus_probes[sweep_entry[b][w][53:48]].push_back(sweep_entry[b][w][47:0]);
+              focus_probes[sweep_entry[b][w][53:48]].push_back(sweep_entry[b][w][47:0]);
+              focus_probes[sweep_entry[b][w][53:48]].push_back(sweep_entry[b][w][47:0] ^ local_change(position - 1));
+              focus_probes[sweep_entry[b][w][53:48]].push_back(sweep_entry[b][w][47:0] ^ local_change(position + 1));
+            end
+            arm_mask(bits_mask(position, 64 + position));
+            push_entry_write(b, sweep_bucket[b], m, sweep_entry[b][2 * m], sweep_entry[b][2 * m + 1]);
+          end
+      wait_engine_idle();
+      frame_length = 16;
+      focus_percent = 40;
+      for (int b = 0; b < BANKS; b++)
+        for (int m = 0; m < WORDS; m++) begin
+          push_read(OP_ENTRY_READ, b, sweep_bucket[b], m);
+          check_read_back($sformatf("entry word %0d of bank %0d after the sweep", m, b));
+          push_read(OP_ACTION_READ, b, sweep_bucket[b], m);
+          check_read_back($sformatf("action word %0d of bank %0d after the sweep", m, b));
+        end
 
       // armed write behind ten
       program_retire(600);
