@@ -88,3 +88,32 @@ load_ff = 4.0
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# ==========================================================================
+# Planted faults of the flow's own checks
+# ==========================================================================
+
+[[fault]]
+patch   = "tests/faults/unmatched_constraint.patch"
+command = "make flow-ci"
+says    = "FLW-0001"
+
+[[fault]]
+patch   = "tests/faults/unconstrained_endpoint.patch"
+command = "make flow-ci"
+says    = "FLW-0030"
+
+[[fault]]
+patch   = "tests/faults/illegal_macro.patch"
+command = "make flow-ci"
+says    = "FLW-0031"
+
+[[fault]]
+patch   = "tests/faults/unconnected_supply.patch"
+command = "make flow-ci"
+says    = "PSM-0069"
+
+[[fault]]
+patch   = "tests/faults/floorplan_orientation.patch"
+command = "make flow-ci"
+says    = "macro_orientation"
