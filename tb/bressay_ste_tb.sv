@@ -560,12 +560,12 @@ module bressay_ste_tb;
   int watchdog_cycles  = 100000;
 
   // active_version tracking
-  logic av_model          = 1'b0;
-  bit   av_judged         = 0;
-  bit   av_reset_pending  = 0;
+  logic version_model          = 1'b0;
+  bit   version_judged         = 0;
+  bit   version_reset_pending  = 0;
   int   pending_commits   [$];
   int   flip_edges        [$];
-  logic av_history        [64];
+  logic version_history        [64];
 
   // ==========================================================================
   // Command model state
@@ -639,42 +639,42 @@ module bressay_ste_tb;
   function automatic void observe_version(int e);
     logic value;
     value = active_version;
-    av_history[e % 64] = value;
-    if (!rst_n && !ctl_rst_n) av_reset_pending = 1;
-    if (!av_judged) begin
+    version_history[e % 64] = value;
+    if (!rst_n && !ctl_rst_n) version_reset_pending = 1;
+    if (!version_judged) begin
       if (e >= judge_from + 8 && ctl_rst_n && e >= control_rise_edge + 8) begin
-        av_judged = 1;
-        av_reset_pending = 0;
+        version_judged = 1;
+        version_reset_pending = 0;
         if (value !== 1'b0) fail("active_version is not 0 after power-up");
-        av_model = 1'b0;
+        version_model = 1'b0;
       end
       return;
     end
-    if (av_reset_pending) begin
+    if (version_reset_pending) begin
       if (rst_n && ctl_rst_n && e >= core_rise_edge + 8 && e >= control_rise_edge + 8) begin
-        av_reset_pending = 0;
+        version_reset_pending = 0;
         pending_commits.delete();
         if (value !== 1'b0) fail("active_version is not 0 after both resets");
-        av_model = 1'b0;
-      end else if (value !== av_model) begin
-        av_model = value;
+        version_model = 1'b0;
+      end else if (value !== version_model) begin
+        version_model = value;
       end
       return;
     end
-    if (value !== av_model) begin
+    if (value !== version_model) begin
       if (pending_commits.size() == 0) begin
         fail($sformatf("active_version changed to %b with no COMMIT pending", value));
       end else begin
         settle_before(pending_commits.pop_front());
         flip_edges.push_back(e);
       end
-      av_model = value;
+      version_model = value;
     end
   endfunction
 
   function automatic bit version_seen(logic value, int from_edge, int to_edge);
     for (int e = from_edge; e <= to_edge; e++)
-      if (e >= 0 && e > edge_count - 64 && av_history[e % 64] === value) return 1;
+      if (e >= 0 && e > edge_count - 64 && version_history[e % 64] === value) return 1;
     return 0;
   endfunction
 
@@ -777,7 +777,7 @@ module bressay_ste_tb;
         record.version = random32() & 1;
       end else if (lookup_cycle && (shot_armed ? (lane == shot_lane) : (traffic_on && random_below(100) < valid_percent))) begin
         record.valid = 1;
-        record.version = stamp_version ? av_model : random32() & 1;
+        record.version = stamp_version ? version_model : random32() & 1;
         if (slot_known || slot_maybe) begin
           record.tag = table_tag(lane, slot);
           record.bank = 3'((lane + slot) % 8);
@@ -798,12 +798,12 @@ module bressay_ste_tb;
             found = 1;
           end else if (packets_on && lane == ingress_lane && slot == ingress_slot) begin
             record.key = ingress_key;
-            record.version = av_model;
+            record.version = version_model;
             record.ingress = 1;
             record.packet = packet_count;
             packet_id_queue.push_back(packet_count);
             packet_due_queue.push_back(target + 20 + random_below(20));
-            packet_version_queue.push_back(av_model);
+            packet_version_queue.push_back(version_model);
             packet_count++;
             found = 1;
           end else if (packets_on && lane == egress_lane && slot == egress_slot && packet_id_queue.size() > 0
@@ -1283,7 +1283,7 @@ module bressay_ste_tb;
   function automatic logic [1:0] visible_versions();
     if (!stamp_version) return 2'b11;
     if (pending_commits.size() > 0) return 2'b11;
-    return av_model ? 2'b10 : 2'b01;
+    return version_model ? 2'b10 : 2'b01;
   endfunction
 
   // accepted command
@@ -2255,8 +2255,8 @@ module bressay_ste_tb;
       pair_egress.push_back(old_b);
       packets_on = 1;
       wait_cycles(200);
-      old_version = av_model;
-      new_version = !av_model;
+      old_version = version_model;
+      new_version = !version_model;
       push_action_write(bank_a, bucket_a, 1, new_a);
       push_action_write(bank_b, bucket_b, 1, new_b);
       push_entry_write(bank_a, bucket_a, 0, make_entry(1'b1, old_version ? 2'b10 : 2'b01, tag_a, ingress_key),
@@ -2313,7 +2313,7 @@ module bressay_ste_tb;
         changed.delete();
         staged.delete();
         normal.delete();
-        new_version = !av_model;
+        new_version = !version_model;
         for (int n = 0; n < 6; n++) begin
           bank = random_below(8);
           bucket = random_known_bucket(bank);
@@ -2368,7 +2368,7 @@ module bressay_ste_tb;
 
       // COMMIT behind an ACTION_WRITE
       // The ACTION_WRITE goes to a way that only the new version sees.
-      new_version = !av_model;
+      new_version = !version_model;
       bank = 5;
       bucket = free_bucket(bank);
       data = make_entry(1'b1, new_version ? 2'b10 : 2'b01, table_tag(5, 0), 48'd0);
@@ -2886,7 +2886,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       push_commit();
       wait_commit_done();
-      if (av_model !== 1'b1) fail("active_version is not 1 after the first COMMIT");
+      if (version_model !== 1'b1) fail("active_version is not 1 after the first COMMIT");
 
       // reset with commands queued
       freeze_engine();
@@ -3029,7 +3029,7 @@ module bressay_ste_tb;
       wait_engine_idle();
       push_commit();
       wait_commit_done();
-      version = av_model;
+      version = version_model;
 
       // reset mid-transfer
       fork
@@ -3058,7 +3058,7 @@ module bressay_ste_tb;
       for (int n = 0; n < 3; n++) push_observable_change();
       resume_frames();
       wait_flips();
-      version = av_model;
+      version = version_model;
       wait_cycles(40);
       control_reset_pulse(16);
       write_register(ADDR_ERR_ARM, 32'd0);
@@ -3351,7 +3351,7 @@ module bressay_ste_tb;
       program_retire(400);
       push_commit();
       wait_flips();
-      version = av_model;
+      version = version_model;
       wait_cycles(50);
       core_reset_pulse(16);
       wait_cycles(24);
@@ -3474,7 +3474,7 @@ module bressay_ste_tb;
       // (1) ctl_rst_n at version 1
       push_commit();
       wait_commit_done();
-      version = av_model;
+      version = version_model;
       if (version !== 1'b1) fail("active_version is not 1 after the first COMMIT");
       control_reset_pulse(16);
       wait_cycles(12);
@@ -3657,7 +3657,7 @@ module bressay_ste_tb;
       miss_probes[t].delete();
       focus_probes[t].delete();
     end
-    for (int i = 0; i < 64; i++) av_history[i] = 1'b0;
+    for (int i = 0; i < 64; i++) version_history[i] = 1'b0;
     for (int i = 0; i < RING; i++) for (int lane = 0; lane < LANES; lane++) ring[i][lane] = '0;
     in_use[7][255] = 1;
 
