@@ -62,7 +62,7 @@
       "+test=ecc",
       "+test=resets +case=core",
       "+test=resets +case=control",
-      "+test=resets +case=both",
+      "+test=resets +case=both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +case=sweep",
       "+test=review +case=slots",
       "+test=review +case=actions",
