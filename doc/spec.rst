@@ -347,9 +347,8 @@ the longest pipeline or handshake behind it. The terms are listed below.
    Minimum length                        16          8
    ====================================  ==========  ==============
 
-The transfer between the clocks is the command handshake and the copy of
-STATUS, which follows the clk domain with at most 4 ctl_clk cycles of
-delay. A request sampled on the fifth clk edge after the release of rst_n
+The transfer between the clocks is the command handshake. STATUS reads
+the clk domain's registers directly. A request sampled on the fifth clk edge after the release of rst_n
 finds every stage out of reset (section 4.5).
 
 6. Modes
@@ -900,14 +899,18 @@ that it has written since reset. Its runs are listed below.
                          lookups_per_kcycle and latency_cycles, activity for
                          power
    +test=updates         Adds, deletes and changes with COMMIT and retire
-                         under traffic, the ordering outcomes, full queue,
-                         malformed commands
+                         under traffic, the ordering outcomes; with
+                         +case=queue the register map, malformed commands
+                         and the full queue
    +test=ecc             Single and double errors planted with ERR_MASK, flags,
                          correction, raw read-back
-   +test=resets          Each reset alone and both together at the minimum
-                         length, in traffic and in each cycle of a transfer,
-                         first access after each reset
-   +test=review          Cases of the first design review
+   +test=resets          Each reset alone (+case=core, +case=control) and
+                         both together (+case=both, from a random state) at
+                         the minimum length, in traffic, first access after
+                         each reset; +case=sweep asserts a reset in each
+                         cycle of a push
+   +test=review          Cases of the first design review (+case=slots,
+                         +case=actions)
    +test=second_review   Cases of the second design review
    +test=rmw_merge       An action command right after an ACTION_WRITE to the
                          same word. It fails on the frozen design, is kept out
@@ -943,9 +946,10 @@ scripts cover the checks listed below.
                                  where the SDC sets one
    ============================  ===============================================
 
-CI runs the lock, design and testbench checks, the flow through global
-placement of ste_tile, the early sign-off of every level and the floorplan
-check. ``make signoff`` rebuilds every level to GDS, the ECO included, and
-runs the command and the own checks. Every miss stands in the open-item
-lists with its figure until a run gives SIGNOFF PASS at every level. No
-level has been built or signed off yet.
+CI runs the reference model's tests, the lock, design, testbench and
+mutant checks of every level, the flow through global placement of ste_tile
+with the floorplan and scan check, and the early sign-off of every level.
+A whole sign-off rebuilds every level to GDS, the ECO included, and runs
+the command and the own checks. Every miss stands in the open-item lists
+with its figure until a run gives SIGNOFF PASS at every level. Every level
+has been placed; none has been routed or signed off yet.
