@@ -282,24 +282,25 @@ half.
 ========
 
 Each counterexample, and the collision that the engine's hold prevents,
-becomes a testbench test, as listed below.
+becomes a testbench test, as listed below. Every run named here passes
+on the RTL except +test=rmw_merge.
 
 .. table:: Tests from the models
 
    ===============================================  ==========================================
    Case                                             Testbench run
    ===============================================  ==========================================
-   6.1 later commands wait RETIRE_CYCLES after      To be covered by updates
-   the flip
-   6.2 first command after ``rst_n`` alone waits    To be covered by resets and second_review
-   RETIRE_CYCLES
-   6.3 change across an ingress and an egress       To be covered by review
+   6.1 later commands wait RETIRE_CYCLES after the  +test=updates
+   flip
+   6.2 first command after ``rst_n`` alone waits    +test=resets +case=core,
+   RETIRE_CYCLES                                    +test=second_review
+   6.3 change across an ingress and an egress       +test=updates
    table with packets in flight
-   6.4 adjacent ACTION_WRITEs to the two halves     To be covered by updates, in 16-cycle
-   of one word, first write lost                    frames
-   6.5 ACTION_READ directly after an ACTION_WRITE   To be covered by updates
+   6.4 adjacent ACTION_WRITEs to the two halves of  +test=rmw_merge, outside the sign-off
+   one word, first write lost                       runs. It fails on the frozen design and
+                                                    stands in tb/pending until the ECO
+   6.5 ACTION_READ directly after an ACTION_WRITE   +test=updates
    returns the old word
-   Three ACTION_WRITEs and an ACTION_READ to one    To be covered by review
-   macro in consecutive idle cycles, all data
-   kept
+   Three ACTION_WRITEs and an ACTION_READ to one    +test=review +case=actions
+   macro in consecutive idle cycles, all data kept
    ===============================================  ==========================================
