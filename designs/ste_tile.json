@@ -49,6 +49,7 @@
       "+test=updates",
       "+test=updates +case=queue",
       "+test=ecc",
+      "+test=ecc +case=tree",
       "+test=resets +case=core",
       "+test=resets +case=control",
       "+test=resets +case=both +verilator+rand+reset+2 +verilator+seed+5",

@@ -71,6 +71,9 @@ module bressay_ste_tb;
   localparam int POWER_CONTROL_FIRST = 1;
   localparam int POWER_MINIMUM       = 2;
 
+  localparam int VERSION_RANDOM    = -2;
+  localparam int VERSION_ALTERNATE = -1;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -477,6 +480,8 @@ module bressay_ste_tb;
   logic [47:0] miss_probes  [TABLES][$];
   logic [47:0] focus_probes [TABLES][$];
   int          focus_percent = 0;
+  int          probe_version = VERSION_RANDOM;
+  logic        version_turn [TABLES];
 
   // latency request
   bit          shot_armed  = 0;
@@ -720,6 +725,13 @@ module bressay_ste_tb;
     return random_key();
   endfunction
 
+  function automatic logic version_for(int table_index);
+    if (probe_version == VERSION_RANDOM) return random32() & 1;
+    if (probe_version != VERSION_ALTERNATE) return 1'(probe_version);
+    version_turn[table_index] = !version_turn[table_index];
+    return version_turn[table_index];
+  endfunction
+
   function automatic void generate_requests(int target);
     bit           idle;
     bit           window;
@@ -816,6 +828,7 @@ module bressay_ste_tb;
             found = 1;
           end else if (random_below(100) >= random_key_percent) begin
             record.key = pick_probe(int'(record.tag), found);
+            if (found && !stamp_version) record.version = version_for(int'(record.tag));
           end else begin
             record.key = random_key();
           end
@@ -1449,6 +1462,21 @@ module bressay_ste_tb;
         return bucket;
       end
     fail("no free bucket");
+    return 0;
+  endfunction
+
+  // an even bucket and the odd one above it
+  function automatic int free_pair(int bank);
+    int bucket;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      bucket = (attempt < 64) ? 2 * random_below(BUCKETS / 2) : 2 * (attempt - 64);
+      if (bucket < BUCKETS && !in_use[bank][bucket] && !in_use[bank][bucket + 1]) begin
+        in_use[bank][bucket] = 1;
+        in_use[bank][bucket + 1] = 1;
+        return bucket;
+      end
+    end
+    fail("no free bucket pair");
     return 0;
   endfunction
 
@@ -2812,6 +2840,159 @@ module bressay_ste_tb;
     endtask
 
     // ==========================================================================
+    // Error tree run
+    // ==========================================================================
+
+    // A way hits only within one bit of the request's codeword, so every way
+    // gets a double error across the two halves of each group of a binary
+    // split of its 64 bits, and one from each upper half to the other half of
+    // the word. Errors in the other version's live bit and its check bits are
+    // planted with that live bit set and clear, and looked up with the version
+    // that each case needs.
+    function automatic int first_bit(logic [63:0] allowed, logic [63:0] preferred, int low, int high);
+      for (int i = low; i < high; i++) if (allowed[i] && preferred[i]) return i;
+      for (int i = low; i < high; i++) if (allowed[i]) return i;
+      return -1;
+    endfunction
+
+    // one pair across the halves of every group
+    function automatic void add_group_pairs(ref logic [63:0] patterns [$], input logic [63:0] allowed,
+                                           input logic [63:0] preferred);
+      int half;
+      int left;
+      int right;
+      for (int level = 0; level < 6; level++) begin
+        half = 1 << level;
+        for (int low = 0; low < 64; low += 2 * half) begin
+          left = first_bit(allowed, preferred, low, low + half);
+          right = first_bit(allowed, preferred, low + half, low + 2 * half);
+          if (left >= 0 && right >= 0) patterns.push_back((64'd1 << left) | (64'd1 << right));
+        end
+      end
+    endfunction
+
+    // every upper half against the other half of the word
+    function automatic void add_upper_pairs(ref logic [63:0] patterns [$], input logic [63:0] allowed,
+                                            input logic [63:0] preferred);
+      logic [63:0] chosen;
+      int          bit_index;
+      chosen = '0;
+      for (int half = 1; half < 64; half *= 2)
+        for (int low = half; low < 64; low += 2 * half) begin
+          bit_index = first_bit(allowed, preferred, low, low + half);
+          if (bit_index >= 0) chosen[bit_index] = 1'b1;
+        end
+      for (int i = 0; i < 64; i++)
+        if (chosen[i]) begin
+          bit_index = (i < 32) ? first_bit(allowed, preferred, 32, 64) : first_bit(allowed, preferred, 0, 32);
+          patterns.push_back((64'd1 << i) | (64'd1 << bit_index));
+        end
+    endfunction
+
+    // clean word, doubles, then singles
+    task automatic sweep_word(input int bank, input int bucket, input int word, input logic [56:0] low_entry,
+                              input logic [56:0] high_entry, input logic [63:0] doubles [$],
+                              input logic [63:0] singles [$]);
+      doubles.sort();
+      push_entry_write(bank, bucket, word, low_entry, high_entry);
+      foreach (doubles[i]) begin
+        arm_mask({doubles[i], doubles[i]});
+        push_entry_write(bank, bucket, word, low_entry, high_entry);
+      end
+      foreach (singles[i]) begin
+        arm_mask({singles[i], singles[i]});
+        push_entry_write(bank, bucket, word, low_entry, high_entry);
+      end
+    endtask
+
+    task automatic run_tree();
+      logic [63:0] free_both;
+      logic [63:0] free_live [2];
+      logic [63:0] tree_doubles [$];
+      logic [63:0] tree_singles [$];
+      logic [63:0] live_doubles [2][$];
+      logic [63:0] live_singles [2][$];
+      int          pair_bucket [BANKS];
+      logic [56:0] entry [BANKS][2][WAYS];
+      logic [5:0]  tag;
+      logic [1:0]  live;
+
+      watchdog_cycles = 150000;
+      program_retire(48);
+      start_traffic(100, 0);
+      frame_length = 8;
+      focus_percent = 100;
+
+      // error patterns
+      for (int v = 0; v < 2; v++) free_live[v] = (64'd1 << (54 + v)) | (64'(column[54 + v]) << 57);
+      free_both = free_live[0] | free_live[1];
+      add_group_pairs(tree_doubles, ~(free_live[0] & free_live[1]), ~free_both);
+      add_upper_pairs(tree_doubles, ~(free_live[0] & free_live[1]), ~free_both);
+      for (int v = 0; v < 2; v++) begin
+        add_group_pairs(tree_doubles, free_live[v], free_live[v]);
+        add_group_pairs(live_doubles[v], free_live[1 - v], free_live[1 - v]);
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (free_both[i]) tree_doubles.push_back(64'd1 | (64'd1 << i));
+        if (i >= 57) tree_singles.push_back(64'd1 << i);
+        for (int v = 0; v < 2; v++)
+          if (free_live[1 - v][i]) begin
+            live_doubles[v].push_back(64'd1 | (64'd1 << i));
+            live_singles[v].push_back(64'd1 << i);
+          end
+      end
+      for (int v = 0; v < 2; v++) live_singles[v].push_back(64'd1);
+
+      // an even and an odd bucket in every bank, both ways of every word
+      for (int b = 0; b < BANKS; b++) begin
+        pair_bucket[b] = free_pair(b);
+        for (int k = 0; k < 2; k++)
+          for (int w = 0; w < WAYS; w++) begin
+            tag = table_tag((b - w + 8) % 8, w);
+            entry[b][k][w] = make_entry(1'b1, 2'b11, tag, key_for(tag, pair_bucket[b] + k));
+            focus_probes[tag].push_back(entry[b][k][w][47:0]);
+          end
+      end
+      for (int w = 0; w < WAYS; w++)
+        for (int b = 0; b < BANKS; b++)
+          for (int k = 0; k < 2; k++) push_action_write(b, pair_bucket[b] + k, w, random64());
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 2; k++)
+          for (int m = 0; m < WORDS; m++)
+            push_entry_write(b, pair_bucket[b] + k, m, entry[b][k][2 * m], entry[b][k][2 * m + 1]);
+      wait_engine_idle();
+
+      // every node of every way
+      for (int b = 0; b < BANKS; b++)
+        for (int m = 0; m < WORDS; m++) begin
+          probe_version = VERSION_ALTERNATE;
+          sweep_word(b, pair_bucket[b], m, entry[b][0][2 * m], entry[b][0][2 * m + 1], tree_doubles, tree_singles);
+          for (int v = 0; v < 2; v++) begin
+            probe_version = v;
+            live = v ? 2'b10 : 2'b01;
+            sweep_word(b, pair_bucket[b], m, {1'b1, live, entry[b][0][2 * m][53:0]},
+                       {1'b1, live, entry[b][0][2 * m + 1][53:0]}, live_doubles[v], live_singles[v]);
+          end
+          probe_version = VERSION_ALTERNATE;
+          push_entry_write(b, pair_bucket[b], m, entry[b][0][2 * m], entry[b][0][2 * m + 1]);
+        end
+      wait_engine_idle();
+      probe_version = VERSION_RANDOM;
+      frame_length = 16;
+
+      // read-back of both buckets
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 2; k++)
+          for (int m = 0; m < WORDS; m++) begin
+            push_read(OP_ENTRY_READ, b, pair_bucket[b] + k, m);
+            check_read_back($sformatf("entry word %0d of bank %0d bucket %0d", m, b, pair_bucket[b] + k));
+            push_read(OP_ACTION_READ, b, pair_bucket[b] + k, m);
+            check_read_back($sformatf("action word %0d of bank %0d bucket %0d", m, b, pair_bucket[b] + k));
+          end
+      wait_cycles(200);
+    endtask
+
+    // ==========================================================================
     // Reset runs
     // ==========================================================================
 
@@ -3656,6 +3837,7 @@ module bressay_ste_tb;
       sure_probes[t].delete();
       miss_probes[t].delete();
       focus_probes[t].delete();
+      version_turn[t] = 1'b0;
     end
     for (int i = 0; i < 64; i++) version_history[i] = 1'b0;
     for (int i = 0; i < RING; i++) for (int lane = 0; lane < LANES; lane++) ring[i][lane] = '0;
@@ -3675,6 +3857,7 @@ module bressay_ste_tb;
       "updates/":          software.run_updates();
       "updates/queue":     software.run_queue();
       "ecc/":              software.run_ecc();
+      "ecc/tree":          software.run_tree();
       "resets/core":       software.run_resets_core();
       "resets/control":    software.run_resets_control();
       "resets/both":       software.run_resets_both();
