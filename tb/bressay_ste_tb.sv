@@ -3158,6 +3158,30 @@ module bressay_ste_tb;
       start = edge_count;
       resume_frames();
       check_issue("write behind the first action command after rst_n", start, 0, 1'b0, 2);
+
+      // rst_n with a write-back due in the next idle cycle
+      bank = 3;
+      bucket = free_bucket(bank);
+      push_entry_write(bank, bucket, 0, '0, '0);
+      push_entry_write(bank, bucket, 1, '0, '0);
+      wait_engine_idle();
+      freeze_engine();
+      order = push_order + 1;
+      push_action_write(bank, bucket, 0, random64());
+      wait_cycles(24);
+      resume_frames();
+      wait_frame_start();
+      wait_frame_start();
+      freeze_engine();
+      wait_cycles(8);
+      expect_status(32'h0000_0080, 32'h0000_0080, "ENGINE_BUSY with a write-back owed");
+      core_reset_pulse(16);
+      drop_states_from(bank, bucket, order);
+      wait_cycles(8);
+      for (int n = 0; n < 6; n++)
+        expect_status(32'h01FF_0080, 32'h0000_0000, "ENGINE_BUSY after rst_n dropped the owed write-back");
+      clear_core_reset();
+      resume_frames();
       program_retire(48);
 
       // random reset points
