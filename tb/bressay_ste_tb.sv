@@ -2784,6 +2784,7 @@ module bressay_ste_tb;
       for (int b = 0; b < BANKS; b++)
         for (int m = 0; m < WORDS; m++)
           push_entry_write(b, sweep_bucket[b], m, sweep_entry[b][2 * m], sweep_entry[b][2 * m + 1]);
+      wait_engine_idle();
       for (int b = 0; b < BANKS; b++)
         for (int m = 0; m < WORDS; m++)
           for (int position = 0; position < 57; position++) begin
