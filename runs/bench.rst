@@ -41,13 +41,16 @@ ecc tree run plants double errors across every node of that tree in every
 way of every bank, and the core reset run drops an owed write-back with
 rst_n.
 
-The remaining survivors were read one by one. None of them changes a port
+The remaining survivors were read one by one. All but one change no port
 in a way that the specification constrains, so no bench run can catch them.
 
 * ste_xbar (8): valid to a bank stuck at 1, looked_up stuck at 1, the reset
   value of a bank valid register, and the load condition of the request
-  select copy. Each adds lookups or select loads whose responses the
-  crossbar or the port station masks, so they only cost power.
+  select copy (7). Each adds lookups or select loads whose responses the
+  crossbar or the port station masks, so they only cost power. The eighth
+  inverts the crossbar's registered reset where it enters one cone of
+  logic. How it escapes the bench was not worked out, and it stays listed
+  as a weakness of the bench.
 * ste_tile (3): the action macro clock-gate enable stuck at 1, the reset
   term of the entry command clock-gate enable, and an extra capture of the
   entry word register. The first two only cost power, and the third loads
