@@ -298,7 +298,7 @@ on the RTL except +test=rmw_merge.
    table with packets in flight
    6.4 adjacent ACTION_WRITEs to the two halves of  +test=rmw_merge, outside the sign-off
    one word, first write lost                       runs. It fails on the frozen design and
-                                                    stands in tb/pending until the ECO
+                                                    stands in signoff/pending until the ECO
    6.5 ACTION_READ directly after an ACTION_WRITE   +test=updates
    returns the old word
    Three ACTION_WRITEs and an ACTION_READ to one    +test=review +case=actions
