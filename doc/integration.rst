@@ -151,23 +151,26 @@ ends the read-back state and allows the next read push.
 7. Hand-off views
 =================
 
-The views below are delivered for each level. No view has been produced
-yet, and the Makefile has no target that builds them yet.
+The views below are delivered for each level. The placement-stage LEF
+abstract and Liberty models of the partitions are built by
+``make ste_tile.abstract`` and ``make ste_xbar.abstract``, and serve the
+top's own floorplan and placement only. The other views need routed
+layouts, which have not been made yet.
 
 .. table:: Hand-off views
 
-   ==========================  ========  ========  ===========  ==================
+   ==========================  ========  ========  ===========  ============================
    View                        ste_tile  ste_xbar  bressay_ste  Status
-   ==========================  ========  ========  ===========  ==================
+   ==========================  ========  ========  ===========  ============================
    GDS                         yes       yes       yes          Not yet produced
-   LEF abstract                yes       yes       yes          Not yet produced
-   Liberty, slow and fast      yes       yes       yes          Not yet produced
-   Netlist                     yes       yes       yes          Not yet produced
+   LEF abstract                yes       yes       yes          Partitions, from placement
+   Liberty, slow and fast      yes       yes       yes          Partitions, from placement
+   Netlist                     yes       yes       yes          Synthesized netlists only
    SPEF, slow and fast         yes       yes       yes          Not yet produced
-   SDC, func and shift         yes       yes       yes          Not yet produced
-   Port budgets                yes       yes                    Not yet produced
+   SDC, func and shift         yes       yes       yes          constraints/, every level
+   Port budgets                yes       yes                    Specification, section 4.6
    ECO database                yes                 yes          Not yet produced
-   ==========================  ========  ========  ===========  ==================
+   ==========================  ========  ========  ===========  ============================
 
 Every timing figure of the SRAM macros rests on a typical-only view with a
 10% derate, so the Liberty views of ste_tile and bressay_ste are
