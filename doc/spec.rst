@@ -774,6 +774,28 @@ and R180 (u_tile3, south-east), so each tile's crossbar and write-bus pins
 face the spine near the die centre. Channels are at most 12 um, the
 specification's limit.
 
+The figures above are the plan's, from the estimate of 0.11 um2 per cell.
+The first synthesis gave far fewer cells (section 11.1), and the flow
+sizes every outline from the synthesized area at the same utilization
+targets. The outlines of the placed design (run bressay_ste_place) are
+listed below.
+
+.. table:: Outlines after the first synthesis
+
+   ===========  ==================  ==============================================
+   Level        Outline (um)        Basis
+   ===========  ==================  ==============================================
+   ste_tile     173.88 x 91.80      8,458 cells at 52%, 10.03 um pin channels,
+                                    2 um halos, 336 rows
+   ste_xbar     102.60 x 30.24      9,690 cells at 50%
+   bressay_ste  404.24 x 223.02     West column 36 um with both queue macros,
+                                    east column 14.4 um, 6.07 um between tiles,
+                                    spine channels of about 4 um
+   ===========  ==================  ==============================================
+
+The outline stays about 1.8:1. The final die outline is given at RTL
+freeze.
+
 12.2 Tile
 ---------
 
