@@ -14,8 +14,10 @@ copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 
 ![bressay_ste placed on the partitions' abstracts](runs/bressay_ste_place.png)
 
-The design is **not signed off**. It is placed at every level. Clock trees,
-routing, GDS and the full sign-off runs have not been made yet.
+The design is **not signed off**. It is placed at every level, and its
+testbench, mutant, early sign-off and flow checks pass in CI. Clock trees,
+routing, GDS and the whole sign-off runs have not been made yet, and every
+item that they would fail stands in signoff/pending.
 
 ## Targets and results
 
@@ -28,6 +30,8 @@ estimates.
 |---|---|---|---|
 | Clock at SS | 1.0 GHz, placed WNS no worse than -50 ps | ste_tile +12.2 ps, ste_xbar +11.1 ps, bressay_ste +5.0 ps | runs/bressay_ste_place.rst |
 | Hold at FF | met | not repaired yet (ste_tile -8.6 ps, bressay_ste -45.0 ps) | runs/bressay_ste_place.rst |
+| Testbench | every run passes at every level | 12 of 12 runs | runs/bench.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/bench.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
 | Placed cells | about 108,000 | 64,039 (4 x 10,526 + 12,168 + 9,767) | runs/sizing.rst |
