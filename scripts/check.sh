@@ -41,8 +41,11 @@ step model_tests python3 -m pytest -q model &
 for level in $levels; do
   signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j 3 --out "build/signoff/$level.bench" &
 done
-step flow_ste_tile make flow-ci &
-step synth_ste_xbar_bressay_ste make ste_xbar.synth bressay_ste.synth &
+# The two flow steps share the kit views that the first one makes
+(
+  step flow_ste_tile make flow-ci
+  step synth_ste_xbar_bressay_ste make ste_xbar.synth bressay_ste.synth
+) &
 wait
 
 # Mutants and early sign-off
