@@ -37,3 +37,13 @@ mutants:
 
 -include flow/flow.mk
 -include formal/model.mk
+
+# ==========================================================================
+# Own sign-off scripts
+# ==========================================================================
+
+OWN_CHECKS :=
+-include $(wildcard scripts/*.mk)
+
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
