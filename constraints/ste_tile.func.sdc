@@ -42,7 +42,10 @@ set_output_delay {*}$outside -max 550 [get_ports rsp_o*]
 set_output_delay {*}$outside -min 0   [get_ports rsp_o*]
 
 # Write and read-back buses of the update engine
-set_input_delay  {*}$outside -max 700 [get_ports wbus_*]
+# wbus_valid_i enables the clock gate of the bus registers, whose clock
+# arrives one subtree ahead of the registers, so it gets 150 ps less.
+set_input_delay  {*}$outside -max 700 [get_ports {wbus_header_i wbus_data_i*}]
+set_input_delay  {*}$outside -max 550 [get_ports wbus_valid_i]
 set_input_delay  {*}$outside -min 0   [get_ports wbus_*]
 set_output_delay {*}$outside -max 700 [get_ports rbus_*]
 set_output_delay {*}$outside -min 0   [get_ports rbus_*]

@@ -214,7 +214,10 @@ The port stations stand in the columns, up to about 130 um of wire from
 the crossbar's ends, so the top takes 600 ps on the lane ports. The write
 and read-back buses run up to about 250 um from the update engine in the
 west column to the tiles' spine pins, so the top takes 700 ps there and
-the tile registers them at its boundary. The registered reset is
+the tile registers them at its boundary. The exception is wbus_valid_i,
+which enables the clock gate of those registers. The gate's clock arrives
+about 150 ps ahead of the registers' after the tree is built, so the top
+takes 550 ps on it. The registered reset is
 distributed from one register in the top to all five partitions.
 
 The budgets of ste_xbar in functional mode are listed below.
@@ -240,7 +243,8 @@ The budgets of ste_tile in functional mode are listed below.
    ==========================================  =====  ====================================  ==========
    req_i, idle_i                               in     Crossbar request rotator register     550
    rsp_o                                       out    Crossbar response station register    550
-   wbus_valid_i, wbus_header_i, wbus_data_i    in     Update engine write bus register      700
+   wbus_valid_i                                in     Update engine write bus register      550
+   wbus_header_i, wbus_data_i                  in     Update engine write bus register      700
    rbus_valid_o, rbus_data_o                   out    Update engine read-back register      700
    rst_n                                       in     Top reset distribution register       600
    ==========================================  =====  ====================================  ==========

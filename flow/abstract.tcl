@@ -1,5 +1,5 @@
 # ==========================================================================
-# abstract.tcl  abstract and timing model of a placed partition
+# abstract.tcl  abstract and timing model of a routed partition
 # ==========================================================================
 
 # One corner is loaded in each session. With both loaded, the fast model
@@ -8,9 +8,9 @@ set corner $::env(MODEL_CORNER)
 set ::timing_model 1
 
 source flow/setup.tcl
-load_stage 5_place $corner
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+source flow/late.tcl
+load_routed_stage 9_final $corner
+read_spef $out/views/$level.spef
 
 # The top joins the supply on the M6 straps alone, so the rail ends on M1
 # and M2 at the outline stay out of the abstract.

@@ -3,10 +3,11 @@
 # ==========================================================================
 
 FLOW_LEVELS := ste_tile ste_xbar bressay_ste
-FLOW_STAGES := synth floorplan pdn gpl place abstract image
+FLOW_STAGES := synth floorplan pdn gpl place cts grt route final abstract image
 BUILD_ROOT  := build
 KIT_DIR     := $(BUILD_ROOT)/kit
 KIT_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PYTHON_EXE  ?= /opt/eda/bin/python3
 
 # Every level reads all of the RTL, package first, and elaborates from its
 # own top module.
@@ -64,6 +65,7 @@ $(1)_DIR := $(BUILD_ROOT)/$(1)
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_VIEWS := $(BUILD_ROOT)/$(1)/views
 $(1)_BLOCK_VIEWS := $(foreach block,$(BLOCKS_$(1)),$(BUILD_ROOT)/$(block)/views/$(block).lef $(BUILD_ROOT)/$(block)/views/$(block)_ss.lib $(BUILD_ROOT)/$(block)/views/$(block)_ff.lib)
+$(1)_BLOCK_GDS := $(foreach block,$(BLOCKS_$(1)),$(BUILD_ROOT)/$(block)/views/$(block).gds)
 
 $$($(1)_DIR)/synth.hash: FORCE
 	$$(call content_hash,flow/synth.tcl $(RTL_FILES))
@@ -94,9 +96,34 @@ $$($(1)_DIR)/place.hash: $$($(1)_DIR)/4_gpl.odb FORCE
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/4_gpl.odb
 	$$(call run_stage,$(1),place)
 
-$$($(1)_DIR)/abstract.hash: $$($(1)_DIR)/5_place.odb FORCE
-	$$(call content_hash,flow/abstract.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/5_place.odb)
-$$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1)_ss.lib $$($(1)_VIEWS)/$(1)_tt.lib $$($(1)_VIEWS)/$(1)_ff.lib &: $$($(1)_DIR)/abstract.hash $$($(1)_DIR)/5_place.odb
+$$($(1)_DIR)/cts.hash: $$($(1)_DIR)/5_place.odb FORCE
+	$$(call content_hash,flow/cts.tcl flow/late.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/5_place.odb)
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.hash $$($(1)_DIR)/5_place.odb
+	$$(call run_stage,$(1),cts)
+
+$$($(1)_DIR)/grt.hash: $$($(1)_DIR)/6_cts.odb FORCE
+	$$(call content_hash,flow/grt.tcl flow/late.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/6_cts.odb)
+$$($(1)_DIR)/7_grt.odb: $$($(1)_DIR)/grt.hash $$($(1)_DIR)/6_cts.odb
+	$$(call run_stage,$(1),grt)
+
+$$($(1)_DIR)/route.hash: $$($(1)_DIR)/7_grt.odb FORCE
+	$$(call content_hash,flow/route.tcl flow/late.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/7_grt.odb)
+$$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_grt.odb
+	$$(call run_stage,$(1),route)
+
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/8_route.odb FORCE
+	$$(call content_hash,flow/final.tcl flow/late.tcl flow/gds.py $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_route.odb $$($(1)_BLOCK_GDS))
+$$($(1)_DIR)/9_final.odb $$($(1)_VIEWS)/$(1).gds &: $$($(1)_DIR)/final.hash $$($(1)_DIR)/8_route.odb $$($(1)_BLOCK_GDS)
+	@mkdir -p $$($(1)_VIEWS)
+	$$(call run_stage,$(1),final)
+	@echo "$(1): gds"
+	@LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) BUILD_ROOT=$(BUILD_ROOT) BLOCKS="$(BLOCKS_$(1))" \
+	  $(PYTHON_EXE) flow/gds.py > $$($(1)_DIR)/logs/gds.log 2>&1 \
+	  || (tail -25 $$($(1)_DIR)/logs/gds.log; exit 1)
+
+$$($(1)_DIR)/abstract.hash: $$($(1)_DIR)/9_final.odb FORCE
+	$$(call content_hash,flow/abstract.tcl flow/late.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/9_final.odb)
+$$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1)_ss.lib $$($(1)_VIEWS)/$(1)_tt.lib $$($(1)_VIEWS)/$(1)_ff.lib &: $$($(1)_DIR)/abstract.hash $$($(1)_DIR)/9_final.odb
 	@mkdir -p $$($(1)_VIEWS)
 	$$(call run_stage,$(1),abstract,MODEL_CORNER=ss)
 	$$(call run_stage,$(1),abstract,MODEL_CORNER=tt)
@@ -107,6 +134,10 @@ $(1).floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1).pdn:       $$($(1)_DIR)/3_pdn.odb
 $(1).gpl:       $$($(1)_DIR)/4_gpl.odb
 $(1).place:     $$($(1)_DIR)/5_place.odb
+$(1).cts:       $$($(1)_DIR)/6_cts.odb
+$(1).grt:       $$($(1)_DIR)/7_grt.odb
+$(1).route:     $$($(1)_DIR)/8_route.odb
+$(1).final:     $$($(1)_DIR)/9_final.odb
 $(1).abstract:  $$($(1)_VIEWS)/$(1).lef
 $(1).image:     $$($(1)_DIR)/5_place.odb
 	@LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) BUILD_ROOT=$(BUILD_ROOT) KIT_DIR=$(KIT_DIR) THREADS=2 IMAGE_STAGE=5_place \

@@ -52,6 +52,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "wbus_valid_i"
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "wbus_*"
 input_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,43 @@
+# ==========================================================================
+# grt.tcl  global route and timing repair on routed parasitics
+# ==========================================================================
+
+source flow/setup.tcl
+source flow/late.tcl
+load_routed_stage 6_cts
+set_flow_routing_layers
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+pin_access
+global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ==========================================================================
+# Repair on global-route parasitics
+# ==========================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 5 -repair_tns 100
+allow_delay_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+forbid_delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+report_stage_figures grt
+save_stage 7_grt

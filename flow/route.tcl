@@ -1,0 +1,34 @@
+# ==========================================================================
+# route.tcl  detailed route and filler cells
+# ==========================================================================
+
+source flow/setup.tcl
+source flow/late.tcl
+load_routed_stage 7_grt
+set_flow_routing_layers
+
+if {![grt::have_routes]} {
+    utl::error FLW 40 "7_grt.odb holds no global route"
+}
+detailed_route \
+    -output_drc $out/reports/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level] \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ==========================================================================
+# Filler cells
+# ==========================================================================
+
+set fillers {}
+foreach vt {R L} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage 8_route
