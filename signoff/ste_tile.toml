@@ -6,7 +6,8 @@ design  = "designs/ste_tile.json"
 
 [files]
 synth = "build/ste_tile/synth.v"
-odb   = "build/ste_tile/5_place.odb"
+odb   = "build/ste_tile/9_final.odb"
+gds   = "build/ste_tile/views/ste_tile.gds"
 
 [[mode]]
 name = "func"

@@ -6,7 +6,8 @@ design  = "designs/ste_xbar.json"
 
 [files]
 synth = "build/ste_xbar/synth.v"
-odb   = "build/ste_xbar/5_place.odb"
+odb   = "build/ste_xbar/9_final.odb"
+gds   = "build/ste_xbar/views/ste_xbar.gds"
 
 [[mode]]
 name = "func"
