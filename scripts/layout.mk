@@ -35,9 +35,10 @@ own-floorplan:
 
 # Static IR results of the whole sign-off runs, or of the hand-made case
 # in tests/cases/ir_levels when IR_RUNS names it.
-IR_RUNS ?= build/signoff
+IR_RUNS    ?= build/signoff
+IR_LIBERTY ?= build/kit/asap7sc7p5t_INVBUF_RVT_TT.lib
 
 own-ir_levels:
 	@mkdir -p $(LAYOUT_OWN)/ir_levels
-	@python3 scripts/ir_levels.py --runs $(IR_RUNS) --levels "$(LEVELS)" \
+	@python3 scripts/ir_levels.py --runs $(IR_RUNS) --levels "$(LEVELS)" --liberty $(IR_LIBERTY) \
 	  --report $(LAYOUT_OWN)/ir_levels/report.txt
