@@ -124,6 +124,7 @@ def main():
         try:
             copies = partition_copies(runs / TOP, partitions)
             worst = {}
+            over = []
             for rail in RAILS:
                 volts = node_volts(runs / TOP, rail, copies)
                 for name, level in sorted(copies.items()):
@@ -136,7 +137,9 @@ def main():
                     if rail not in worst or total > worst[rail][0]:
                         worst[rail] = (total, name)
                     if total > TOTAL_PCT:
-                        misses[TOP].append(f"{name} {rail} {total:.3f}% over the {TOTAL_PCT:g}% budget")
+                        over.append(f"{name} {rail}")
+            if over:
+                misses[TOP].append(f"{len(over)} partition supplies over the {TOTAL_PCT:g}% budget ({', '.join(over)})")
             figures[TOP].append("with the partitions " + ", ".join(
                 f"{rail} {worst[rail][0]:.3f}% at {worst[rail][1]}" for rail in RAILS) + f" of {TOTAL_PCT:g}%")
         except Missing as error:
