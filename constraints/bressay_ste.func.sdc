@@ -17,6 +17,10 @@ create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock-path slew, at every corner. 75 ps at SS keeps the typical corner
+# inside 60 ps at the clock pins.
+set_max_transition -clock_path 75 [all_clocks]
+
 # Chip integration keeps the skew between the two clock ports within 50 ps,
 # so it is added to every path between the clocks.
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctl_clk] -setup 80
@@ -41,7 +45,11 @@ set outside     [at_mean_arrival clk]
 set outside_ctl [at_mean_arrival ctl_clk]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing models are written without drivers, because write_timing_model
+# would add the clock port's driver to every arc.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Lookup ports

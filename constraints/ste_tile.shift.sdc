@@ -12,6 +12,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
+# Clock-path slew, at every corner. 75 ps at SS keeps the typical corner
+# inside 60 ps at the clock pins.
+set_max_transition -clock_path 75 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
