@@ -6,12 +6,14 @@ SHELL        := /bin/bash
 LEVELS       := ste_tile ste_xbar bressay_ste
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help check test-model bench mutants early signoff-configs
+.PHONY: help check test-model bench mutants early signoff-configs signoff handoff
 
 help:
 	@echo "make check        tests that CI runs (model, bench, mutants, flow, early sign-off)"
 	@echo "make model        Murphi models of the commit and read-modify-write protocols"
 	@echo "make LEVEL.place  flow of one level through placement"
+	@echo "make handoff      every level to GDS with its hand-off views"
+	@echo "make signoff      handoff, then the sign-off of every level and the own scripts"
 
 # ==========================================================================
 # Checks run by CI
@@ -34,6 +36,30 @@ mutants:
 	  signoff run signoff/$$level.toml --only mutants -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$$level.mutants || exit 1; \
 	done
+
+# ==========================================================================
+# Hand-off and sign-off
+# ==========================================================================
+
+# Partitions first, since the top is placed on their views. Each level's
+# views are GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC.
+handoff:
+	$(MAKE) ste_tile.abstract ste_xbar.abstract
+	$(MAKE) bressay_ste.abstract
+	@for level in $(LEVELS); do \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/$$level/views/; \
+	  ls build/$$level/views; \
+	done
+
+# Every level and every own script runs, and the target fails at the end
+# if any of them failed.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/ste_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ste_xbar.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/bressay_ste.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include formal/model.mk
