@@ -1,0 +1,78 @@
+..
+   ==========================================================================
+   ir_levels.rst  static IR drop across the levels
+   ==========================================================================
+
+==========================
+IR drop across the levels
+==========================
+
+The specification allows a static drop of 3% on each rail. A partition's
+drop adds to the drop of the top at the partition's supply pins, so the
+budget is shared as 2% for the top and 1% for each partition. Sign-off
+judges each level alone against its share. ``make own-ir_levels`` adds
+the levels up for each partition copy and rail:
+
+   top's drop at the copy's supply node + partition's own worst drop <= 3%
+
+and lists each level against its share beside it.
+
+1. Method
+=========
+
+Each level's own worst drop per rail is the item drop/VDD or drop/VSS of
+the ir check in build/signoff/LEVEL/report.json. The top's drop at a
+partition copy is read from build/signoff/bressay_ste/ir/VDD.voltage.csv
+and VSS.voltage.csv, the node voltages that analyze_power_grid wrote for
+every instance terminal. The partition copies (u_tile0 to u_tile3 and
+u_xbar) are found in the top's final netlist, layout/final.v. The supply
+is the nom_voltage of the typical Liberty (0.7 V), the corner of the ir
+check, and the percentages and millivolts in each report must imply the
+same supply within 2%. A missing report, check, item, file or node fails
+the level. The figures are written to build/own/ir_levels/report.txt.
+
+The solver gives one node for each supply terminal of a partition copy,
+joined to all of the copy's pin shapes on M6. Its voltage is therefore a
+mean over the pins, not the worst pin, and a drop that differs much across
+one tile's pins is understated. Each level's own worst drop is taken with
+ideal supplies at its pins, as sign-off computes it.
+
+2. Results
+==========
+
+No whole sign-off run with an ir check existed when the script was
+written, so ``make own-ir_levels`` failed on every level for want of its
+report:
+
+.. code-block:: text
+
+   ir_levels ste_tile: FAIL no build/signoff/ste_tile/report.json
+   ir_levels ste_xbar: FAIL build/signoff/ste_xbar/report.json has no ir check
+   ir_levels bressay_ste: FAIL no build/signoff/bressay_ste/report.json
+
+The script was tested on the hand-made case in tests/cases/ir_levels,
+which has the three levels' reports, the top's two voltage files and a
+netlist with the five partition copies
+(``make own-ir_levels IR_RUNS=tests/cases/ir_levels``):
+
+.. code-block:: text
+
+   bressay_ste  VDD  u_tile3        1.500 %  + ste_tile 0.620 % = 2.120 %
+   bressay_ste  VSS  u_tile3        1.400 %  + ste_tile 0.590 % = 1.990 %
+   ir_levels bressay_ste: PASS VDD 1.500%, VSS 1.400% of a 2% share; with the partitions VDD 2.120% at u_tile3, VSS 1.990% at u_tile3 of 3%
+
+3. Planted fault
+================
+
+tests/faults/ir_levels_tile_drop.patch raises the tile's own VDD drop in
+the hand-made case to 2.5%. The tile then fails its share and every tile
+copy fails the sum:
+
+.. code-block:: text
+
+   ir_levels ste_tile: FAIL VDD 2.500% over its 1% share; VDD 2.500%, VSS 0.590% of a 1% share
+   ir_levels bressay_ste: FAIL 4 partition supplies over the 3% budget (u_tile0 VDD, u_tile1 VDD, u_tile2 VDD, u_tile3 VDD); ...
+
+While every level keeps its share the sum cannot exceed 3%, so the sum
+tells apart a share that is missed from a rail that is really over the
+specification's limit.

@@ -1,0 +1,57 @@
+..
+   ==========================================================================
+   slvt_share.rst  SLVT share of every level
+   ==========================================================================
+
+================
+SLVT cell share
+================
+
+The specification allows SLVT for at most 25% of the cells at every
+level. ``make own-slvt_share`` counts the standard cells of each level's
+database (build/LEVEL/9_final.odb, or the stage named by LAYOUT_STAGE) by
+the threshold suffix of their master (_R, _L, _SL). Macros, partitions,
+taps, fill and decap are left out. The top is judged alone and again with
+every partition copy counted, four tiles and one crossbar, from the
+counts that the partitions' runs leave in build/own/slvt_share.
+
+1. Results
+==========
+
+The final databases did not exist when the check was first run, so it
+read the placed ones (``make own-slvt_share LAYOUT_STAGE=5_place``).
+
+.. code-block:: text
+
+   slvt_share ste_tile: PASS 0.00% SLVT, at most 25% (0 of 10478 cells, RVT 9649, LVT 829, 5_place)
+   slvt_share ste_xbar: PASS 0.00% SLVT, at most 25% (0 of 12168 cells, RVT 12043, LVT 125, 5_place)
+   slvt_share bressay_ste: PASS 0.00% SLVT, at most 25% (0 of 9767 cells, RVT 7477, LVT 2290, 5_place); with 4 x ste_tile and 1 x ste_xbar 0.00% (0 of 63847 cells)
+
+The counts per level are listed below.
+
+.. table:: Cells by threshold voltage, placed databases
+
+   ============================  ========  ======  ======  ======  =======
+   Level                         Cells     RVT     LVT     SLVT    Share
+   ============================  ========  ======  ======  ======  =======
+   ste_tile                      10,478    9,649   829     0       0.00%
+   ste_xbar                      12,168    12,043  125     0       0.00%
+   bressay_ste alone             9,767     7,477   2,290   0       0.00%
+   bressay_ste with partitions   63,847                    0       0.00%
+   ============================  ========  ======  ======  ======  =======
+
+The flow keeps every SLVT cell out with set_dont_use, so a share above
+zero on a final database means that a stage has changed the cell list.
+
+2. Planted fault
+================
+
+tests/faults/slvt_share_synthesis.patch lets synthesis map the logic to
+the SLVT library. After ``make ste_xbar.place`` on a patched copy with
+its own build folder, the check failed as it must:
+
+.. code-block:: text
+
+   slvt_share ste_xbar: FAIL 62.52% SLVT, at most 25% (7544 of 12067 cells, RVT 4460, LVT 63, 5_place)
+
+The same commands on the clean copy passed with 0.00%.
