@@ -230,17 +230,17 @@ def trace_chain(index, connectivity, blocks):
                         frontier.append((output, current_parity ^ bool(INVERTER.match(cell))))
         last = elements[-1]["name"] if elements else f"scan_in[{index}]"
         if not targets:
-            return None, f"chain {index} is cut after {last} ({length} flops traced)"
+            return elements, f"chain {index} is cut after {last} ({length} flops traced)"
         if len(targets) > 1:
             names = ", ".join(str(target[1]) for target in targets[:4])
-            return None, f"chain {index} forks after {last} into {names}"
+            return elements, f"chain {index} forks after {last} into {names}"
         kind, target, parity = targets[0]
         if kind == "port":
             if target != f"scan_out[{index}]":
-                return None, f"chain {index} ends at {target} instead of scan_out[{index}]"
+                return elements, f"chain {index} ends at {target} instead of scan_out[{index}]"
             return {"index": index, "length": length, "parity": int(parity), "elements": elements}, None
         if target in visited:
-            return None, f"chain {index} loops at {target}"
+            return elements, f"chain {index} loops at {target}"
         visited.add(target)
         if kind == "flop":
             elements.append({"name": target, "kind": "flop"})
@@ -253,13 +253,13 @@ def trace_chain(index, connectivity, blocks):
             cell = module.instances[inst][0]
             inner = blocks[cell]["chains"].get(block_chain)
             if inner is None:
-                return None, f"chain {index} enters {inst}/{pin}, which has no traced chain"
+                return elements, f"chain {index} enters {inst}/{pin}, which has no traced chain"
             elements.append({"name": f"{inst}/{pin}", "kind": "block", "length": inner["length"]})
             length += inner["length"]
             parity ^= inner["parity"]
             net = connectivity.outputs.get((inst, f"scan_out[{block_chain}]"))
         if net is None:
-            return None, f"chain {index} has no net after {elements[-1]['name']}"
+            return elements, f"chain {index} has no net after {elements[-1]['name']}"
 
 
 # ==========================================================================
@@ -335,15 +335,18 @@ def main():
 
     chains = {}
     errors = []
+    traced = []
     for index in range(count):
         chain, error = trace_chain(index, connectivity, blocks)
         if error:
             errors.append(error)
+            traced.extend(chain)
         else:
             chains[index] = chain
+            traced.extend(chain["elements"])
 
     # Full scan: every flop of this level sits on a chain
-    on_chain = {element["name"] for chain in chains.values() for element in chain["elements"]}
+    on_chain = {element["name"] for element in traced}
     off_chain = sorted(name for name, (cell, _) in module.instances.items()
                        if SEQUENTIAL.match(cell) and name not in on_chain)
     if off_chain:

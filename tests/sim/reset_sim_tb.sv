@@ -51,14 +51,14 @@ module reset_sim_tb;
   wire        s_axi_wready;
   wire [1:0]  s_axi_bresp;
   wire        s_axi_bvalid;
-  reg         s_axi_bready  = 1'b1;
+  reg         s_axi_bready  = 1'b0;
   reg  [11:0] s_axi_araddr  = '0;
   reg         s_axi_arvalid = 1'b0;
   wire        s_axi_arready;
   wire [31:0] s_axi_rdata;
   wire [1:0]  s_axi_rresp;
   wire        s_axi_rvalid;
-  reg         s_axi_rready  = 1'b1;
+  reg         s_axi_rready  = 1'b0;
 
   bressay_ste dut (
     .clk            (clk),
@@ -202,6 +202,7 @@ module reset_sim_tb;
     reg     address_done;
     reg     data_done;
     begin
+      ctl_cycles(1);
       s_axi_awaddr  = address;
       s_axi_awvalid = 1'b1;
       s_axi_wdata   = data;
@@ -220,12 +221,14 @@ module reset_sim_tb;
         if (data_done) s_axi_wvalid = 1'b0;
         waited = waited + 1;
       end
+      s_axi_bready = 1'b1;
       while (waited < 32 && reply === 2'bxx) begin
         @(negedge ctl_clk);
         if (s_axi_bvalid === 1'b1) reply = s_axi_bresp;
         ctl_cycles(1);
         waited = waited + 1;
       end
+      s_axi_bready  = 1'b0;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid  = 1'b0;
       if (waited >= 32) begin
@@ -238,6 +241,7 @@ module reset_sim_tb;
     integer waited;
     reg     address_done;
     begin
+      ctl_cycles(1);
       s_axi_araddr  = address;
       s_axi_arvalid = 1'b1;
       address_done  = 1'b0;
@@ -251,6 +255,7 @@ module reset_sim_tb;
         if (address_done) s_axi_arvalid = 1'b0;
         waited = waited + 1;
       end
+      s_axi_rready = 1'b1;
       while (waited < 32 && reply === 2'bxx) begin
         @(negedge ctl_clk);
         if (s_axi_rvalid === 1'b1) begin
@@ -260,6 +265,7 @@ module reset_sim_tb;
         ctl_cycles(1);
         waited = waited + 1;
       end
+      s_axi_rready  = 1'b0;
       s_axi_arvalid = 1'b0;
       if (waited >= 32) begin
         violation($sformatf("read of %h not answered", address));
@@ -410,6 +416,8 @@ module reset_sim_tb;
           end
           begin
             axi_read(ADDRESS_STATUS, data, reply);
+            if (reply !== 2'b00 || unknown(data, 32))
+              violation($sformatf("STATUS read across the reset gave %h, response %b", data, reply));
           end
         join
         check_known = 1'b1;
