@@ -1,0 +1,209 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# idle_power.sh  idle against sustained standard-cell power
+# ==========================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# The final netlists and parasitics of every level's sign-off run are used
+# unless SOURCE=place, which writes netlists from the placed databases and
+# has no parasitics.
+source=${SOURCE:-final}
+threads=${THREADS:-4}
+half=$(( threads > 1 ? threads / 2 : 1 ))
+limit_pct=15
+min_annotated_pct=95
+levels="ste_tile ste_xbar bressay_ste"
+out=build/own/idle_power/$source
+mkdir -p "$out"
+
+miss() {
+    echo "idle_power bressay_ste: FAIL $*"
+    exit 1
+}
+
+for tool in yosys verilator sta openroad python3; do
+    command -v $tool >/dev/null || miss "cannot run: $tool is not installed"
+done
+
+# ==========================================================================
+# Netlists and parasitics
+# ==========================================================================
+
+spef_tile=""
+spef_xbar=""
+spef_top=""
+if [ "$source" = final ]; then
+    for level in $levels; do
+        for file in layout/final.v parasitics/TT.spef; do
+            [ -s build/signoff/$level/$file ] || miss "cannot run: build/signoff/$level/$file is missing"
+        done
+        cp build/signoff/$level/layout/final.v "$out/$level.v"
+    done
+    spef_tile=build/signoff/ste_tile/parasitics/TT.spef
+    spef_xbar=build/signoff/ste_xbar/parasitics/TT.spef
+    spef_top=build/signoff/bressay_ste/parasitics/TT.spef
+elif [ "$source" = place ]; then
+    for level in $levels; do
+        [ -s build/$level/5_place.odb ] || miss "cannot run: build/$level/5_place.odb is missing"
+        if [ ! "$out/$level.v" -nt build/$level/5_place.odb ]; then
+            LEVEL=$level OUT=$out openroad -no_splash -no_init -exit /dev/stdin > "$out/$level.export.log" 2>&1 <<'EOF' \
+                || miss "cannot run: netlist export of $level failed, see $out/$level.export.log"
+read_db build/$::env(LEVEL)/5_place.odb
+set physical {}
+foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+        set signals 0
+        foreach pin [$cell getMTerms] { incr signals [expr {[$pin getSigType] ni {POWER GROUND}}] }
+        if {!$signals} { lappend physical [$cell getName] }
+    }
+}
+write_verilog -remove_cells $physical $::env(OUT)/$::env(LEVEL).v
+EOF
+        fi
+    done
+else
+    miss "cannot run: SOURCE is final or place, not $source"
+fi
+
+# ==========================================================================
+# Cell models
+# ==========================================================================
+
+# Functional models come from the typical Liberty of the kit. Tracing is
+# turned off for the models' internal nets, so that the dump holds the
+# cell pins alone.
+models=build/own/idle_power/cells.v
+if [ ! -s $models ]; then
+    ls build/kit/asap7sc7p5t_*_TT.lib >/dev/null 2>&1 || miss "cannot run: the kit's Liberty is not unpacked in build/kit"
+    for lib in build/kit/asap7sc7p5t_*_TT.lib; do
+        echo "read_liberty -ignore_miss_func $lib"
+    done > build/own/idle_power/cells.ys
+    echo "write_verilog -noattr $models.raw" >> build/own/idle_power/cells.ys
+    yosys -q build/own/idle_power/cells.ys > build/own/idle_power/cells.log 2>&1 \
+        || miss "cannot run: Yosys could not read the kit's Liberty, see build/own/idle_power/cells.log"
+    awk '
+        /^module / {
+            split("", port)
+            list = $0
+            sub(/^[^(]*\(/, "", list)
+            sub(/\).*$/, "", list)
+            count = split(list, names, /, */)
+            for (i = 1; i <= count; i++) port[names[i]] = 1
+            print "/*verilator tracing_on*/"
+            print
+            next
+        }
+        /^  (wire|reg) / {
+            name = $NF
+            sub(/;$/, "", name)
+            if (!(name in port)) print "/*verilator tracing_off*/"
+        }
+        { print }
+    ' $models.raw > $models.tmp
+    mv $models.tmp $models
+    rm -f $models.raw
+fi
+
+# ==========================================================================
+# Gate-level simulations
+# ==========================================================================
+
+netlists="$out/bressay_ste.v $out/ste_tile.v $out/ste_xbar.v"
+verilate() {
+    local name=$1
+    shift
+    rm -rf "$out/$name.obj"
+    verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        --x-assign unique --x-initial unique \
+        -O3 -j "$half" --build-jobs "$half" \
+        --Mdir "$out/$name.obj" -o sim "$@" \
+        $models tests/power/ste_power_cells.sv $netlists \
+        > "$out/$name.build.log" 2>&1 \
+        || miss "cannot run: Verilator could not build the $name simulation, see $out/$name.build.log"
+}
+
+verilate workload --top-module bressay_ste_workload_power tb/bressay_ste_tb.sv tests/power/bressay_ste_workload_power.sv &
+workload_job=$!
+verilate idle --top-module bressay_ste_idle_power tests/power/bressay_ste_idle_power.sv &
+idle_job=$!
+wait $workload_job || exit 1
+wait $idle_job || exit 1
+
+# The workload run is the testbench's own, which must still pass on the
+# netlists for its activity to count.
+"$out/workload.obj/sim" +test=workload +period_ns=1 +vcd="$out/workload.vcd" > "$out/workload.log" 2>&1 &
+workload_job=$!
+"$out/idle.obj/sim" +period_ns=1 +vcd="$out/idle.vcd" > "$out/idle.log" 2>&1 &
+idle_job=$!
+wait $workload_job || miss "cannot run: the workload simulation stopped, see $out/workload.log"
+wait $idle_job || miss "cannot run: the idle simulation stopped, see $out/idle.log"
+tail -n 1 "$out/workload.log" | grep -q "^BENCH PASS" || grep -q "^BENCH PASS" "$out/workload.log" \
+    || miss "the workload run does not pass on the netlists, see $out/workload.log"
+grep -q "^IDLE DONE" "$out/idle.log" || miss "the idle bench did not finish, see $out/idle.log"
+
+# ==========================================================================
+# Windows
+# ==========================================================================
+
+for run in workload idle; do
+    read -r start end cycles < <(awk '/^POWER window_ns/ { print $3, $4, $6 }' "$out/$run.log")
+    [ -n "${cycles:-}" ] || miss "cannot run: the $run simulation printed no window"
+    eval "${run}_cycles=$cycles"
+    python3 scripts/idle_power.py "$out/$run.vcd" "$out/$run.window.vcd" "$start" "$end" \
+        || miss "cannot run: the $run dump could not be cut to its window"
+    rm -f "$out/$run.vcd"
+done
+[ "$workload_cycles" = "$idle_cycles" ] \
+    || miss "the windows differ: $workload_cycles workload cycles against $idle_cycles idle cycles"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+power() {
+    RUN=$1 OUT=$out SPEF_TOP=$spef_top SPEF_TILE=$spef_tile SPEF_XBAR=$spef_xbar \
+        sta -no_init -no_splash -threads "$half" -exit scripts/idle_power.tcl > "$out/$1.power.log" 2>&1
+}
+power workload &
+workload_job=$!
+power idle &
+idle_job=$!
+wait $workload_job || miss "cannot run: power of the workload failed, see $out/workload.power.log"
+wait $idle_job || miss "cannot run: power of the idle run failed, see $out/idle.power.log"
+
+python3 - "$out" "$limit_pct" "$min_annotated_pct" "$source" <<'EOF'
+import re
+import sys
+
+out, limit, least, source = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
+figures = {}
+for run in ("workload", "idle"):
+    text = open(f"{out}/{run}.power.log").read()
+    figures[run] = {key: float(value) for key, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M)}
+    if "cells_total_mw" not in figures[run]:
+        sys.exit(print(f"idle_power bressay_ste: FAIL cannot run: {out}/{run}.power.log holds no figures") or 1)
+
+lines = [f"{'':24s} {'workload':>10s} {'idle':>10s}"]
+for key in ("internal_mw", "switching_mw", "leakage_mw", "cells_total_mw", "macro_mw", "total_mw",
+            "annotated_pins", "pins", "annotated_pct"):
+    lines.append(f"{key:24s} {figures['workload'][key]:10.4f} {figures['idle'][key]:10.4f}")
+ratio = 100.0 * figures["idle"]["cells_total_mw"] / figures["workload"]["cells_total_mw"]
+lines.append(f"{'ratio_pct':24s} {ratio:10.2f}")
+open(f"{out}/summary.txt", "w").write("\n".join(lines) + "\n")
+print("\n".join(lines))
+
+faults = []
+for run in ("workload", "idle"):
+    if figures[run]["annotated_pct"] < least:
+        faults.append(f"activity of {run} annotates {figures[run]['annotated_pct']:.1f}% of pins, under {least:.0f}%")
+if ratio > limit:
+    faults.append(f"idle standard-cell power is {ratio:.1f}% of sustained, above {limit:.0f}%")
+if source != "final":
+    faults.append("placed netlists without parasitics, not the final layout")
+verdict = "FAIL " + "; ".join(faults) if faults else "PASS"
+print(f"idle_power bressay_ste: {verdict} ratio {ratio:.2f}% "
+      f"({figures['idle']['cells_total_mw']:.3f} mW idle, {figures['workload']['cells_total_mw']:.3f} mW sustained)")
+sys.exit(1 if faults else 0)
+EOF

@@ -1,0 +1,80 @@
+# ==========================================================================
+# idle_power.tcl  flat power of one simulated window at TT
+# ==========================================================================
+
+set run $::env(RUN)
+set out $::env(OUT)
+set scopes {workload bressay_ste_workload_power/bench/dut idle bressay_ste_idle_power/dut}
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+foreach lib [lsort [glob build/kit/asap7sc7p5t_*_TT.lib]] {
+    read_liberty $lib
+}
+read_liberty build/kit/fakeram_256x128.lib
+read_liberty build/kit/fakeram7_256x32.lib
+
+foreach level {ste_tile ste_xbar bressay_ste} {
+    read_verilog $out/$level.v
+}
+link_design bressay_ste
+
+read_sdc constraints/bressay_ste.func.sdc
+
+# Each partition copy takes its level's parasitics under its instance name.
+if {$::env(SPEF_TOP) ne ""} {
+    read_spef $::env(SPEF_TOP)
+    foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+        read_spef -path $tile $::env(SPEF_TILE)
+    }
+    read_spef -path u_xbar $::env(SPEF_XBAR)
+}
+
+# ==========================================================================
+# Activity
+# ==========================================================================
+
+read_vcd -scope [dict get $scopes $run] $out/$run.window.vcd
+report_activity_annotation > $out/$run.annotation.rpt
+report_activity_annotation -report_unannotated > $out/$run.unannotated.rpt
+
+set annotated 0
+set pins 0
+set stream [open $out/$run.annotation.rpt]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*vcd\s+(\d+)} $line -> count]} { set annotated $count }
+    if {[regexp {^\s*unannotated\s+(\d+)} $line -> count]} { set unannotated $count }
+}
+close $stream
+set pins [expr {$annotated + $unannotated}]
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+report_power -digits 6 > $out/$run.power.rpt
+
+# Standard cells are every leaf instance but the SRAM macros.
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set macro_power {0 0 0 0}
+foreach macro $macros {
+    set macro_power [lmap sum $macro_power value [sta::instance_power $macro [sta::cmd_scene]] {expr {$sum + $value}}]
+}
+report_power -instances $macros -digits 6 > $out/$run.macros.rpt
+
+set design [sta::design_power [sta::cmd_scene]]
+lassign [lrange $design 0 3] internal switching leakage total
+lassign $macro_power macro_internal macro_switching macro_leakage macro_total
+
+puts "FIGURE macros [llength $macros]"
+puts "FIGURE internal_mw [expr {($internal - $macro_internal) * 1e3}]"
+puts "FIGURE switching_mw [expr {($switching - $macro_switching) * 1e3}]"
+puts "FIGURE leakage_mw [expr {($leakage - $macro_leakage) * 1e3}]"
+puts "FIGURE cells_total_mw [expr {($total - $macro_total) * 1e3}]"
+puts "FIGURE macro_mw [expr {$macro_total * 1e3}]"
+puts "FIGURE total_mw [expr {$total * 1e3}]"
+puts "FIGURE annotated_pins $annotated"
+puts "FIGURE pins $pins"
+puts "FIGURE annotated_pct [expr {100.0 * $annotated / max($pins, 1)}]"

@@ -1,0 +1,13 @@
+# ==========================================================================
+# power.mk  idle against sustained standard-cell power
+# ==========================================================================
+
+# SOURCE=place runs on netlists written from the placed databases, without
+# parasitics, and always fails.
+IDLE_POWER_THREADS ?= 4
+
+.PHONY: own-idle_power
+OWN_CHECKS += own-idle_power
+
+own-idle_power:
+	@THREADS=$(IDLE_POWER_THREADS) scripts/idle_power.sh
