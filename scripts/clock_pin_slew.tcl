@@ -37,21 +37,26 @@ dict for {name value} $limits {
 # Clock network
 # ==========================================================================
 
-# Every cell pin that a clock reaches: tree buffers and inverters, clock
-# gates, and the clock pins of registers and SRAMs.
+# Every cell pin that a clock reaches as a clock: tree buffers and
+# inverters, clock gates, and the clock pins of registers and SRAMs. The
+# pins' is_clock property marks only the last of these.
 set worst {}
 set over {}
 set unlimited 0
 set count 0
 foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical] || ![get_property $pin is_clock]} {
+    if {[get_property $pin is_hierarchical]} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
         continue
     }
     incr count
     set slew [get_property $pin slew_max]
     set name [get_full_name $pin]
     set limit ""
-    foreach clock [get_property $pin clocks] {
+    foreach clock $clocks {
         set clock_name [get_full_name $clock]
         if {![dict exists $limits $clock_name]} {
             set limit ""

@@ -130,14 +130,14 @@ proc instance_of {name} {
 }
 
 # Boundary pins and ports that carry a clock. OpenSTA crashes when asked
-# for the clock property of a hierarchical pin or a port, so the cells'
-# pins on the same net are asked instead.
+# about a hierarchical pin or a port, so the cells' pins on the same net
+# are asked which clocks reach them.
 proc carries_clock {pin} {
     foreach leaf [get_fanout -from $pin -flat -pin_levels 1] {
         if {[get_property $leaf is_hierarchical] || [get_property $leaf is_port]} {
             continue
         }
-        if {[get_property $leaf is_clock]} {
+        if {[llength [get_property $leaf clocks]]} {
             return 1
         }
     }
