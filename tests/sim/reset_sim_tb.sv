@@ -237,6 +237,14 @@ module reset_sim_tb;
     end
   endtask
 
+  // ctl_clk edges from raising arvalid to the address handshake
+  integer accept_wait = 0;
+
+  task automatic first_read_accepted;
+    if (accept_wait > CONTROL_RESET_CYCLES)
+      violation($sformatf("first read after the reset accepted at ctl_clk edge %0d", accept_wait));
+  endtask
+
   task automatic axi_read(input [11:0] address, output [31:0] data, output [1:0] reply);
     integer waited;
     reg     address_done;
@@ -252,6 +260,7 @@ module reset_sim_tb;
         @(negedge ctl_clk);
         if (s_axi_arready === 1'b1) address_done = 1'b1;
         ctl_cycles(1);
+        accept_wait = waited + 1;
         if (address_done) s_axi_arvalid = 1'b0;
         waited = waited + 1;
       end
@@ -279,7 +288,8 @@ module reset_sim_tb;
     reg [1:0]  reply;
     begin
       axi_read(address, data, reply);
-      $display("%0.1f ns: read %0s = %h, response %b", $realtime, name, data, reply);
+      $display("%0.1f ns: read %0s = %h, response %b, address taken at ctl_clk edge %0d",
+               $realtime, name, data, reply, accept_wait);
       if (reply !== 2'b00 || unknown(data, 32) || (data & mask) !== value) begin
         violation($sformatf("%0s read %h response %b, expected %h under mask %h",
                             name, data, reply, value, mask));
@@ -370,9 +380,14 @@ module reset_sim_tb;
     power_up;
     check_known = 1'b1;
     if (run == "both") begin
-      first_requests;
+      fork
+        first_requests;
+        begin
+          expect_read(ADDRESS_ID, 32'hffffffff, 32'h53540104, "ID");
+          first_read_accepted;
+        end
+      join
       clk_cycles(SETTLE_CYCLES);
-      expect_read(ADDRESS_ID, 32'hffffffff, 32'h53540104, "ID");
       expect_read(ADDRESS_STATUS, 32'h01ff007e, 32'h00000000, "STATUS");
       if (active_version !== 1'b0) begin
         violation($sformatf("active_version is %b after both resets, expected 0", active_version));
@@ -439,8 +454,10 @@ module reset_sim_tb;
         ctl_cycles(CONTROL_RESET_CYCLES - 3);
         check_quiet = 1'b0;
         ctl_rst_n = 1'b1;
-        clk_cycles(SETTLE_CYCLES);
         expect_read(ADDRESS_RETIRE, 32'hffffffff, 32'd1024, "RETIRE_CYCLES");
+        first_read_accepted;
+        clk_cycles(SETTLE_CYCLES);
+        expect_read(ADDRESS_ID, 32'hffffffff, 32'h53540104, "ID");
       end
       if (active_version !== version_before) begin
         violation($sformatf("active_version is %b after the reset, was %b", active_version, version_before));
