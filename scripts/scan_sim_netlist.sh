@@ -11,8 +11,12 @@ report=build/signoff/$level/report.json
 # The hand-off netlist is preferred, then the one that a whole sign-off
 # run wrote. A partial run may have read a placed database, so its netlist
 # is never taken. SIM_STAGE=5_place (or another stage) writes one from
-# that database instead, for work before the layout is finished.
-if [[ -n ${SIM_STAGE:-} ]]; then
+# that database instead, for work before the layout is finished, and
+# SIM_NETLIST_<level> names another netlist or database, such as an ECO's.
+override=SIM_NETLIST_$level
+if [[ -n ${!override:-} ]]; then
+  source=${!override}
+elif [[ -n ${SIM_STAGE:-} ]]; then
   source=build/$level/$SIM_STAGE.odb
 elif [[ -f build/$level/views/$level.v ]]; then
   source=build/$level/views/$level.v
