@@ -3225,6 +3225,8 @@ module bressay_ste_tb;
       logic         version;
       int           bank;
       int           bucket;
+      logic [127:0] word;
+      logic [127:0] dropped_word;
 
       watchdog_cycles = 40000;
       program_retire(48);
@@ -3288,6 +3290,30 @@ module bressay_ste_tb;
       expect_register(ADDR_READ_DATA3, 32'd0);
       push_read(OP_ENTRY_READ, bank, bucket, 1);
       check_read_back("read after ctl_rst_n ended the state");
+      program_retire(48);
+
+      // read still queued at ctl_rst_n
+      wait_engine_idle();
+      bank = 3;
+      bucket = random_known_bucket(bank);
+      freeze_engine();
+      push_read(OP_ENTRY_READ, bank, bucket, 0);
+      dropped_word = read_expect;
+      expect_status(32'h0000_0018, 32'h0000_0010, "read queued before ctl_rst_n");
+      control_reset_pulse(16);
+      expect_status(32'h0000_0018, 32'h0000_0010, "queued read after ctl_rst_n");
+      expect_register(ADDR_READ_DATA3, 32'd0);
+      bucket = random_known_bucket(bank);
+      push_read(OP_ACTION_READ, bank, bucket, 0);
+      resume_frames();
+      read_back(word);
+      if (word == dropped_word && word != read_expect)
+        fail("READ_DATA shows the result of a read that ctl_rst_n discarded");
+      if (word[63:0] != read_expect[63:0] && read_known[0])
+        fail($sformatf("read after a discarded one: bits 63:0 %h, expected %h", word[63:0], read_expect[63:0]));
+      if (word[127:64] != read_expect[127:64] && read_known[1])
+        fail($sformatf("read after a discarded one: bits 127:64 %h, expected %h", word[127:64], read_expect[127:64]));
+      expect_status(32'h0000_0018, 32'h0, "both reads done");
       program_retire(48);
 
       // reset during a push
