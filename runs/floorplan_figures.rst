@@ -107,6 +107,12 @@ patched copy with its own build folder gave:
 
 The same commands on the clean copy passed.
 
+The geometry and pin-side rules are shared with check_floorplan.tcl
+through scripts/layout_query.tcl. After that change ``make flow-ci`` was
+run on a copy with its own build folder. Every item and message was
+unchanged, and the planted tile orientation fault still failed with
+macro_orientation.
+
 3. Not checked
 ==============
 

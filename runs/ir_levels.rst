@@ -34,8 +34,10 @@ the level. The figures are written to build/own/ir_levels/report.txt.
 The solver gives one node for each supply terminal of a partition copy,
 joined to all of the copy's pin shapes on M6. Its voltage is therefore a
 mean over the pins, not the worst pin, and a drop that differs much across
-one tile's pins is understated. Each level's own worst drop is taken with
-ideal supplies at its pins, as sign-off computes it.
+one tile's pins is understated. The top's line therefore also gives a
+bound, the top's worst drop anywhere plus the partition's own, which is
+reported but not judged. Each level's own worst drop is taken with ideal
+supplies at its pins, as sign-off computes it.
 
 2. Results
 ==========
@@ -59,7 +61,7 @@ netlist with the five partition copies
 
    bressay_ste  VDD  u_tile3        1.500 %  + ste_tile 0.620 % = 2.120 %
    bressay_ste  VSS  u_tile3        1.400 %  + ste_tile 0.590 % = 1.990 %
-   ir_levels bressay_ste: PASS VDD 1.500%, VSS 1.400% of a 2% share; with the partitions VDD 2.120% at u_tile3, VSS 1.990% at u_tile3 of 3%
+   ir_levels bressay_ste: PASS VDD 1.500%, VSS 1.400% of a 2% share; with the partitions VDD 2.120% at u_tile3, VSS 1.990% at u_tile3 of 3%; bound with the top's worst drop 2.120%
 
 3. Planted fault
 ================

@@ -142,6 +142,11 @@ def main():
                 misses[TOP].append(f"{len(over)} partition supplies over the {TOTAL_PCT:g}% budget ({', '.join(over)})")
             figures[TOP].append("with the partitions " + ", ".join(
                 f"{rail} {worst[rail][0]:.3f}% at {worst[rail][1]}" for rail in RAILS) + f" of {TOTAL_PCT:g}%")
+
+            # The solver's node of a partition supply is a mean over its
+            # pins, so the top's worst drop anywhere gives a bound as well.
+            bound = max(own[TOP][rail][0] + own[level][rail][0] for rail in RAILS for level in set(copies.values()))
+            figures[TOP].append(f"bound with the top's worst drop {bound:.3f}%")
         except Missing as error:
             misses[TOP].append(str(error))
 
