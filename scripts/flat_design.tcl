@@ -1,83 +1,142 @@
 # ==========================================================================
-# flat_design.tcl  loads all levels flat for one corner and mode
+# flat_design.tcl  flat session and result files of the timing checks
 # ==========================================================================
 
-# Read by flat_timing.tcl, clock_pin_slew.tcl and port_register_skew.tcl
-# in sta. The environment names the data and the session:
-#   TIMING_DATA  folder with LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef
-#   CORNER       SS, TT or FF
-#   MODE         func or shift
-#   SDC          the top's constraints for that mode
-#   REPORT       file that takes the session's results
-
-set top     bressay_ste
-set data    $::env(TIMING_DATA)
-set corner  $::env(CORNER)
-set mode    $::env(MODE)
-set sdc     $::env(SDC)
-set report  $::env(REPORT)
-set kit     build/kit
-
-file mkdir [file dirname $report]
-set results [open $report w]
-
-# Results are written one per line as 'key value...', so that the make
-# rule can collect them across sessions.
-proc result {args} {
-    puts $::results [join $args " "]
-    flush $::results
-}
-
-proc require_file {path} {
-    if {![file readable $path]} {
-        puts "ERROR: missing $path"
-        exit 2
-    }
-}
+set top    bressay_ste
+set levels {ste_tile ste_xbar bressay_ste}
 
 proc ps {value} {
     format %.1f $value
 }
 
 # ==========================================================================
-# Views and netlists
+# Result files
 # ==========================================================================
 
-suppress_msg 1212
-foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $kit/asap7sc7p5t_${family}_${vt}_${corner}.lib
+# A session writes its results one per line as 'key value...'. The make
+# rule then runs the same script in tclsh, which reads every session's
+# file and prints the verdicts.
+proc result {args} {
+    puts $::results [join $args " "]
+    flush $::results
+}
+
+# {session {line...}} for the sessions that TIMING_SUMMARY names. A
+# session that stopped leaves an error line, which every check fails on.
+proc read_sessions {} {
+    set folder [lindex $::env(TIMING_SUMMARY) 0]
+    set sessions {}
+    foreach session [lrange $::env(TIMING_SUMMARY) 1 end] {
+        set file $folder/$session.txt
+        if {![file readable $file]} {
+            dict set sessions $session [list [list error missing $file]]
+            continue
+        }
+        set stream [open $file]
+        set lines {}
+        foreach line [split [string trim [read $stream]] \n] {
+            lappend lines [regexp -all -inline {\S+} $line]
+        }
+        close $stream
+        dict set sessions $session $lines
     }
+    return $sessions
 }
 
-# The SRAMs have one typical view, which the constraints derate.
-read_liberty $kit/fakeram_256x128.lib
-read_liberty $kit/fakeram7_256x32.lib
-
-# The partitions' netlists are read ahead of the top's, so that each
-# partition instance links to its logic and never to a timing model.
-set levels {ste_tile ste_xbar bressay_ste}
-foreach level $levels {
-    require_file $data/$level/layout/final.v
-    read_verilog $data/$level/layout/final.v
-}
-link_design $top
-
-# Partition instances are the top's cells that a netlist defines.
-set partitions {}
-foreach cell [get_cells *] {
-    if {[get_property $cell is_hierarchical]} {
-        dict set partitions [get_full_name $cell] [get_property $cell ref_name]
+# Prints one failing line per level when a session stopped, and returns 1.
+proc stopped_sessions {key sessions} {
+    set stopped {}
+    dict for {session lines} $sessions {
+        foreach line $lines {
+            if {[lindex $line 0] eq "error"} {
+                puts "  $session: [join [lrange $line 1 end]]"
+                lappend stopped $session
+            }
+        }
     }
+    if {![llength $stopped]} {
+        return 0
+    }
+    foreach level $::levels {
+        puts "$key $level: FAIL sessions could not run: [join $stopped {, }]"
+    }
+    return 1
 }
-if {[dict size $partitions] == 0} {
-    puts "ERROR: $top links no partition instance"
+
+# ==========================================================================
+# Flat session
+# ==========================================================================
+
+# The environment names the data and the session: TIMING_DATA holds
+# LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef for every level.
+proc load_flat_design {} {
+    global top levels data corner mode sdc report results partitions
+    set data    $::env(TIMING_DATA)
+    set corner  $::env(CORNER)
+    set mode    $::env(MODE)
+    set sdc     $::env(SDC)
+    set report  $::env(REPORT)
+    set kit     build/kit
+
+    file mkdir [file dirname $report]
+    set results [open $report w]
+
+    # Views
+    suppress_msg 1212
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        foreach vt {RVT LVT SLVT} {
+            read_liberty $kit/asap7sc7p5t_${family}_${vt}_${corner}.lib
+        }
+    }
+
+    # The SRAMs have one typical view, which the constraints derate.
+    read_liberty $kit/fakeram_256x128.lib
+    read_liberty $kit/fakeram7_256x32.lib
+
+    # Netlists
+    # Partition netlists are read ahead of the top's, so that each
+    # partition instance links to its logic and never to a timing model.
+    foreach level $levels {
+        require_file $data/$level/layout/final.v
+        read_verilog $data/$level/layout/final.v
+    }
+    link_design $top
+
+    set partitions {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell is_hierarchical]} {
+            dict set partitions [get_full_name $cell] [get_property $cell ref_name]
+        }
+    }
+    if {![dict size $partitions]} {
+        session_error "$top links no partition instance"
+    }
+
+    # Parasitics
+    read_parasitics $data/$top/parasitics/$corner.spef
+    dict for {instance level} $partitions {
+        read_parasitics $data/$level/parasitics/$corner.spef $instance
+    }
+
+    # Constraints
+    # Sign-off reads the SDC with the tree built, so that its helper
+    # propagates every clock and budgets the ports from the mean arrival.
+    set ::clock_tree_built 1
+    require_file $sdc
+    read_sdc $sdc
+}
+
+proc session_error {message} {
+    puts "ERROR: $message"
+    result error $message
     exit 2
 }
 
-# ==========================================================================
-# Parasitics
-# ==========================================================================
+proc require_file {path} {
+    if {![file readable $path]} {
+        session_error "missing $path"
+    }
+}
 
 proc read_parasitics {file {path ""}} {
     require_file $file
@@ -91,34 +150,9 @@ proc read_parasitics {file {path ""}} {
     sta::set_path_divider /
 }
 
-read_parasitics $data/$top/parasitics/$corner.spef
-dict for {instance level} $partitions {
-    read_parasitics $data/$level/parasitics/$corner.spef $instance
-}
-
 # ==========================================================================
-# Constraints
+# Queries
 # ==========================================================================
-
-# Sign-off reads the SDC with the tree built, so that its helper
-# propagates every clock and budgets the ports from the mean arrival.
-set ::clock_tree_built 1
-require_file $sdc
-read_sdc $sdc
-
-# ==========================================================================
-# Helpers for the checks
-# ==========================================================================
-
-# Level that holds an instance or pin, by its partition prefix.
-proc level_of {name} {
-    dict for {instance level} $::partitions {
-        if {[string match $instance/* $name]} {
-            return $level
-        }
-    }
-    return $::top
-}
 
 proc instance_of {name} {
     dict for {instance level} $::partitions {
@@ -127,6 +161,14 @@ proc instance_of {name} {
         }
     }
     return $::top
+}
+
+proc level_of {name} {
+    set instance [instance_of $name]
+    if {$instance eq $::top} {
+        return $::top
+    }
+    return [dict get $::partitions $instance]
 }
 
 # Boundary pins and ports that carry a clock. OpenSTA crashes when asked
@@ -144,14 +186,12 @@ proc carries_clock {pin} {
     return 0
 }
 
-# Hierarchical pins of every partition instance, clocks left out.
-proc boundary_pins {} {
+# Pins of a partition instance, clocks left out.
+proc boundary_pins {instance} {
     set pins {}
-    dict for {instance level} $::partitions {
-        foreach pin [get_pins $instance/*] {
-            if {![carries_clock $pin]} {
-                lappend pins $pin
-            }
+    foreach pin [get_pins $instance/*] {
+        if {![carries_clock $pin]} {
+            lappend pins $pin
         }
     }
     return $pins

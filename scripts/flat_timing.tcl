@@ -5,13 +5,115 @@
 source scripts/flat_design.tcl
 
 # Setup is judged at SS and hold at FF. The other side is reported.
-set judged [dict get {SS max FF min TT max} $corner]
-set names  {max setup min hold}
+set judged_side {SS max FF min TT max}
+set side_name   {max setup min hold}
 
 # ==========================================================================
+# Verdicts over the sessions
+# ==========================================================================
+
+proc summarize {} {
+    set sessions [read_sessions]
+    if {[stopped_sessions flat_timing $sessions]} {
+        return 1
+    }
+
+    set unannotated 0
+    set shown {}
+    set worst {}
+    dict for {session lines} $sessions {
+        set judged ""
+        set crossing_shown 0
+        foreach line $lines {
+            set values [lrange $line 1 end]
+            switch [lindex $line 0] {
+                unannotated {
+                    set count [lindex $values 0]
+                    set unannotated [expr {max($unannotated, $count)}]
+                    if {$count > 0} {
+                        puts [format "  %-9s %d loaded nets without parasitics" $session $count]
+                    }
+                }
+                unannotated_driver {
+                    lassign $values kind driver
+                    if {[llength $shown] < 10 && $driver ni $shown} {
+                        lappend shown $driver
+                        puts "    [expr {$kind eq "partial" ? "partly without" : "without"}] parasitics: $driver"
+                    }
+                }
+                setup - hold {
+                    lassign $values slack total failing is_judged
+                    if {$is_judged} {
+                        set judged [lindex $line 0]
+                        puts [format "  %-9s %-5s WNS %8.1f ps  TNS %11.1f ps  %6d failing endpoints" \
+                            $session $judged $slack $total $failing]
+                    }
+                }
+                region {
+                    lassign $values instance side slack
+                    if {$side ne $judged} {
+                        continue
+                    }
+                    set level [expr {[string match u_tile* $instance] ? "ste_tile" :
+                        [string match u_xbar* $instance] ? "ste_xbar" : $::top}]
+                    if {![dict exists $worst $level $side] || $slack < [lindex [dict get $worst $level $side] 0]} {
+                        dict set worst $level $side [list $slack "$instance $session"]
+                    }
+                }
+                crossing {
+                    lassign $values side slack start end crossed
+                    if {$side eq $judged && !$crossing_shown} {
+                        set crossing_shown 1
+                        puts [format "  %-9s worst %s across a boundary %.1f ps, %s, %s to %s" \
+                            $session $side $slack $crossed $start $end]
+                    }
+                }
+            }
+        }
+    }
+
+    set failed 0
+    foreach level $::levels {
+        set verdict PASS
+        set text {}
+        foreach side {setup hold} {
+            if {![dict exists $worst $level $side]} {
+                set verdict FAIL
+                lappend text "$side not timed"
+                continue
+            }
+            lassign [dict get $worst $level $side] slack where
+            if {$slack < 0} {
+                set verdict FAIL
+            }
+            lappend text "$side [ps $slack] ps ($where)"
+        }
+        if {$level eq $::top} {
+            lappend text "$unannotated loaded nets unannotated"
+            if {$unannotated > 0} {
+                set verdict FAIL
+            }
+        }
+        if {$verdict eq "FAIL"} {
+            set failed 1
+        }
+        puts "flat_timing $level: $verdict [join $text {, }]"
+    }
+    return $failed
+}
+
+if {[info exists ::env(TIMING_SUMMARY)]} {
+    exit [summarize]
+}
+
+# ==========================================================================
+# Session
+# ==========================================================================
+
+load_flat_design
+set judged [dict get $judged_side $corner]
+
 # Annotation
-# ==========================================================================
-
 # A driver without parasitics counts only where its net has a load. The
 # fanout one pin level down lists the driver itself and its loads.
 proc load_count {name} {
@@ -25,14 +127,15 @@ proc load_count {name} {
 set text [capture {report_parasitic_annotation -report_unannotated}]
 set unannotated {}
 set unloaded 0
-set section ""
+set kind ""
 foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+        set kind [expr {$section eq "unannotated" ? "none" : "partial"}]
         continue
     }
-    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> driver]} {
+    if {$kind ne "" && [regexp {^\s+(\S+)$} $line -> driver]} {
         if {[load_count $driver] > 0} {
-            lappend unannotated "$section $driver"
+            lappend unannotated [list $kind $driver]
         } else {
             incr unloaded
         }
@@ -41,18 +144,15 @@ foreach line [split $text \n] {
 result unannotated [llength $unannotated]
 result unloaded_unannotated $unloaded
 foreach entry [lrange $unannotated 0 19] {
-    result unannotated_driver $entry
+    result unannotated_driver {*}$entry
 }
 
-# ==========================================================================
 # Slack
-# ==========================================================================
-
 foreach side {max min} {
     set worst [sta::worst_slack -$side]
     set total [sta::total_negative_slack -$side]
     set failing [sta::endpoint_violation_count $side]
-    result [dict get $names $side] [ps $worst] [ps $total] $failing [expr {$side eq $judged}]
+    result [dict get $side_name $side] [ps $worst] [ps $total] $failing [expr {$side eq $judged}]
 }
 
 # Worst endpoint slack inside each instance, to compare with the
@@ -63,31 +163,24 @@ foreach pin [sta::endpoints] {
 }
 dict for {region pins} $region_pins {
     foreach side {max min} {
-        set ends [find_timing_paths -to $pins -path_delay $side -group_path_count 1]
         set worst ""
-        foreach end $ends {
+        foreach end [find_timing_paths -to $pins -path_delay $side -group_path_count 1] {
             set slack [get_property $end slack]
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
             }
         }
         if {$worst ne ""} {
-            result region $region [dict get $names $side] [ps $worst]
+            result region $region [dict get $side_name $side] [ps $worst]
         }
     }
 }
 
-# ==========================================================================
 # Paths across a partition boundary
-# ==========================================================================
-
-set boundary [boundary_pins]
-
 proc crossed {end} {
     set crossed {}
     foreach point [get_property $end points] {
-        set name [get_full_name [get_property $point pin]]
-        set instance [instance_of $name]
+        set instance [instance_of [get_full_name [get_property $point pin]]]
         if {[lindex $crossed end] ne $instance} {
             lappend crossed $instance
         }
@@ -95,12 +188,17 @@ proc crossed {end} {
     return [join $crossed ">"]
 }
 
+set boundary {}
+dict for {instance level} $partitions {
+    lappend boundary {*}[boundary_pins $instance]
+}
 set paths_file [file rootname $report].paths
+file delete $paths_file
 foreach side {max min} {
     set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 10 \
         -endpoint_path_count 1 -sort_by_slack]
     foreach end [lrange $ends 0 9] {
-        result crossing [dict get $names $side] [ps [get_property $end slack]] \
+        result crossing [dict get $side_name $side] [ps [get_property $end slack]] \
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
             [crossed $end]
     }

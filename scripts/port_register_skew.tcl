@@ -4,24 +4,86 @@
 
 source scripts/flat_design.tcl
 
-# The bar is read as the looser of 5% of the register's clock period and
-# 30 ps, the way the specification's other "X% or Y" limits are read,
-# and it applies to each register's offset from the mean arrival of its
-# clock over every register of the flat design. The spread within each
-# boundary is reported beside it, with the count over 30 ps.
+# The specification's bar for ASAP7 reads "within 5% or 30 ps of the
+# mean". It is taken as the looser of 5% of the register's clock period
+# and 30 ps, as its other "X% or Y" limits are read, and it applies to
+# each register's offset from the mean arrival of its clock over all
+# registers of the flat design. The count over 30 ps alone is reported
+# beside it.
 set bar_share 0.05
 set bar_floor 30.0
 
 # ==========================================================================
-# Register arrivals
+# Verdicts over the sessions
 # ==========================================================================
 
+proc summarize {} {
+    set sessions [read_sessions]
+    if {[stopped_sessions port_register_skew $sessions]} {
+        return 1
+    }
+
+    set largest {}
+    set over {}
+    set shown {}
+    dict for {session lines} $sessions {
+        foreach line $lines {
+            set values [lrange $line 1 end]
+            switch [lindex $line 0] {
+                boundary {
+                    lassign $values boundary level clock count early late spread bar failing over_floor worst_name
+                    puts [format "  %-9s %-7s %-7s %5d registers, offsets %7.1f to %6.1f ps, spread %6.1f, bar %5.1f, %d over, %d over 30 ps" \
+                        $session $boundary $clock $count $early $late $spread $bar $failing $over_floor]
+                    set offset [expr {max(-$early, $late)}]
+                    if {![dict exists $largest $level] || $offset - $bar > [lindex [dict get $largest $level] 0]} {
+                        dict set largest $level [list [expr {$offset - $bar}] \
+                            "largest offset [ps $offset] ps against [ps $bar] ($session $boundary $clock)"]
+                    }
+                    dict incr over $level $failing
+                }
+                over {
+                    lassign $values boundary clock offset name
+                    if {[dict incr shown $boundary] <= 5} {
+                        puts "    off the mean by [ps $offset] ps: $name ($boundary $clock, $session)"
+                    }
+                }
+            }
+        }
+    }
+
+    set failed 0
+    foreach level $::levels {
+        if {![dict exists $largest $level]} {
+            puts "port_register_skew $level: FAIL no register on a boundary path"
+            set failed 1
+            continue
+        }
+        set count [dict get $over $level]
+        set verdict [expr {$count ? "FAIL" : "PASS"}]
+        if {$count} {
+            set failed 1
+        }
+        puts "port_register_skew $level: $verdict [lindex [dict get $largest $level] 1], $count over the bar in all sessions"
+    }
+    return $failed
+}
+
+if {[info exists ::env(TIMING_SUMMARY)]} {
+    exit [summarize]
+}
+
+# ==========================================================================
+# Session
+# ==========================================================================
+
+load_flat_design
+
+# Register arrivals
 # The SDC's helper gives each register's arrival of its active edge,
 # midway between early and late, and leaves out clock gates. SRAMs are
 # left out here as well, as the budgets' mean leaves them out.
 if {[info commands ::clock_arrival::latencies] eq ""} {
-    puts "ERROR: the SDC did not load the clock arrival helper"
-    exit 2
+    session_error "the SDC did not load the clock arrival helper"
 }
 set arrivals {}
 set register_of {}
@@ -31,9 +93,8 @@ dict for {clock pins} [::clock_arrival::latencies] {
         if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
             continue
         }
-        set time [expr {[lindex [dict values $corners] 0] * 1e12}]
         set instance [get_full_name $cell]
-        dict set arrivals $clock $instance $time
+        dict set arrivals $clock $instance [expr {[lindex [dict values $corners] 0] * 1e12}]
         dict lappend register_of $instance $clock
     }
 }
@@ -48,10 +109,7 @@ dict for {clock registers} $arrivals {
     result mean $clock [ps [dict get $mean $clock]] [llength $times] [ps [dict get $bar $clock]]
 }
 
-# ==========================================================================
 # Registers on boundary paths
-# ==========================================================================
-
 # Registers that launch a path through a pin are the start points of its
 # fan-in, and those that capture one own the end points of its fan-out.
 # Constant pins stop both traces, as in timing.
@@ -59,18 +117,9 @@ proc registers_through {pins} {
     set found {}
     set other 0
     foreach pin $pins {
-        foreach start [get_fanin -to $pin -flat -startpoints_only] {
-            if {[get_property $start is_port]} {
-                continue
-            }
-            set instance [get_full_name [get_cells -of_objects $start]]
-            if {[dict exists $::register_of $instance]} {
-                dict set found $instance 1
-            } else {
-                incr other
-            }
-        }
-        foreach end [get_fanout -from $pin -flat -endpoints_only] {
+        set ends [concat [get_fanin -to $pin -flat -startpoints_only] \
+            [get_fanout -from $pin -flat -endpoints_only]]
+        foreach end $ends {
             if {[get_property $end is_port]} {
                 continue
             }
@@ -86,7 +135,6 @@ proc registers_through {pins} {
 }
 
 proc judge {boundary level registers other} {
-    set failing 0
     dict for {clock times} $::arrivals {
         set offsets {}
         foreach instance $registers {
@@ -103,13 +151,10 @@ proc judge {boundary level registers other} {
         set limit [dict get $::bar $clock]
         set over 0
         set over_floor 0
-        foreach entry $offsets {
-            set offset [lindex $entry 0]
-            if {abs($offset) > $limit} {
-                incr over
-                if {$over <= 10} {
-                    result over $boundary $clock [ps $offset] [lindex $entry 1]
-                }
+        foreach entry $sorted {
+            lassign $entry offset name
+            if {abs($offset) > $limit && [incr over] <= 10} {
+                result over $boundary $clock [ps $offset] $name
             }
             if {abs($offset) > $::bar_floor} {
                 incr over_floor
@@ -118,25 +163,15 @@ proc judge {boundary level registers other} {
         set worst [expr {abs($early) > abs($late) ? $early_name : $late_name}]
         result boundary $boundary $level $clock [llength $offsets] [ps $early] [ps $late] \
             [ps [expr {$late - $early}]] [ps $limit] $over $over_floor $worst
-        incr failing $over
     }
     result other $boundary $other
-    return $failing
 }
 
-# Partition instances, each by its own pins.
 dict for {instance level} $partitions {
-    set pins {}
-    foreach pin [get_pins $instance/*] {
-        if {![carries_clock $pin]} {
-            lappend pins $pin
-        }
-    }
-    lassign [registers_through $pins] registers other
+    lassign [registers_through [boundary_pins $instance]] registers other
     judge $instance $level $registers $other
 }
 
-# The top's ports.
 set ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
     if {![carries_clock $port]} {
