@@ -38,7 +38,7 @@ if [ "$source" = final ]; then
         for file in layout/final.v parasitics/TT.spef; do
             [ -s build/signoff/$level/$file ] || miss "cannot run: build/signoff/$level/$file is missing"
         done
-        cp build/signoff/$level/layout/final.v "$out/$level.v"
+        cmp -s build/signoff/$level/layout/final.v "$out/$level.v" || cp build/signoff/$level/layout/final.v "$out/$level.v"
     done
     spef_tile=build/signoff/ste_tile/parasitics/TT.spef
     spef_xbar=build/signoff/ste_xbar/parasitics/TT.spef
@@ -109,6 +109,7 @@ fi
 # Gate-level simulations
 # ==========================================================================
 
+# REUSE=1 takes the windows of the last run, for work on the power step.
 netlists="$out/bressay_ste.v $out/ste_tile.v $out/ste_xbar.v"
 verilate() {
     local name=$1
@@ -124,39 +125,46 @@ verilate() {
         || miss "cannot run: Verilator could not build the $name simulation, see $out/$name.build.log"
 }
 
-verilate workload --top-module bressay_ste_workload_power tb/bressay_ste_tb.sv tests/power/bressay_ste_workload_power.sv &
-workload_job=$!
-verilate idle --top-module bressay_ste_idle_power tests/power/bressay_ste_idle_power.sv &
-idle_job=$!
-wait $workload_job || exit 1
-wait $idle_job || exit 1
+reuse=${REUSE:-0}
+for file in $netlists tests/power/*.sv tb/bressay_ste_tb.sv; do
+    [ "$out/workload.window.vcd" -nt $file ] && [ "$out/idle.window.vcd" -nt $file ] || reuse=0
+done
+if [ "$reuse" != 1 ]; then
+    rm -f "$out"/*.window.vcd
 
-# The workload run is the testbench's own, which must still pass on the
-# netlists for its activity to count.
-"$out/workload.obj/sim" +test=workload +period_ns=1 +vcd="$out/workload.vcd" > "$out/workload.log" 2>&1 &
-workload_job=$!
-"$out/idle.obj/sim" +period_ns=1 +vcd="$out/idle.vcd" > "$out/idle.log" 2>&1 &
-idle_job=$!
-wait $workload_job || miss "cannot run: the workload simulation stopped, see $out/workload.log"
-wait $idle_job || miss "cannot run: the idle simulation stopped, see $out/idle.log"
-tail -n 1 "$out/workload.log" | grep -q "^BENCH PASS" || grep -q "^BENCH PASS" "$out/workload.log" \
+    verilate workload --top-module bressay_ste_workload_power tb/bressay_ste_tb.sv tests/power/bressay_ste_workload_power.sv &
+    workload_job=$!
+    verilate idle --top-module bressay_ste_idle_power tests/power/bressay_ste_idle_power.sv &
+    idle_job=$!
+    wait $workload_job || exit 1
+    wait $idle_job || exit 1
+
+    # The workload run is the testbench's own, which must still pass on
+    # the netlists for its activity to count.
+    "$out/workload.obj/sim" +test=workload +period_ns=1 +vcd="$out/workload.vcd" > "$out/workload.log" 2>&1 &
+    workload_job=$!
+    "$out/idle.obj/sim" +period_ns=1 +vcd="$out/idle.vcd" > "$out/idle.log" 2>&1 &
+    idle_job=$!
+    wait $workload_job || miss "cannot run: the workload simulation stopped, see $out/workload.log"
+    wait $idle_job || miss "cannot run: the idle simulation stopped, see $out/idle.log"
+
+    for run in workload idle; do
+        read -r start end cycles < <(awk '/^POWER window_ns/ { print $3, $4, $6 }' "$out/$run.log")
+        [ -n "${cycles:-}" ] || miss "cannot run: the $run simulation printed no window"
+        python3 scripts/idle_power.py "$out/$run.vcd" "$out/$run.window.vcd" "$start" "$end" \
+            || miss "cannot run: the $run dump could not be cut to its window"
+        rm -f "$out/$run.vcd"
+    done
+fi
+
+grep -q "^BENCH PASS" "$out/workload.log" && ! grep -q "^BENCH FAIL" "$out/workload.log" \
     || miss "the workload run does not pass on the netlists, see $out/workload.log"
 grep -q "^IDLE DONE" "$out/idle.log" || miss "the idle bench did not finish, see $out/idle.log"
-
-# ==========================================================================
-# Windows
-# ==========================================================================
-
-for run in workload idle; do
-    read -r start end cycles < <(awk '/^POWER window_ns/ { print $3, $4, $6 }' "$out/$run.log")
-    [ -n "${cycles:-}" ] || miss "cannot run: the $run simulation printed no window"
-    eval "${run}_cycles=$cycles"
-    python3 scripts/idle_power.py "$out/$run.vcd" "$out/$run.window.vcd" "$start" "$end" \
-        || miss "cannot run: the $run dump could not be cut to its window"
-    rm -f "$out/$run.vcd"
-done
+workload_cycles=$(awk '/^POWER window_ns/ { print $6 }' "$out/workload.log")
+idle_cycles=$(awk '/^POWER window_ns/ { print $6 }' "$out/idle.log")
 [ "$workload_cycles" = "$idle_cycles" ] \
     || miss "the windows differ: $workload_cycles workload cycles against $idle_cycles idle cycles"
+echo "windows of $workload_cycles cycles, idle bench $(grep -m1 '^IDLE busy_cycles' "$out/idle.log")"
 
 # ==========================================================================
 # Power
@@ -189,6 +197,9 @@ lines = [f"{'':24s} {'workload':>10s} {'idle':>10s}"]
 for key in ("internal_mw", "switching_mw", "leakage_mw", "cells_total_mw", "macro_mw", "total_mw",
             "annotated_pins", "pins", "annotated_pct"):
     lines.append(f"{key:24s} {figures['workload'][key]:10.4f} {figures['idle'][key]:10.4f}")
+parts = {run: dict(re.findall(r"^PART (\S+) (\S+)$", open(f"{out}/{run}.power.log").read(), re.M)) for run in figures}
+for part in sorted(parts["workload"]):
+    lines.append(f"{part + '_mw':24s} {float(parts['workload'][part]):10.4f} {float(parts['idle'].get(part, 'nan')):10.4f}")
 ratio = 100.0 * figures["idle"]["cells_total_mw"] / figures["workload"]["cells_total_mw"]
 lines.append(f"{'ratio_pct':24s} {ratio:10.2f}")
 open(f"{out}/summary.txt", "w").write("\n".join(lines) + "\n")
@@ -196,6 +207,10 @@ print("\n".join(lines))
 
 faults = []
 for run in ("workload", "idle"):
+    if figures[run]["macros"] != 34:
+        faults.append(f"cannot run: {run} found {figures[run]['macros']:.0f} SRAM macros, not 34")
+    if abs(figures[run]["parts_mw"] - figures[run]["cells_total_mw"]) > 0.01 * figures[run]["cells_total_mw"]:
+        faults.append(f"cannot run: the {run} cells add up to {figures[run]['parts_mw']:.3f} mW, not {figures[run]['cells_total_mw']:.3f} mW")
     if figures[run]["annotated_pct"] < least:
         faults.append(f"activity of {run} annotates {figures[run]['annotated_pct']:.1f}% of pins, under {least:.0f}%")
 if ratio > limit:

@@ -56,18 +56,40 @@ set pins [expr {$annotated + $unannotated}]
 
 report_power -digits 6 > $out/$run.power.rpt
 
-# Standard cells are every leaf instance but the SRAM macros.
-set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+# Standard cells are every leaf instance but the SRAM macros. Their power
+# is also summed by partition copy, the top's own cells under "top".
+set scene [sta::cmd_scene]
+set macros {}
 set macro_power {0 0 0 0}
-foreach macro $macros {
-    set macro_power [lmap sum $macro_power value [sta::instance_power $macro [sta::cmd_scene]] {expr {$sum + $value}}]
+set parts {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
+    set power [sta::instance_power $cell $scene]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+        lappend macros $cell
+        set macro_power [lmap sum $macro_power value $power {expr {$sum + $value}}]
+        continue
+    }
+    set part [lindex [split [get_full_name $cell] /] 0]
+    if {![regexp {^u_(tile\d|xbar)$} $part]} {
+        set part top
+    }
+    dict set parts $part [expr {([dict exists $parts $part] ? [dict get $parts $part] : 0) + [lindex $power 3]}]
 }
 report_power -instances $macros -digits 6 > $out/$run.macros.rpt
 
-set design [sta::design_power [sta::cmd_scene]]
+set design [sta::design_power $scene]
 lassign [lrange $design 0 3] internal switching leakage total
 lassign $macro_power macro_internal macro_switching macro_leakage macro_total
 
+set parts_total 0
+foreach part [lsort [dict keys $parts]] {
+    puts "PART $part [expr {[dict get $parts $part] * 1e3}]"
+    set parts_total [expr {$parts_total + [dict get $parts $part]}]
+}
+puts "FIGURE parts_mw [expr {$parts_total * 1e3}]"
 puts "FIGURE macros [llength $macros]"
 puts "FIGURE internal_mw [expr {($internal - $macro_internal) * 1e3}]"
 puts "FIGURE switching_mw [expr {($switching - $macro_switching) * 1e3}]"
