@@ -104,9 +104,14 @@ proc load_flat_design {} {
 
     set partitions {}
     foreach cell [get_cells *] {
-        if {[get_property $cell is_hierarchical]} {
-            dict set partitions [get_full_name $cell] [get_property $cell ref_name]
+        if {![get_property $cell is_hierarchical]} {
+            continue
         }
+        set instance [get_full_name $cell]
+        if {![llength [get_cells -quiet $instance/*]]} {
+            session_error "$instance links to an empty module"
+        }
+        dict set partitions $instance [get_property $cell ref_name]
     }
     if {![dict size $partitions]} {
         session_error "$top links no partition instance"
