@@ -102,8 +102,7 @@ patched copy with its own build folder gave:
 
 .. code-block:: text
 
-   FAIL  pin_sides          294 of 294 on the wrong side, first clk:north {idle_i[0]:north} ...
-   floorplan ste_tile: FAIL pin_sides; 54.2% over rows (54.2% at 4_gpl, plan 52%), ...
+   floorplan ste_tile: FAIL pin_sides: 294 of 294 on the wrong side, first clk:north {idle_i[0]:north} ... | 54.2% over rows (54.2% at 4_gpl, plan 52%), ...
 
 The same commands on the clean copy passed.
 

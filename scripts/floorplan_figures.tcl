@@ -30,7 +30,7 @@ set failed {}
 proc item {name passed detail} {
     global report failed
     if {!$passed} {
-        lappend failed $name
+        lappend failed "$name: $detail"
     }
     puts $report [format "%-5s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
 }
@@ -561,7 +561,7 @@ if {$channels} {
 }
 append summary ", top wire [expr {$routed ? [dict get $layer_names $highest] : "none"}] ($stage)"
 if {[llength $failed]} {
-    puts "floorplan $level: FAIL [join $failed {, }]; $summary; see $results/$level.rpt"
+    puts "floorplan $level: FAIL [join $failed { | }] | $summary; see $results/$level.rpt"
     exit 1
 }
 puts "floorplan $level: PASS $summary"
