@@ -1,0 +1,68 @@
+..
+   ==========================================================================
+   clock_pin_slew.rst  own clock-network slew check
+   ==========================================================================
+
+=================
+Clock-pin slew
+=================
+
+1. Method
+=========
+
+``make own-clock_pin_slew`` reads the design flat as the flat timing check
+does, in one session for each of SS, TT and FF in func and shift mode. The
+limit is read from the constraints as OpenSTA holds them: the session
+writes them back out with write_sdc and takes each clock's
+``set_max_transition -clock_path`` value, the lowest where several apply.
+The SDC sets 75 ps on every clock.
+
+Every cell pin that a clock reaches as a clock is judged: tree buffers and
+inverters, clock gates (clock input and gated output), and the clock pins
+of registers and SRAMs, in the top and in every partition copy. OpenSTA's
+is_clock property marks only the last kind, so pins are found by the
+clocks that reach them instead. The slew is the pin's late slew, the worse
+of rise and fall. A pin over its limit, a clock pin whose clock has no
+limit, or a session without any clock-path limit fails the check. The
+worst pin of each level is printed for each corner and mode.
+
+2. Run on development data
+==========================
+
+The run used the partitions' 6_cts.odb with placement-estimated SPEF and
+the top's 5_place.odb, which has no clock tree
+(``TIMING_DATA=build/own/dev_cts``). 16,629 clock pins were found in each
+session. The top's unbuffered clock nets give the root buffers of every
+partition a slew of several nanoseconds, so all levels fail, and the
+figures show only that the partitions' tree pins are reached and judged.
+
+.. table:: Worst clock pin on development data, func mode (ps)
+
+   ===========  =======  =======  =======  ==============================
+   Level        SS       TT       FF       Pin
+   ===========  =======  =======  =======  ==============================
+   ste_tile     4,263.7  3,634.9  3,396.4  u_tile0/delaybuf_21_clk/A
+   ste_xbar     4,288.8  3,662.9  3,425.4  u_xbar/delaybuf_0_clk/A
+   bressay_ste  6,924.6  6,518.7  6,453.8  u_engine.retire_count_q[14]/CLK
+   ===========  =======  =======  =======  ==============================
+
+3. Planted fault
+================
+
+``tests/faults/clock_pin_slew_tight_limit.patch`` lowers the functional
+SDC's clock-path limit to 20 ps. The func sessions then read that limit
+from the SDC, and the tile's count of pins over it rose from 244 to
+8,464::
+
+   clock_pin_slew ste_tile: FAIL worst 4263.7 ps of 20.0 at func_SS,
+     u_tile0/delaybuf_21_clk/A, 8464 pins over in the worst session
+
+The unpatched development data fails too, so this run shows only that the
+patched limit is read. The fault's own failure is to be seen again on the
+final data.
+
+4. Not yet checked
+==================
+
+The final layouts and extracted SPEF of the three levels were not yet
+available, so no figure here judges the design's clock trees.

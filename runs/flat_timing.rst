@@ -1,0 +1,76 @@
+..
+   ==========================================================================
+   flat_timing.rst  own flat timing of all levels
+   ==========================================================================
+
+=================
+Flat timing
+=================
+
+1. Method
+=========
+
+``make own-flat_timing`` times the whole design flat in OpenSTA. Each
+session reads the kit's Liberty of one corner with the SRAMs' typical
+views, the final netlists of ste_tile, ste_xbar and bressay_ste, links
+bressay_ste with the partitions as logic, and reads the top's SPEF and
+one partition SPEF for each of u_tile0 to u_tile3 and u_xbar (read_spef
+-path). The top's SDC of the mode is then read with the clock tree taken
+as built, so that every clock is propagated and the port budgets count
+from the flat mean arrival. Setup is judged at SS and hold at FF, in
+func and shift mode, four sessions in all.
+
+The check fails on a negative slack at any endpoint, and on any driver
+whose net has a load but no parasitics in report_parasitic_annotation.
+Unloaded nets without parasitics (unread SRAM outputs and address bits)
+are counted apart. Each session also lists the ten worst paths that
+cross a partition pin, with the instances they pass, and writes the three
+worst in full to a .paths file beside its results.
+
+2. Run on development data
+==========================
+
+No level had a routed database or a full sign-off run while the check was
+written. It was run on netlists and placement-estimated SPEF written from
+the partitions' 6_cts.odb and the top's 5_place.odb
+(``TIMING_DATA=build/own/dev_cts``). The top has no clock tree there, so
+its clock port drives 676 loads and the partitions' clock pins unbuffered,
+and the slack below shows that state, not the design's.
+
+.. table:: Flat slack on development data (ps)
+
+   =========  ======  ========  ==========  =================
+   Session    Judged  WNS       TNS         Failing endpoints
+   =========  ======  ========  ==========  =================
+   func SS    setup   -2,708.6  -1,872,583  7,826
+   shift SS   setup   -963.3    -963        1
+   func FF    hold    -2,197.5  -2,173,938  10,662
+   shift FF   hold    -2,197.5  -2,669,937  11,555
+   =========  ======  ========  ==========  =================
+
+Every loaded net was annotated in every session, and 723 unloaded drivers
+had no parasitics. The worst hold path across a boundary ran from tile 2's
+read-back register to the update engine, whose clock comes straight from
+the port::
+
+   func_FF   worst hold across a boundary -925.3 ps, u_tile2>bressay_ste,
+             u_tile2/rbus_data_o[15]$_DFF_P_/QN to u_engine.beat_data_q[15]$_DFF_P_/D
+
+3. Planted fault
+================
+
+``tests/faults/flat_timing_spef_left_out.patch`` leaves the crossbar's
+SPEF out of the session. On the same data the check then reported 15,954
+loaded nets without parasitics in every session and failed at the top's
+line::
+
+   shift_FF  15954 loaded nets without parasitics
+   flat_timing bressay_ste: FAIL setup -2693.7 ps (bressay_ste func_SS), ...
+
+4. Not yet checked
+==================
+
+The run on the final netlists and extracted SPEF of all three levels is
+still to be made. The closing notes put hold inside a block 4 to 6 ps worse
+flat than alone on ASAP7, and that comparison with the partitions' own
+sign-off slack can only be read from the final run.

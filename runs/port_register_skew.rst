@@ -1,0 +1,80 @@
+..
+   ==========================================================================
+   port_register_skew.rst  own skew check at boundary registers
+   ==========================================================================
+
+======================
+Port-register skew
+======================
+
+1. Method
+=========
+
+Sign-off judges the registers on port paths of each level alone, and the
+top counts only its own registers. ``make own-port_register_skew`` reads
+the design flat, as the flat timing check does, in one session for each of
+SS, TT and FF in func and shift mode.
+
+A register is on a boundary path when it starts the fan-in or ends the
+fan-out of a pin of u_tile0 to u_tile3 or u_xbar, or of a top port. Clock
+pins are left out, and constant pins (scan_en in func mode) stop the
+trace. Clock gates and SRAMs are not registers here. Each register's
+arrival is that of its active clock edge, midway between early and late,
+as the SDC's budget helper measures it. The mean is taken over every
+register of the same clock in the flat design.
+
+The specification's bar for ASAP7 reads "within 5% or 30 ps of the mean".
+It is read as the looser of 5% of the clock's period and 30 ps, as its
+other "X% or Y" limits are read.
+
+.. table:: Bars that follow from that reading
+
+   ==========  ==========  ===========
+   Mode        Clock       Bar (ps)
+   ==========  ==========  ===========
+   func        clk         50
+   func        ctl_clk     100
+   shift       both        500
+   ==========  ==========  ===========
+
+Every register over its bar fails the check. Each session also prints,
+for each boundary and clock, the register count, the lowest and highest
+offset from the mean, their spread, and the count over 30 ps, so that the
+stricter reading can be seen as well.
+
+2. Run on development data
+==========================
+
+The run used the partitions' 6_cts.odb with placement-estimated SPEF and
+the top's 5_place.odb, which has no clock tree
+(``TIMING_DATA=build/own/dev_cts``). The top's registers hang on the
+unbuffered clock nets, so the flat mean of clk lies between them and the
+partitions' registers, and every boundary fails.
+
+.. table:: Offsets from the mean of clk on development data, func mode at TT (ps)
+
+   ========  =========  ======  =======  =======  ========
+   Boundary  Registers  Lowest  Highest  Spread   Over bar
+   ========  =========  ======  =======  =======  ========
+   u_tile0   580        -127.2  761.0    888.2    290
+   u_tile2   580        -127.9  761.0    888.9    580
+   u_xbar    4,004      -405.0  485.0    890.0    3,333
+   ports     1,024      -405.1  1,152.2  1,557.4  1,005
+   ========  =========  ======  =======  =======  ========
+
+In shift mode scan_en reaches every register, so every register of the
+design counts as a top port register there.
+
+3. Planted fault
+================
+
+``tests/faults/port_register_skew_slow_tile_tree.patch`` derates every
+cell of tile 2's clock tree by 60% in the functional SDC. On the
+development data it moved the clk mean by 38 ps at TT. Its failure is to
+be seen on the final data, where the unpatched check can pass.
+
+4. Not yet checked
+==================
+
+The final layouts and extracted SPEF of the three levels were not yet
+available, so no figure here judges the design's clock trees.
