@@ -50,7 +50,9 @@ proc stopped_sessions {key sessions} {
         foreach line $lines {
             if {[lindex $line 0] eq "error"} {
                 puts "  $session: [join [lrange $line 1 end]]"
-                lappend stopped $session
+                if {$session ni $stopped} {
+                    lappend stopped $session
+                }
             }
         }
     }
