@@ -19,20 +19,19 @@ estimate_parasitics -global_routing
 # Repair on global-route parasitics
 # ==========================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
-estimate_parasitics -global_routing
-
-repair_timing -setup -setup_margin 5 -repair_tns 100
-allow_delay_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-forbid_delay_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
-estimate_parasitics -global_routing
+# Two rounds, since legalizing the first round's buffers and rerouting
+# their nets left the crossbar's output paths 50 ps short again.
+foreach round {1 2} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    allow_delay_cells
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+    forbid_delay_cells
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_$round.rpt
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 
 # ==========================================================================

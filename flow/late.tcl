@@ -17,7 +17,8 @@ proc set_flow_routing_layers {} {
     global level
     set top [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level]
     set_routing_layers -signal M2-$top -clock M2-$top
-    set_global_routing_layer_adjustment M2-$top 0.10
+    set_global_routing_layer_adjustment M2-M4 0.10
+    set_global_routing_layer_adjustment M5-$top 0.0
 }
 
 # The kit's delay cells are kept for hold repair.

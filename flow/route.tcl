@@ -12,8 +12,6 @@ if {![grt::have_routes]} {
 }
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level] \
     -droute_end_iter 64 \
     -verbose 1
 
