@@ -906,7 +906,8 @@ are read by the testbench to check its own hash and encoder. Two Murphi
 models check the commit and retire protocol and the action
 read-modify-write pipeline. ``make model`` runs them outside CI with rumur.
 Their coverage, omissions and counterexamples are recorded in the
-model-checking notes. Neither model has been run yet.
+model-checking notes. Both models pass with no error, and each of five
+variants with one rule removed gives its counterexample.
 
 15.2 Testbench
 --------------
