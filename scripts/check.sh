@@ -48,11 +48,16 @@ done
 ) &
 wait
 
-# Mutants and early sign-off
+# Mutants and coverage
+# Coverage spends most of its time compiling the bench, at about 1.5 cores
+# on average, so its three steps share the 15 cores with the mutants.
 for level in $levels; do
   signoff_step "mutants_$level" "signoff/$level.toml" --only mutants -j 4 --out "build/signoff/$level.mutants" &
+  signoff_step "coverage_$level" "signoff/$level.toml" --only coverage -j 3 --out "build/signoff/$level.coverage" &
 done
 wait
+
+# Early sign-off
 signoff_step early_ste_tile signoff/ste_tile.toml --early build/ste_tile/4_gpl.odb -j 4 --out build/signoff/ste_tile.early &
 signoff_step early_ste_xbar signoff/ste_xbar.toml --early build/ste_xbar/synth.v -j 4 --out build/signoff/ste_xbar.early &
 signoff_step early_bressay_ste signoff/bressay_ste.toml --early build/bressay_ste/synth.v -j 4 --out build/signoff/bressay_ste.early &
