@@ -10,3 +10,7 @@ ste_tile,place,+12.2,0,-8.6,-,-,1754.7,10526,bressay_ste_place
 ste_tile,place,+10.0,0,-8.7,-,-,1746.7,10478,bressay_ste_place
 ste_xbar,place,+11.1,0,+2.4,-,-,1754.6,12168,bressay_ste_place
 bressay_ste,place,+5.0,0,-45.0,-,-,1547.3,9767,bressay_ste_place
+ste_tile,cts,-115.4,-115.4,+11.2,-,-,-,-,ste_tile_cts
+ste_xbar,cts,+7.1,0,+11.0,-,-,-,-,ste_tile_cts
+ste_tile,cts,+2.9,0,+11.7,-,-,-,-,ste_tile_cts
+ste_xbar,cts,+8.8,0,+11.0,-,-,-,-,ste_tile_cts
