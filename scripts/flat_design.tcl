@@ -96,8 +96,8 @@ proc load_flat_design {} {
     read_liberty $kit/fakeram7_256x32.lib
 
     # Netlists
-    # Partition netlists are read ahead of the top's, so that each
-    # partition instance links to its logic and never to a timing model.
+    # No partition Liberty is read, so each partition instance links to
+    # its own netlist and is timed as logic.
     foreach level $levels {
         require_file $data/$level/layout/final.v
         read_verilog $data/$level/layout/final.v
