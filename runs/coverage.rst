@@ -103,7 +103,7 @@ must be removed for the CI steps to pass.
 =======================
 
 Full line and branch coverage does not mean that every result is checked.
-The mutant survivors of the first draw (listed in the bench and mutant
-record) lie in code that is covered but whose change no port shows. Toggle
+The mutant survivors of the first draw (listed in the record "Testbench and
+mutants") lie in code that is covered but whose change no port shows. Toggle
 and expression coverage are not measured for hand-written RTL, so a term
 of a condition that never decides a branch on its own can stay untested.
