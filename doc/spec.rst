@@ -973,8 +973,8 @@ scripts cover the checks listed below.
                                  where the SDC sets one
    ============================  ===============================================
 
-CI runs the reference model's tests, the lock, design, testbench and
-mutant checks of every level, the flow through global placement of ste_tile
+CI runs the reference model's tests, the lock, design, testbench,
+mutant and coverage checks of every level, the flow through global placement of ste_tile
 with the floorplan and scan check, and the early sign-off of every level.
 A whole sign-off rebuilds every level to GDS, the ECO included, and runs
 the command and the own checks. Every miss stands in the open-item lists

@@ -60,4 +60,5 @@ in a way that the specification constrains, so no bench run can catch them.
   one cycle later, still with SLVERR, and the interface description bounds
   no write-response latency.
 
-The gate-level runs of the bench and the coverage check were not run.
+The gate-level runs of the bench were not run in this record. The coverage
+check was run later and is recorded in runs/coverage.rst.
