@@ -405,7 +405,10 @@ unchanged in each of these cases:
 The read-back state starts when a read command is accepted and ends when
 READ_DATA3 is read while READ_VALID is 1, or at either reset. While
 READ_VALID is 0, READ_DATA reads return 0 with OKAY and do not end the
-state.
+state. A read that was queued before a ctl_rst_n alone is still issued, and
+READ_PENDING stays 1 until it completes, but its result is discarded. A new
+read push is accepted at once after such a reset, and READ_DATA then shows
+only the new read's result.
 
 6.4 Issue
 ---------
