@@ -6,8 +6,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # The final netlists and parasitics of every level's sign-off run are used
-# unless SOURCE=place, which writes netlists from the placed databases and
-# has no parasitics.
+# unless SOURCE=db, which takes each level's latest flow database with
+# parasitics estimated from placement. That source always fails the check.
 source=${SOURCE:-final}
 threads=${THREADS:-4}
 half=$(( threads > 1 ? threads / 2 : 1 ))
@@ -30,40 +30,52 @@ done
 # Netlists and parasitics
 # ==========================================================================
 
-spef_tile=""
-spef_xbar=""
-spef_top=""
 if [ "$source" = final ]; then
     for level in $levels; do
         for file in layout/final.v parasitics/TT.spef; do
             [ -s build/signoff/$level/$file ] || miss "cannot run: build/signoff/$level/$file is missing"
         done
         cmp -s build/signoff/$level/layout/final.v "$out/$level.v" || cp build/signoff/$level/layout/final.v "$out/$level.v"
+        cmp -s build/signoff/$level/parasitics/TT.spef "$out/$level.spef" || cp build/signoff/$level/parasitics/TT.spef "$out/$level.spef"
     done
-    spef_tile=build/signoff/ste_tile/parasitics/TT.spef
-    spef_xbar=build/signoff/ste_xbar/parasitics/TT.spef
-    spef_top=build/signoff/bressay_ste/parasitics/TT.spef
-elif [ "$source" = place ]; then
+elif [ "$source" = db ]; then
     for level in $levels; do
-        [ -s build/$level/5_place.odb ] || miss "cannot run: build/$level/5_place.odb is missing"
-        if [ ! "$out/$level.v" -nt build/$level/5_place.odb ]; then
-            LEVEL=$level OUT=$out openroad -no_splash -no_init -exit /dev/stdin > "$out/$level.export.log" 2>&1 <<'EOF' \
+        database=""
+        for stage in 9_final 8_route 7_grt 6_cts 5_place; do
+            [ -z "$database" ] && [ -s build/$level/$stage.odb ] && database=build/$level/$stage.odb
+        done
+        [ -n "$database" ] || miss "cannot run: build/$level has no placed database"
+        echo "$level: $database"
+        if [ ! "$out/$level.spef" -nt "$database" ]; then
+            DATABASE=$database LEVEL=$level OUT=$out \
+                openroad -no_splash -no_init -threads "$threads" -exit /dev/stdin > "$out/$level.export.log" 2>&1 <<'EOF' \
                 || miss "cannot run: netlist export of $level failed, see $out/$level.export.log"
-read_db build/$::env(LEVEL)/5_place.odb
+foreach lib [glob build/kit/*_TT.lib build/kit/fakeram*.lib] {
+    read_liberty $lib
+}
+read_db $::env(DATABASE)
+
 set physical {}
-foreach master [[ord::get_db] getLibs] {
-    foreach cell [$master getMasters] {
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
         set signals 0
-        foreach pin [$cell getMTerms] { incr signals [expr {[$pin getSigType] ni {POWER GROUND}}] }
-        if {!$signals} { lappend physical [$cell getName] }
+        foreach pin [$master getMTerms] {
+            incr signals [expr {[$pin getSigType] ni {POWER GROUND}}]
+        }
+        if {!$signals} {
+            lappend physical [$master getName]
+        }
     }
 }
 write_verilog -remove_cells $physical $::env(OUT)/$::env(LEVEL).v
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement -spef_file $::env(OUT)/$::env(LEVEL).spef
 EOF
         fi
     done
 else
-    miss "cannot run: SOURCE is final or place, not $source"
+    miss "cannot run: SOURCE is final or db, not $source"
 fi
 
 # ==========================================================================
@@ -171,7 +183,7 @@ echo "windows of $workload_cycles cycles, idle bench $(grep -m1 '^IDLE busy_cycl
 # ==========================================================================
 
 power() {
-    RUN=$1 OUT=$out SPEF_TOP=$spef_top SPEF_TILE=$spef_tile SPEF_XBAR=$spef_xbar \
+    RUN=$1 OUT=$out \
         sta -no_init -no_splash -threads "$half" -exit scripts/idle_power.tcl > "$out/$1.power.log" 2>&1
 }
 power workload &
@@ -195,7 +207,7 @@ for run in ("workload", "idle"):
 
 lines = [f"{'':24s} {'workload':>10s} {'idle':>10s}"]
 for key in ("internal_mw", "switching_mw", "leakage_mw", "cells_total_mw", "macro_mw", "total_mw",
-            "annotated_pins", "pins", "annotated_pct"):
+            "instances", "unannotated_drivers", "annotated_pins", "pins", "annotated_pct"):
     lines.append(f"{key:24s} {figures['workload'][key]:10.4f} {figures['idle'][key]:10.4f}")
 parts = {run: dict(re.findall(r"^PART (\S+) (\S+)$", open(f"{out}/{run}.power.log").read(), re.M)) for run in figures}
 for part in sorted(parts["workload"]):
@@ -211,12 +223,14 @@ for run in ("workload", "idle"):
         faults.append(f"cannot run: {run} found {figures[run]['macros']:.0f} SRAM macros, not 34")
     if abs(figures[run]["parts_mw"] - figures[run]["cells_total_mw"]) > 0.01 * figures[run]["cells_total_mw"]:
         faults.append(f"cannot run: the {run} cells add up to {figures[run]['parts_mw']:.3f} mW, not {figures[run]['cells_total_mw']:.3f} mW")
+    if figures[run]["unannotated_drivers"] > 0.01 * figures[run]["instances"]:
+        faults.append(f"{figures[run]['unannotated_drivers']:.0f} drivers of {run} have no parasitics")
     if figures[run]["annotated_pct"] < least:
         faults.append(f"activity of {run} annotates {figures[run]['annotated_pct']:.1f}% of pins, under {least:.0f}%")
 if ratio > limit:
     faults.append(f"idle standard-cell power is {ratio:.1f}% of sustained, above {limit:.0f}%")
 if source != "final":
-    faults.append("placed netlists without parasitics, not the final layout")
+    faults.append("flow databases with estimated parasitics, not the final layout")
 verdict = "FAIL " + "; ".join(faults) if faults else "PASS"
 print(f"idle_power bressay_ste: {verdict} ratio {ratio:.2f}% "
       f"({figures['idle']['cells_total_mw']:.3f} mW idle, {figures['workload']['cells_total_mw']:.3f} mW sustained)")

@@ -24,13 +24,29 @@ link_design bressay_ste
 read_sdc constraints/bressay_ste.func.sdc
 
 # Each partition copy takes its level's parasitics under its instance name.
-if {$::env(SPEF_TOP) ne ""} {
-    read_spef $::env(SPEF_TOP)
-    foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
-        read_spef -path $tile $::env(SPEF_TILE)
-    }
-    read_spef -path u_xbar $::env(SPEF_XBAR)
+read_spef $out/bressay_ste.spef
+foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+    read_spef -path $tile $out/ste_tile.spef
 }
+read_spef -path u_xbar $out/ste_xbar.spef
+# Drivers of no net, as the tree builder's dummy loads and unused macro
+# outputs are, have no parasitics to read and are not counted.
+report_parasitic_annotation -report_unannotated > $out/$run.parasitics.rpt
+set unannotated_drivers 0
+set stream [open $out/$run.parasitics.rpt]
+foreach line [lrange [split [read $stream] \n] 1 end] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr unannotated_drivers
+    }
+}
+close $stream
 
 # ==========================================================================
 # Activity
@@ -62,10 +78,12 @@ set scene [sta::cmd_scene]
 set macros {}
 set macro_power {0 0 0 0}
 set parts {}
+set instances 0
 foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell is_hierarchical]} {
         continue
     }
+    incr instances
     set power [sta::instance_power $cell $scene]
     if {[string match fakeram* [get_property $cell ref_name]]} {
         lappend macros $cell
@@ -97,6 +115,8 @@ puts "FIGURE leakage_mw [expr {($leakage - $macro_leakage) * 1e3}]"
 puts "FIGURE cells_total_mw [expr {($total - $macro_total) * 1e3}]"
 puts "FIGURE macro_mw [expr {$macro_total * 1e3}]"
 puts "FIGURE total_mw [expr {$total * 1e3}]"
+puts "FIGURE instances $instances"
+puts "FIGURE unannotated_drivers $unannotated_drivers"
 puts "FIGURE annotated_pins $annotated"
 puts "FIGURE pins $pins"
 puts "FIGURE annotated_pct [expr {100.0 * $annotated / max($pins, 1)}]"

@@ -2,8 +2,8 @@
 # power.mk  idle against sustained standard-cell power
 # ==========================================================================
 
-# SOURCE=place runs on netlists written from the placed databases, without
-# parasitics, and always fails.
+# SOURCE=db runs on the latest flow databases with estimated parasitics,
+# and always fails.
 IDLE_POWER_THREADS ?= 4
 
 .PHONY: own-idle_power
