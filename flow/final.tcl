@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/late.tcl
-load_routed_stage 8_route
+load_routed_stage 8_eco
 
 # ==========================================================================
 # Checks
@@ -31,7 +31,33 @@ report_stage_figures final
 # Views
 # ==========================================================================
 
-write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $out/views/$level.v
-write_verilog -include_pwr_gnd -remove_cells [get_lib_cells {FILLER*}] $out/views/${level}_power.v
+write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] $out/views/$level.v
+write_verilog -include_pwr_gnd -remove_cells [get_lib_cells */FILLER*] $out/views/${level}_power.v
 write_def $out/9_final.def
+
+# Wire segments as the database draws them, each with its own end
+# extensions. KLayout joins a DEF path with a short end segment and then
+# drops the extension of the segment before it, so the stream-out adds
+# these rectangles to the routing it reads from the DEF.
+set segments [open $out/9_final.segments w]
+foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {![$shape isVia]} {
+                puts $segments "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            }
+        }
+    }
+}
+close $segments
+
 save_stage 9_final

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 FLOW_LEVELS := ste_tile ste_xbar bressay_ste
-FLOW_STAGES := synth floorplan pdn gpl place cts grt route final abstract image
+FLOW_STAGES := synth floorplan pdn gpl place cts grt route eco final abstract image
 BUILD_ROOT  := build
 KIT_DIR     := $(BUILD_ROOT)/kit
 KIT_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -111,9 +111,14 @@ $$($(1)_DIR)/route.hash: $$($(1)_DIR)/7_grt.odb FORCE
 $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_grt.odb
 	$$(call run_stage,$(1),route)
 
-$$($(1)_DIR)/final.hash: $$($(1)_DIR)/8_route.odb FORCE
-	$$(call content_hash,flow/final.tcl flow/late.tcl flow/gds.py $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_route.odb $$($(1)_BLOCK_GDS))
-$$($(1)_DIR)/9_final.odb $$($(1)_VIEWS)/$(1).gds &: $$($(1)_DIR)/final.hash $$($(1)_DIR)/8_route.odb $$($(1)_BLOCK_GDS)
+$$($(1)_DIR)/eco.hash: $$($(1)_DIR)/8_route.odb FORCE
+	$$(call content_hash,flow/eco.tcl flow/late.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_route.odb)
+$$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/8_route.odb
+	$$(call run_stage,$(1),eco)
+
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/8_eco.odb FORCE
+	$$(call content_hash,flow/final.tcl flow/late.tcl flow/gds.py $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_eco.odb $$($(1)_BLOCK_GDS))
+$$($(1)_DIR)/9_final.odb $$($(1)_VIEWS)/$(1).gds &: $$($(1)_DIR)/final.hash $$($(1)_DIR)/8_eco.odb $$($(1)_BLOCK_GDS)
 	@mkdir -p $$($(1)_VIEWS)
 	$$(call run_stage,$(1),final)
 	@echo "$(1): gds"
@@ -137,6 +142,7 @@ $(1).place:     $$($(1)_DIR)/5_place.odb
 $(1).cts:       $$($(1)_DIR)/6_cts.odb
 $(1).grt:       $$($(1)_DIR)/7_grt.odb
 $(1).route:     $$($(1)_DIR)/8_route.odb
+$(1).eco:       $$($(1)_DIR)/8_eco.odb
 $(1).final:     $$($(1)_DIR)/9_final.odb
 $(1).abstract:  $$($(1)_VIEWS)/$(1).lef
 $(1).image:     $$($(1)_DIR)/5_place.odb

@@ -46,6 +46,14 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 
+# Wire segments of the database, on the routing layers' drawing datatype
+top_cell = layout.cell(level)
+with open(os.path.join(level_dir, "9_final.segments")) as segments:
+    for line in segments:
+        name, x0, y0, x1, y1 = line.split()
+        layer = layout.layer(int(name[1:]) * 10 + (9 if name == "M1" else 0), 0)
+        top_cell.shapes(layer).insert(db.DBox(int(x0) / 1000, int(y0) / 1000, int(x1) / 1000, int(y1) / 1000))
+
 gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 for block in blocks:
     gds_files.append(os.path.join(build_root, block, "views", f"{block}.gds"))
