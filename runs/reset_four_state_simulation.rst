@@ -100,6 +100,9 @@ The results on the placed netlists are given below.
    control   pass         pass               13 s
    ========  ===========  =================  ==========
 
+The same six runs pass with the routed hand-off netlist of the tile, the
+crossbar of 7_grt.odb and the placed top linked together.
+
 .. code-block:: text
 
    28.6 ns: read ID = 53540104, response 00, address taken at ctl_clk edge 3

@@ -62,7 +62,20 @@ The results of the placed databases are given below.
    ===========  ======  ======  ====================================  =========
 
 The clock-tree databases of the partitions (6_cts.odb), with their buffer
-and inverter trees, passed in the same way.
+and inverter trees, and the globally routed ones (7_grt.odb), with the hold
+buffers on the shift paths, passed in the same way. The routed hand-off
+netlist of the tile passes too, alone and linked into the placed top with
+the crossbar of 7_grt.odb.
+
+.. table:: Routed and mixed netlists, every chain passes
+
+   ===========  =====================================  ======  ======  =========
+   Level        Netlist                                Chains  Flops   Run time
+   ===========  =====================================  ======  ======  =========
+   ste_tile     build/ste_tile/views/ste_tile.v        2       1,945   12 s
+   ste_xbar     7_grt.odb                              2       2,090   10 s
+   bressay_ste  5_place.odb with the two above         12      11,757  2.5 min
+   ===========  =====================================  ======  ======  =========
 
 .. code-block:: text
 
