@@ -5,9 +5,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# The final netlists and parasitics of every level's sign-off run are used
-# unless SOURCE=db, which takes each level's latest flow database with
-# parasitics estimated from placement. That source always fails the check.
+# Each level's final netlist and TT parasitics come from its sign-off run,
+# in build/signoff/LEVEL or where RUN_LEVEL points. With SOURCE=db a level
+# that has no such run takes its latest flow database instead, with
+# parasitics estimated from placement, and the check then fails.
 source=${SOURCE:-final}
 threads=${THREADS:-4}
 half=$(( threads > 1 ? threads / 2 : 1 ))
@@ -30,26 +31,30 @@ done
 # Netlists and parasitics
 # ==========================================================================
 
-if [ "$source" = final ]; then
-    for level in $levels; do
-        for file in layout/final.v parasitics/TT.spef; do
-            [ -s build/signoff/$level/$file ] || miss "cannot run: build/signoff/$level/$file is missing"
-        done
-        cmp -s build/signoff/$level/layout/final.v "$out/$level.v" || cp build/signoff/$level/layout/final.v "$out/$level.v"
-        cmp -s build/signoff/$level/parasitics/TT.spef "$out/$level.spef" || cp build/signoff/$level/parasitics/TT.spef "$out/$level.spef"
+[ "$source" = final ] || [ "$source" = db ] || miss "cannot run: SOURCE is final or db, not $source"
+estimated=""
+for level in $levels; do
+    run_variable=RUN_$level
+    run=${!run_variable:-build/signoff/$level}
+    if [ -s $run/layout/final.v ] && [ -s $run/parasitics/TT.spef ]; then
+        echo "$level: $run/layout/final.v, $run/parasitics/TT.spef"
+        cmp -s $run/layout/final.v "$out/$level.v" || cp $run/layout/final.v "$out/$level.v"
+        cmp -s $run/parasitics/TT.spef "$out/$level.spef" || cp $run/parasitics/TT.spef "$out/$level.spef"
+        continue
+    fi
+    [ "$source" = db ] || miss "cannot run: $run/layout/final.v or $run/parasitics/TT.spef is missing"
+
+    database=""
+    for stage in 9_final 8_route 7_grt 6_cts 5_place; do
+        [ -z "$database" ] && [ -s build/$level/$stage.odb ] && database=build/$level/$stage.odb
     done
-elif [ "$source" = db ]; then
-    for level in $levels; do
-        database=""
-        for stage in 9_final 8_route 7_grt 6_cts 5_place; do
-            [ -z "$database" ] && [ -s build/$level/$stage.odb ] && database=build/$level/$stage.odb
-        done
-        [ -n "$database" ] || miss "cannot run: build/$level has no placed database"
-        echo "$level: $database"
-        if [ ! "$out/$level.spef" -nt "$database" ]; then
-            DATABASE=$database LEVEL=$level OUT=$out \
-                openroad -no_splash -no_init -threads "$threads" -exit /dev/stdin > "$out/$level.export.log" 2>&1 <<'EOF' \
-                || miss "cannot run: netlist export of $level failed, see $out/$level.export.log"
+    [ -n "$database" ] || miss "cannot run: build/$level has no placed database"
+    echo "$level: $database, estimated parasitics"
+    estimated="$estimated $level"
+    if [ ! "$out/$level.spef" -nt "$database" ] || [ ! "$out/$level.v" -nt "$database" ]; then
+        DATABASE=$database LEVEL=$level OUT=$out \
+            openroad -no_splash -no_init -threads "$threads" -exit /dev/stdin > "$out/$level.export.log" 2>&1 <<'EOF' \
+            || miss "cannot run: netlist export of $level failed, see $out/$level.export.log"
 foreach lib [glob build/kit/*_TT.lib build/kit/fakeram*.lib] {
     read_liberty $lib
 }
@@ -72,11 +77,8 @@ write_verilog -remove_cells $physical $::env(OUT)/$::env(LEVEL).v
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(OUT)/$::env(LEVEL).spef
 EOF
-        fi
-    done
-else
-    miss "cannot run: SOURCE is final or db, not $source"
-fi
+    fi
+done
 
 # ==========================================================================
 # Cell models
@@ -193,11 +195,11 @@ idle_job=$!
 wait $workload_job || miss "cannot run: power of the workload failed, see $out/workload.power.log"
 wait $idle_job || miss "cannot run: power of the idle run failed, see $out/idle.power.log"
 
-python3 - "$out" "$limit_pct" "$min_annotated_pct" "$source" <<'EOF'
+python3 - "$out" "$limit_pct" "$min_annotated_pct" "$estimated" <<'EOF'
 import re
 import sys
 
-out, limit, least, source = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
+out, limit, least, estimated = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4].split()
 figures = {}
 for run in ("workload", "idle"):
     text = open(f"{out}/{run}.power.log").read()
@@ -229,8 +231,8 @@ for run in ("workload", "idle"):
         faults.append(f"activity of {run} annotates {figures[run]['annotated_pct']:.1f}% of pins, under {least:.0f}%")
 if ratio > limit:
     faults.append(f"idle standard-cell power is {ratio:.1f}% of sustained, above {limit:.0f}%")
-if source != "final":
-    faults.append("flow databases with estimated parasitics, not the final layout")
+if estimated:
+    faults.append(f"{', '.join(estimated)} from flow databases with estimated parasitics, not sign-off's")
 verdict = "FAIL " + "; ".join(faults) if faults else "PASS"
 print(f"idle_power bressay_ste: {verdict} ratio {ratio:.2f}% "
       f"({figures['idle']['cells_total_mw']:.3f} mW idle, {figures['workload']['cells_total_mw']:.3f} mW sustained)")
