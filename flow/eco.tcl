@@ -1,81 +1,74 @@
 # ==========================================================================
-# eco.tcl  timing repair on the routed database
+# eco.tcl  threshold swaps on the routed database
 # ==========================================================================
 
 source flow/setup.tcl
 source flow/late.tcl
 load_routed_stage 8_route
-set_flow_routing_layers
 
 # The extracted nets of a congested channel came out up to 45% above the
-# global-route estimate, so the last setup misses are mended here with the
-# extracted parasitics. Only sizing and threshold swaps are used, which
-# keep every wire's parasitics valid.
-# The timer takes extracted parasitics only from a SPEF file.
+# global-route estimate, so the last setup and slew misses are mended here
+# with the extracted parasitics. Only swaps between RVT and LVT are made.
+# The two cells share their layout, so no wire moves and no net is routed
+# again. Resizing with a reroute restarted the router on every net.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_route.spef
 read_spef $out/8_route.spef
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc swap_to_lvt {inst} {
+    set master [get_property $inst ref_name]
+    if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+        replace_cell $inst ${stem}L
+        return 1
+    }
+    return 0
 }
 
 # ==========================================================================
-# Repair
+# Setup
 # ==========================================================================
 
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-detailed_placement
-
-# Nets of every resized or moved cell are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
+for {set round 0} {$round < 10} {incr round} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                incr swapped [swap_to_lvt [get_cells -of_objects $pin]]
             }
         }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    utl::info FLW 51 [format "Setup round %d: %d cells to LVT, worst slack %.1f ps." \
+        $round $swapped [sta::worst_slack -scene ss -max]]
+    if {$swapped == 0} {
+        break
     }
 }
-utl::info FLW 50 "Routing [dict size $touched] nets again."
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-detailed_route \
-    -output_drc $out/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
 
 # ==========================================================================
-# Filler cells
+# Slew
 # ==========================================================================
 
-set fillers {}
-foreach vt {R L} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${name}_ASAP7_75t_$vt
+# Each pin over its slew limit has its net's driver swapped.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set report [sta::redirect_string_end]
+set swapped 0
+foreach line [split $report "\n"] {
+    set name [lindex $line 0]
+    if {[llength $line] < 4 || [lindex $line end] ne "(VIOLATED)"} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        incr swapped [swap_to_lvt [get_cells -of_objects $driver]]
     }
 }
-filler_placement $fillers
-global_connect
-check_placement
+utl::info FLW 52 "Slew: $swapped drivers to LVT."
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_eco.spef
-read_spef $out/8_eco.spef
 report_stage_figures eco
 save_stage 8_eco
