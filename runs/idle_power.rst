@@ -28,7 +28,10 @@ write and hold their read data while disabled. The workload run must end
 in ``BENCH PASS`` on the netlists for its activity to count.
 
 Each dump is cut to its window by ``scripts/idle_power.py`` and read with
-``read_vcd``. The check fails above 15%, when fewer than 95% of the pins
+``read_vcd``. Each level's final netlist and TT parasitics are taken from
+its sign-off run. ``SOURCE=db`` lets a level without one fall back to its
+latest flow database, with parasitics estimated from placement, and the
+check then fails whatever the ratio. The check fails above 15%, when fewer than 95% of the pins
 have activity from the dump, when a driver of a loaded net has no
 parasitics, or when the windows differ in length.
 
@@ -45,7 +48,18 @@ The runs so far are listed below. Figures are in mW at TT.
    placed, no parasitics                   28.06      0.82      2.9%     100%
    tile and crossbar after the tree,       51.19      2.95      5.8%     100%
    top placed, estimated parasitics
+   tile from its first sign-off run,       52.49      2.99      5.7%     100%
+   crossbar routed globally and top
+   placed, estimated parasitics
    ======================================  =========  ========  =======  ======
+
+The third run read the tile's final netlist and its extracted TT
+parasitics (``build/signoff/ste_tile.first``), each tile copy with
+``read_spef -path``, and every driver of a loaded net had parasitics. The
+crossbar came from ``7_grt.odb`` and the top from ``5_place.odb``, each
+with parasitics estimated from placement, so the top's clock tree was
+not yet in the figures. No run on the final netlists and parasitics of
+all three levels has been made, so the check has not passed yet.
 
 The placed netlists have ideal clocks, so the clock nets had no driving
 cell and almost no clock power was counted. Once the partitions had their
