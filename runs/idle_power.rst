@@ -51,10 +51,12 @@ The runs so far are listed below. Figures are in mW at TT.
    tile from its first sign-off run,       52.49      2.99      5.7%     100%
    crossbar routed globally and top
    placed, estimated parasitics
+   tile from its sign-off run after the    52.53      2.99      5.7%     100%
+   cell swap, the rest as above
    ======================================  =========  ========  =======  ======
 
-The third run read the tile's final netlist and its extracted TT
-parasitics (``build/signoff/ste_tile.first``), each tile copy with
+The last two runs read the tile's final netlist and its extracted TT
+parasitics (``build/signoff/ste_tile.first``, then ``build/signoff/ste_tile``), each tile copy with
 ``read_spef -path``, and every driver of a loaded net had parasitics. The
 crossbar came from ``7_grt.odb`` and the top from ``5_place.odb``, each
 with parasitics estimated from placement, so the top's clock tree was
