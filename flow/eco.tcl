@@ -8,13 +8,21 @@ load_routed_stage 8_route
 
 # The extracted nets of a congested channel came out up to 45% above the
 # global-route estimate, so the last setup and slew misses are mended here
-# with the extracted parasitics. Only swaps between RVT and LVT are made.
-# The two cells share their layout, so no wire moves and no net is routed
-# again. Resizing with a reroute restarted the router on every net.
+# with the extracted parasitics. Only threshold swaps are made. The cells
+# share their layout, so no wire moves and no net is routed again.
+# Resizing with a reroute restarted the router on every net. Extraction
+# drops the router's patches from the database, so this stage writes only
+# the list of swaps, and the final stage applies it to the routed database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_route.spef
 read_spef $out/8_route.spef
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
 proc swap_to_lvt {inst} {
     set master [get_property $inst ref_name]
@@ -23,6 +31,36 @@ proc swap_to_lvt {inst} {
         return 1
     }
     return 0
+}
+
+proc swap_to_slvt {inst} {
+    set master [get_property $inst ref_name]
+    if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
+        replace_cell $inst ${stem}SL
+        return 1
+    }
+    return 0
+}
+
+# Drivers of the nets whose pins are over their slew limit
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {[llength $line] < 4 || [lindex $line end] ne "(VIOLATED)"} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_cells -of_objects $driver]
+        }
+    }
+    return [lsort -unique $drivers]
 }
 
 # ==========================================================================
@@ -50,25 +88,30 @@ for {set round 0} {$round < 10} {incr round} {
 # Slew
 # ==========================================================================
 
-# Each pin over its slew limit has its net's driver swapped.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 3
-set report [sta::redirect_string_end]
+# Each pin over its slew limit has its net's driver swapped to LVT, and
+# to SLVT where LVT was not enough.
 set swapped 0
-foreach line [split $report "\n"] {
-    set name [lindex $line 0]
-    if {[llength $line] < 4 || [lindex $line end] ne "(VIOLATED)"} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        incr swapped [swap_to_lvt [get_cells -of_objects $driver]]
-    }
+foreach inst [slew_drivers] {
+    incr swapped [swap_to_lvt $inst]
 }
 utl::info FLW 52 "Slew: $swapped drivers to LVT."
+set swapped 0
+foreach inst [slew_drivers] {
+    incr swapped [swap_to_slvt $inst]
+}
+utl::info FLW 53 "Slew: $swapped drivers to SLVT."
 
 report_stage_figures eco
-save_stage 8_eco
+
+# ==========================================================================
+# Swap list
+# ==========================================================================
+
+set swaps [open $out/8_eco.swaps w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $before [$inst getName]] ne $master} {
+        puts $swaps [list [$inst getName] $master]
+    }
+}
+close $swaps

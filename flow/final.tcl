@@ -4,7 +4,19 @@
 
 source flow/setup.tcl
 source flow/late.tcl
-load_routed_stage 8_eco
+load_routed_stage 8_route
+
+# ==========================================================================
+# Threshold swaps of the ECO stage
+# ==========================================================================
+
+set block [ord::get_db_block]
+set swaps [open $out/8_eco.swaps]
+while {[gets $swaps line] >= 0} {
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+close $swaps
 
 # ==========================================================================
 # Checks
@@ -18,21 +30,9 @@ foreach net {VDD VSS} {
 }
 
 # ==========================================================================
-# Parasitics
-# ==========================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/views/$level.spef
-read_spef $out/views/$level.spef
-report_stage_figures final
-
-# ==========================================================================
 # Views
 # ==========================================================================
 
-write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] $out/views/$level.v
-write_verilog -include_pwr_gnd -remove_cells [get_lib_cells */FILLER*] $out/views/${level}_power.v
 write_def $out/9_final.def
 
 # Wire segments as the database draws them, each with its own end
@@ -61,3 +61,18 @@ foreach net [[ord::get_db_block] getNets] {
 close $segments
 
 save_stage 9_final
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+# Extraction drops the router's patches, so it follows the saved database.
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/views/$level.spef
+read_spef $out/views/$level.spef
+report_stage_figures final
+write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] $out/views/$level.v
+write_verilog -include_pwr_gnd -remove_cells [get_lib_cells */FILLER*] $out/views/${level}_power.v
+

@@ -113,12 +113,12 @@ $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_grt.odb
 
 $$($(1)_DIR)/eco.hash: $$($(1)_DIR)/8_route.odb FORCE
 	$$(call content_hash,flow/eco.tcl flow/late.tcl $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_route.odb)
-$$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/8_route.odb
+$$($(1)_DIR)/8_eco.swaps: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/8_route.odb
 	$$(call run_stage,$(1),eco)
 
-$$($(1)_DIR)/final.hash: $$($(1)_DIR)/8_eco.odb FORCE
-	$$(call content_hash,flow/final.tcl flow/late.tcl flow/gds.py $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_eco.odb $$($(1)_BLOCK_GDS))
-$$($(1)_DIR)/9_final.odb $$($(1)_VIEWS)/$(1).gds &: $$($(1)_DIR)/final.hash $$($(1)_DIR)/8_eco.odb $$($(1)_BLOCK_GDS)
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/8_eco.swaps FORCE
+	$$(call content_hash,flow/final.tcl flow/late.tcl flow/gds.py $(FLOW_SETUP) $$($(1)_SDC) $$($(1)_DIR)/8_route.odb $$($(1)_DIR)/8_eco.swaps $$($(1)_BLOCK_GDS))
+$$($(1)_DIR)/9_final.odb $$($(1)_VIEWS)/$(1).gds &: $$($(1)_DIR)/final.hash $$($(1)_DIR)/8_eco.swaps $$($(1)_BLOCK_GDS)
 	@mkdir -p $$($(1)_VIEWS)
 	$$(call run_stage,$(1),final)
 	@echo "$(1): gds"
@@ -142,7 +142,7 @@ $(1).place:     $$($(1)_DIR)/5_place.odb
 $(1).cts:       $$($(1)_DIR)/6_cts.odb
 $(1).grt:       $$($(1)_DIR)/7_grt.odb
 $(1).route:     $$($(1)_DIR)/8_route.odb
-$(1).eco:       $$($(1)_DIR)/8_eco.odb
+$(1).eco:       $$($(1)_DIR)/8_eco.swaps
 $(1).final:     $$($(1)_DIR)/9_final.odb
 $(1).abstract:  $$($(1)_VIEWS)/$(1).lef
 $(1).image:     $$($(1)_DIR)/5_place.odb
