@@ -15,7 +15,7 @@ RTL_FILES := rtl/ste_pkg.sv $(sort $(filter-out rtl/ste_pkg.sv,$(wildcard rtl/*.
 FLOW_SETUP := flow/setup.tcl flow/plan.tcl flow/scan.tcl
 
 THREADS_ste_tile    := 8
-THREADS_ste_xbar    := 4
+THREADS_ste_xbar    := 8
 THREADS_bressay_ste := 4
 
 BLOCKS_bressay_ste := ste_tile ste_xbar

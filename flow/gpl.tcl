@@ -50,6 +50,11 @@ if {[llength $illegal]} {
 # Global placement
 # ==========================================================================
 
+# The crossbar's mux cells are padded by one site on each side. Without
+# it the router still had 11,700 violations after three passes, most at
+# the pins of its densely packed rotator cells.
+set padding [dict get {ste_tile 0 ste_xbar 1 bressay_ste 0} $level]
+set_placement_padding -global -left $padding -right $padding
 set density [dict get {ste_tile 0.62 ste_xbar 0.60 bressay_ste 0.60} $level]
 global_placement -density $density -skip_io -timing_driven
 

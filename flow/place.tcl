@@ -5,6 +5,8 @@
 source flow/setup.tcl
 load_stage 4_gpl
 estimate_parasitics -placement
+set padding [dict get {ste_tile 0 ste_xbar 1 bressay_ste 0} $level]
+set_placement_padding -global -left $padding -right $padding
 
 # ==========================================================================
 # Electrical repair
