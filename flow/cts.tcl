@@ -13,22 +13,93 @@ estimate_parasitics -placement
 
 # The SRAMs' clock pins sit behind their own clock gates, which stay on the
 # register tree. Clock buffers are LVT, so that the insertion delay and its
-# spread between corners stay small.
+# spread between corners stay small. Leaf clusters are at most 12 sinks
+# within 20 um. With 20 sinks within 40 um, leaf nets in the tile's
+# channels reached 97 um and 85 ps of slew at TT.
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
-clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
-    -balance_levels \
-    -repair_clock_nets
+
+# Buffers in a chain from a net, placed at the given points. The net's
+# loads move to the last buffer's output, whose net is returned.
+proc add_chain {net name points} {
+    global block trunk_master
+    set loads [$net getITerms]
+    foreach iterm $loads {
+        if {[$iterm isOutputSignal]} {
+            set loads [lsearch -all -inline -not -exact $loads $iterm]
+        }
+    }
+    set index 0
+    foreach {x y} $points {
+        set buffer [odb::dbInst_create $block $trunk_master ${name}_$index]
+        $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        incr index
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_connect
+    return $net
+}
+
+if {$level eq "bressay_ste"} {
+    # The clk port is on the south edge at the die centre, between the
+    # south tiles, where the power grid keeps a row of sites free. A trunk
+    # of four buffers runs up that gap to the spine band, and the tree
+    # builder starts from its end, next to the partitions' clock pins.
+    set port [$block findBTerm clk]
+    set pin [$port getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set north [[[$block findInst u_tile2] getBBox] yMax]
+    set points {}
+    foreach fraction {0.02 0.34 0.66 0.98} {
+        lappend points $x [expr {round($north * $fraction)}]
+    }
+    set trunk [add_chain [$port getNet] clk_trunk $points]
+
+    # Gated nets get a tree only when named.
+    set nets [list [$trunk getName] [[[$block findBTerm ctl_clk] getNet] getName]]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+
+    # The partitions are balanced by their place in the floorplan. With
+    # the tree builder's insertion delays the top's gated registers came
+    # 1.1 ns after the clock port.
+    clock_tree_synthesis \
+        -root_buf BUFx12_ASAP7_75t_L \
+        -buf_list $clock_buffers \
+        -clk_nets $nets \
+        -sink_clustering_enable \
+        -sink_clustering_size 12 \
+        -sink_clustering_max_diameter 20 \
+        -distance_between_buffers 30 \
+        -no_insertion_delay \
+        -repair_clock_nets
+} else {
+    clock_tree_synthesis \
+        -root_buf BUFx12_ASAP7_75t_L \
+        -buf_list $clock_buffers \
+        -sink_clustering_enable \
+        -sink_clustering_size 12 \
+        -sink_clustering_max_diameter 20 \
+        -balance_levels \
+        -repair_clock_nets
+}
 
 # The tree's roots are placed next to the clock port. Left at the sinks'
 # centre, they made the port's weak driver charge the whole trunk (235 ps
 # of slew at SS).
-set block [ord::get_db_block]
 foreach port [get_ports -quiet {clk ctl_clk}] {
     set bterm [$block findBTerm [get_full_name $port]]
     set pin [$bterm getBBox]
@@ -37,13 +108,43 @@ foreach port [get_ports -quiet {clk ctl_clk}] {
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
     foreach iterm [[$bterm getNet] getITerms] {
         set root [$iterm getInst]
-        $root setLocation $x $y
-        $root setPlacementStatus PLACED
+        if {![string match clk_trunk_* [$root getName]]} {
+            $root setLocation $x $y
+            $root setPlacementStatus PLACED
+        }
     }
 }
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ctl_clk is timed synchronously with clk, so its tree is delayed by a
+# chain at its root until its registers' mean arrival at SS is within one
+# buffer of clk's.
+if {$level eq "bressay_ste"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set late [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival ctl_clk ss]}]
+    set step 22.0
+    set count [expr {int(round($late / $step))}]
+    utl::info FLW 54 [format "clk arrives %.1f ps after ctl_clk; %d buffers added to ctl_clk." $late $count]
+    if {$count > 0} {
+        set port [$block findBTerm ctl_clk]
+        set root [[lindex [[$port getNet] getITerms] 0] getInst]
+        lassign [$root getLocation] x y
+        set points {}
+        for {set index 0} {$index < $count} {incr index} {
+            lappend points [expr {$x + 2000 + 1000 * ($index % 8)}] [expr {$y + 270 * ($index / 8)}]
+        }
+        add_chain [$port getNet] ctl_clk_delay $points
+        detailed_placement
+        estimate_parasitics -placement
+        utl::info FLW 55 [format "clk arrives %.1f ps after ctl_clk." \
+            [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival ctl_clk ss]}]]
+    }
+}
 
 # ==========================================================================
 # Constraints on the built tree

@@ -228,11 +228,13 @@ tapcell -distance 25 \
     -halo_width_y $halo
 
 if {$level eq "bressay_ste"} {
-    # The gaps between the tiles keep no rows. Their 2 um slivers hold few
-    # cells, and the supply grid could not reach their rails.
+    # Narrow slivers of rows keep no cells, since the supply grid could not
+    # reach their rails. The gaps between the tiles are kept for the clock
+    # trunk, and the power grid runs an M5 pair up them.
+    set centre_x [expr {round($centre * $units)}]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box dx] < 3 * $units} {
+        if {[$box dx] < 3 * $units && ([$box xMin] > $centre_x || [$box xMax] < $centre_x)} {
             foreach inst [$block getInsts] {
                 set cell [$inst getBBox]
                 if {![[$inst getMaster] isBlock] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]

@@ -49,10 +49,14 @@ if {$level eq "bressay_ste"} {
     set centre [expr {([$west xMax] + [$east xMin]) / 2.0 / $units}]
     set strap_offset [expr {fmod($centre - 0.592, 10.8)}]
 
+    # One M5 pair runs up the gap between the tiles, so that the clock
+    # trunk's buffers there reach the supply.
+    set m5_offset [expr {fmod($centre - 0.156, 5.4)}]
+
     define_pdn_grid -name core -voltage_domains CORE -pins M8
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset $m5_offset
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $strap_offset
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
