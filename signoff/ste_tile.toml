@@ -100,27 +100,35 @@ driver = "BUFx2_ASAP7_75t_R"
 # Planted faults of the flow's own checks
 # ==========================================================================
 
+# The build is larger than 3 GB, so each fault names the built files that
+# make flow-ci reads.
+
 [[fault]]
 patch   = "tests/faults/unmatched_constraint.patch"
 command = "make flow-ci"
+needs   = ["build/kit/*", "build/ste_tile/synth.v", "build/ste_tile/2_floorplan.odb", "build/ste_tile/3_pdn.odb", "build/ste_tile/4_gpl.odb"]
 says    = "FLW-0001"
 
 [[fault]]
 patch   = "tests/faults/unconstrained_endpoint.patch"
 command = "make flow-ci"
+needs   = ["build/kit/*", "build/ste_tile/synth.v", "build/ste_tile/2_floorplan.odb", "build/ste_tile/3_pdn.odb", "build/ste_tile/4_gpl.odb"]
 says    = "FLW-0030"
 
 [[fault]]
 patch   = "tests/faults/illegal_macro.patch"
 command = "make flow-ci"
+needs   = ["build/kit/*", "build/ste_tile/synth.v", "build/ste_tile/2_floorplan.odb", "build/ste_tile/3_pdn.odb", "build/ste_tile/4_gpl.odb"]
 says    = "FLW-0031"
 
 [[fault]]
 patch   = "tests/faults/unconnected_supply.patch"
 command = "make flow-ci"
+needs   = ["build/kit/*", "build/ste_tile/synth.v", "build/ste_tile/2_floorplan.odb", "build/ste_tile/3_pdn.odb", "build/ste_tile/4_gpl.odb"]
 says    = "PSM-0069"
 
 [[fault]]
 patch   = "tests/faults/floorplan_orientation.patch"
 command = "make flow-ci"
+needs   = ["build/kit/*", "build/ste_tile/synth.v", "build/ste_tile/2_floorplan.odb", "build/ste_tile/3_pdn.odb", "build/ste_tile/4_gpl.odb"]
 says    = "macro_orientation"
