@@ -84,6 +84,18 @@ the north tiles and 4.04 um from the south ones. The queue macros are 2 um
 from the west core edge and 6 um apart. The top's rows hold few cells, so
 its utilization is low, as the specification expects (section 12.4).
 
+The tile's final database (build/ste_tile/9_final.odb) passed every item.
+Its 12,825 routed nets stay on M6 and below, and the cells fill 69.9% of
+the rows, 17.9 points over the starting figure after clock tree synthesis,
+repair and hold buffers:
+
+.. code-block:: text
+
+   floorplan ste_tile: PASS 69.9% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6 (9_final)
+
+The final databases of the crossbar and the top were not built in time,
+so their routing layers are not yet judged.
+
 The wire decoder of routing_layers was tried on a copy of the placed
 crossbar with one net routed by hand from M6 through a via to M7. It
 failed as it must:

@@ -42,15 +42,21 @@ supplies at its pins, as sign-off computes it.
 2. Results
 ==========
 
-No whole sign-off run with an ir check existed when the script was
-written, so ``make own-ir_levels`` failed on every level for want of its
-report:
+The tile's whole sign-off run (build/signoff/ste_tile, on 9_final.odb and
+the workload's activity, 40.1 mW) finished in time. The runs of the
+crossbar and the top did not, so those levels and the sum fail for want of
+their reports:
 
 .. code-block:: text
 
-   ir_levels ste_tile: FAIL no build/signoff/ste_tile/report.json
-   ir_levels ste_xbar: FAIL build/signoff/ste_xbar/report.json has no ir check
+   ste_tile     VDD  own            0.753 %    5.270 mV at delaybuf_4_clk
+   ste_tile     VSS  own            0.935 %    6.550 mV at delaybuf_4_clk
+   ir_levels ste_tile: PASS VDD 0.753%, VSS 0.935% of a 1% share
+   ir_levels ste_xbar: FAIL no build/signoff/ste_xbar/report.json
    ir_levels bressay_ste: FAIL no build/signoff/bressay_ste/report.json
+
+The tile's VSS drop uses 94% of its share, so the top can spend at most
+2.065% at the worst tile's ground pins.
 
 The script was tested on the hand-made case in tests/cases/ir_levels,
 which has the three levels' reports, the top's two voltage files and a

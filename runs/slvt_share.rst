@@ -40,6 +40,18 @@ The counts per level are listed below.
    bressay_ste with partitions   63,847                    0       0.00%
    ============================  ========  ======  ======  ======  =======
 
+The tile's final database (build/ste_tile/9_final.odb) was checked as soon
+as the flow wrote it. Clock tree synthesis and repair added 1,321 cells,
+550 of them LVT, and still no SLVT:
+
+.. code-block:: text
+
+   slvt_share ste_tile: PASS 0.00% SLVT, at most 25% (0 of 11799 cells, RVT 10420, LVT 1379, 9_final)
+
+The final databases of the crossbar and the top were not built in time,
+so their figures and the top's share with its partitions rest on the
+placed databases.
+
 The flow keeps every SLVT cell out with set_dont_use, so a share above
 zero on a final database means that a stage has changed the cell list.
 
