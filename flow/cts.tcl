@@ -79,12 +79,13 @@ if {$level eq "bressay_ste"} {
     clock_tree_synthesis \
         -root_buf BUFx12_ASAP7_75t_L \
         -buf_list $clock_buffers \
-        -clk_nets $nets \
+        -clk_nets [join $nets " "] \
         -sink_clustering_enable \
         -sink_clustering_size 12 \
         -sink_clustering_max_diameter 20 \
         -distance_between_buffers 30 \
         -no_insertion_delay \
+        -dont_use_dummy_load \
         -repair_clock_nets
 } else {
     clock_tree_synthesis \
