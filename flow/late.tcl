@@ -17,10 +17,7 @@ proc set_flow_routing_layers {} {
     global level
     set top [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level]
     set_routing_layers -signal M2-$top -clock M2-$top
-
-    # The crossbar's lower layers are derated further, so that global
-    # routing leaves room for pin access there.
-    set_global_routing_layer_adjustment M2-M4 [dict get {ste_tile 0.10 ste_xbar 0.20 bressay_ste 0.10} $level]
+    set_global_routing_layer_adjustment M2-M4 0.10
     set_global_routing_layer_adjustment M5-$top 0.0
 }
 
