@@ -41,19 +41,22 @@ The counts per level are listed below.
    ============================  ========  ======  ======  ======  =======
 
 The tile's final database (build/ste_tile/9_final.odb) was checked as soon
-as the flow wrote it. Clock tree synthesis and repair added 1,321 cells,
-550 of them LVT, and still no SLVT:
+as the flow wrote it, and again after the flow's ECO stage began to swap
+threshold voltages on failing setup paths and slew drivers. Clock tree
+synthesis and repair added 1,321 cells, and the ECO stage moved 475 cells
+from RVT to LVT and 6 to SLVT:
 
 .. code-block:: text
 
    slvt_share ste_tile: PASS 0.00% SLVT, at most 25% (0 of 11799 cells, RVT 10420, LVT 1379, 9_final)
+   slvt_share ste_tile: PASS 0.05% SLVT, at most 25% (6 of 11799 cells, RVT 9949, LVT 1844, 9_final)
 
 The final databases of the crossbar and the top were not built in time,
 so their figures and the top's share with its partitions rest on the
 placed databases.
 
-The flow keeps every SLVT cell out with set_dont_use, so a share above
-zero on a final database means that a stage has changed the cell list.
+Placement and repair keep every SLVT cell out with set_dont_use, so
+SLVT cells on a final database come from the ECO stage's swaps.
 
 2. Planted fault
 ================
