@@ -43,8 +43,8 @@ The counts per level are listed below.
 The tile's final database (build/ste_tile/9_final.odb) was checked as soon
 as the flow wrote it, and again after the flow's ECO stage began to swap
 threshold voltages on failing setup paths and slew drivers. Clock tree
-synthesis and repair added 1,321 cells, and the ECO stage moved 475 cells
-from RVT to LVT and 6 to SLVT:
+synthesis and repair added 1,321 cells, and the ECO stage left 471 fewer
+RVT cells, 465 more LVT and 6 SLVT:
 
 .. code-block:: text
 
