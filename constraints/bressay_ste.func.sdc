@@ -83,9 +83,9 @@ set_false_path -hold -from [get_ports ctl_rst_n]
 set_input_delay  {*}$outside -max 0   [get_ports scan_en]
 set_input_delay  {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
-# scan_out carries no functional data, so here it has only to settle
-# within the period. The chains from the tiles cross half the die.
-set_output_delay {*}$outside -max 0   [get_ports scan_out*]
+# scan_out carries no functional data, so here it keeps only 50 ps
+# outside. The chains from the tiles cross half the die to it.
+set_output_delay {*}$outside -max 50  [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
 # ==========================================================================
