@@ -471,6 +471,13 @@ or an all-zero slot. From the third ctl_clk edge after ``ctl_rst_n`` falls
 until it rises, the AXI slave asserts none of its ready or valid outputs. A
 transfer that completes before that edge is carried out.
 
+Resets clear no table memory. After power-up the macros' contents are
+undefined, so software must write every bucket of every table that it
+looks up (an all-zero word holds empty entries) before it sends valid
+requests to it. The first power-up reset must assert both rst_n and
+ctl_rst_n together. A reset of one domain alone, described below, assumes
+that this has been done.
+
 7.2 A reset of one domain
 -------------------------
 
