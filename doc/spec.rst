@@ -298,14 +298,26 @@ from ctl_clk to clk is therefore carried by a request and acknowledge
 handshake, or by logic that knows the ctl_clk phase, because a one-cycle
 pulse would be taken twice.
 
-The clk port is on the south edge at the die centre. The top's tree runs a
-trunk north to the spine band and feeds the partitions' clock pins at their
-spine edges and the top's own registers in the band and the columns. Each
-partition builds its own tree to a stated insertion delay, and the top
-balances its registers to the partitions' registers from their timing
-views. The SRAM clock pins hang on the register tree and get no tree of
-their own. The ctl_clk port is on the south edge beside the control port,
-and its tree serves only the west column.
+The clk port is on the south edge at the die centre, in the gap between
+the south tiles. The top's tree starts with a trunk of four BUFx12 buffers
+up that gap to the spine band, where all five partition clock pins lie
+within 10 um of each other. From the trunk's end the tree feeds the
+partitions' clock pins and the top's registers in the band and the
+columns. The top's own registers are balanced to the partitions' registers
+by the floorplan rather than by the tree builder. The branches to the
+columns add about as much delay as a tile's own tree, and the tree
+builder's insertion-delay balancing brought the top's gated registers to
+1.1 ns after the port. The ctl_clk port is on the south edge beside the
+control port, and its tree serves only the west column. A chain of buffers
+at its root delays it to clk's mean arrival at SS, because the two clocks
+are timed as one.
+
+Each partition builds its own tree from a root next to its clock pin. The
+SRAM clock pins hang behind their clock gates on the register tree and get
+no tree of their own, and the clock gates are sinks of the first levels of
+the tree. Leaf clusters hold at most 12 sinks within 20 um. The partitions'
+insertion delays, which their timing views carry to the top, are listed
+in section 16.
 
 5.2 Reset synchronizers
 -----------------------
@@ -864,7 +876,9 @@ The grid of each level is listed below.
    bressay_ste         M1 to M7   M7 and M8    M8 points, fixed pitch  2%
    ==================  =========  ===========  ======================  =========
 
-The specification allows a static drop of 3% on each rail. A partition's
+The top's M5 straps are offset so that one pair runs up the gap between
+the south tiles and one between the north tiles, where the clock trunk's
+buffers stand. The specification allows a static drop of 3% on each rail. A partition's
 drop adds to the top's, so the budget is shared as 2% for the top and 1%
 for each partition. The M5 straps cross the macros' M4 supply stripes. The
 drop analysis takes 2.0 mW for each 256x128 macro and 1.0 mW for the
@@ -969,14 +983,67 @@ scripts cover the checks listed below.
                                  planned
    SLVT share                    At most 25% of the cells of every level
    Idle power                    At most 15% of the sustained figure
-   Clock-pin slew                Within the SDC's limit at every clock-tree pin,
-                                 where the SDC sets one
+   Clock-pin slew                Within the SDC's limit (75 ps) at every
+                                 clock-tree pin, at every corner and mode, flat
+   Port-register skew            Registers on partition and top port paths
+                                 within the bar of the sign-off's clock check,
+                                 flat across the levels
+   IR drop across levels         The top's drop at each partition plus the
+                                 partition's own at most 3% per rail
    ============================  ===============================================
 
 CI runs the reference model's tests, the lock, design, testbench,
-mutant and coverage checks of every level, the flow through global placement of ste_tile
-with the floorplan and scan check, and the early sign-off of every level.
-A whole sign-off rebuilds every level to GDS, the ECO included, and runs
-the command and the own checks. Every miss stands in the open-item lists
-with its figure until a run gives SIGNOFF PASS at every level. Every level
-has been placed; none has been routed or signed off yet.
+mutant and coverage checks of every level, the flow through global
+placement of ste_tile with the floorplan and scan check, and the early
+sign-off of every level. ``make signoff`` rebuilds every level to GDS with
+its hand-off views, runs the command on every level and then the own
+checks. Every miss stands in the open-item list with its figure until a
+run gives SIGNOFF PASS at every level. The results of the runs made so
+far are in the README and in runs/.
+
+16. Layout flow
+===============
+
+Every level is built by the same scripts in flow/, one stage each, driven
+by make. A stage saves its database and is run again only when the content
+of its inputs changes. The stages are listed below.
+
+.. table:: Flow stages
+
+   =========  ================  =============================================
+   Stage      Database          Work
+   =========  ================  =============================================
+   synth      synth.v           Yosys with read_slang, clock gates kept as
+                                ICGx1 cells, partitions as black boxes
+   floorplan  2_floorplan.odb   Outline, macros, rows, taps, pins
+   pdn        3_pdn.odb         Power grid (section 13)
+   gpl        4_gpl.odb         Global placement, scan flops swapped in and
+                                chains stitched by location
+   place      5_place.odb       Port buffers, electrical and setup repair,
+                                legal placement
+   cts        6_cts.odb         Clock tree (section 5.1), setup and hold
+                                repair with the built tree
+   grt        7_grt.odb         Global route, two rounds of electrical,
+                                setup and hold repair
+   route      8_route.odb       Detailed route, filler and decap cells
+   eco        8_eco.swaps       Threshold swaps on extracted parasitics
+   final      9_final.odb       Swaps applied, GDS, netlist, SPEF, DEF
+   abstract   views/            LEF, and Liberty at SS, TT and FF, each
+                                written in a session of its own
+   =========  ================  =============================================
+
+Signal and clock nets route on M2 to M6 in the partitions and M2 to M7 at
+the top. Global routing derates M2 to M4 by 10% and leaves M5 and up at
+their full capacity. The crossbar's cells are padded by one site on each
+side, because its rotators' pins were too dense for the detailed router.
+
+The ECO stage mends the last setup and slew misses on the routed database
+with extracted parasitics. It swaps RVT cells on failing setup paths to
+LVT, and the drivers of nets over their slew limit to LVT, or to SLVT where
+LVT is not enough. The threshold flavours of a cell share its layout, so no
+wire moves. Extraction drops the router's patches from the database, so the
+ECO stage writes only its list of swaps, and the final stage applies it to
+the routed database and saves that before it extracts. The GDS is streamed
+out by KLayout from the final DEF with the kit's cell layouts and the
+partitions' GDS. The database's own wire segments are added as rectangles,
+because KLayout shortens a DEF path that ends in a very short segment.

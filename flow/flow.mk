@@ -145,8 +145,8 @@ $(1).route:     $$($(1)_DIR)/8_route.odb
 $(1).eco:       $$($(1)_DIR)/8_eco.swaps
 $(1).final:     $$($(1)_DIR)/9_final.odb
 $(1).abstract:  $$($(1)_VIEWS)/$(1).lef
-$(1).image:     $$($(1)_DIR)/5_place.odb
-	@LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) BUILD_ROOT=$(BUILD_ROOT) KIT_DIR=$(KIT_DIR) THREADS=2 IMAGE_STAGE=5_place \
+$(1).image:     $$($(1)_DIR)/9_final.odb
+	@LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) BUILD_ROOT=$(BUILD_ROOT) KIT_DIR=$(KIT_DIR) THREADS=2 IMAGE_STAGE=9_final \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/image.tcl > $$($(1)_DIR)/logs/image.log 2>&1 \
 	  || (tail -25 $$($(1)_DIR)/logs/image.log; exit 1)
 endef
