@@ -14,3 +14,7 @@ ste_tile,cts,-115.4,-115.4,+11.2,-,-,-,-,ste_tile_cts
 ste_xbar,cts,+7.1,0,+11.0,-,-,-,-,ste_tile_cts
 ste_tile,cts,+2.9,0,+11.7,-,-,-,-,ste_tile_cts
 ste_xbar,cts,+8.8,0,+11.0,-,-,-,-,ste_tile_cts
+ste_tile,grt,-11.4,-56.6,+8.2,0,-,-,-,ste_tile_route
+ste_tile,route,-81.0,-3199.1,+0.9,0,0,-,-,ste_tile_route
+ste_tile,eco,+2.4,0,+0.9,0,0,-,-,ste_tile_route
+ste_tile,signoff,+2.4,0,+2.9,0,0,1924.8,-,ste_tile_route
