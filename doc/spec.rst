@@ -853,10 +853,11 @@ with the crossbar in its middle and the top's repeaters at both ends.
 12.4 Columns
 ------------
 
-The west column is about 50 um wide. Its two queue macros (16.72 and
-8.36 um wide) face each other across a 12 um pin channel, 37.1 um in all,
-and a strip of about 12 um beside them holds the update engine and the AXI
-slave. The ingress stations and pins are in its northern part. The east
+The west column was planned at about 50 um wide, with the two queue
+macros (16.72 and 8.36 um wide) facing each other across a 12 um pin
+channel. The flow stacks them instead against the west edge above the
+control pins, both mirrored so that their pins face east towards the
+update engine and the AXI slave, which makes the column 36 um wide. The ingress stations and pins are in its northern part. The east
 column is about 14 um wide and holds only the egress stations, about 500
 registers and their pin buffers. The top's own 1,100 um2 of cells leave the
 columns and the band ends sparse, and the room goes to repeaters on the
