@@ -51,18 +51,25 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`, and, for `make model` only, the
 Debian package rumur.
 
 The test command is `make check`, which CI runs through `.ci/run`. It runs
-the reference model's tests, `signoff run --only lock,design,bench` and the
-mutants at every level, the flow of `ste_tile` through global placement with
-its floorplan and scan check, and `signoff run --early` on every level. Its
-last line gives the count of passed and failed steps.
+the reference model's tests, `signoff run --only lock,design,bench`, the
+mutants and the coverage check at every level, the flow of `ste_tile`
+through global placement with its floorplan and scan check, and
+`signoff run --early` on every level. Its last line gives the count of
+passed and failed steps.
 
 | Command | Result |
 |---|---|
 | `make check` | the checks above |
 | `make model` | the Murphi models of the commit and read-modify-write protocols |
-| `make ste_tile.place` | synthesis, floorplan, power grid and placement of one level (also `ste_xbar`, `bressay_ste`) |
-| `make ste_tile.abstract` | LEF and Liberty views of a placed partition |
-| `make ste_tile.image` | layout picture of the placed level |
+| `make ste_tile.place` | synthesis, floorplan, power grid and placement of one level (also `ste_xbar`, `bressay_ste`; stages `cts`, `grt`, `route`, `eco`, `final`) |
+| `make ste_tile.abstract` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of one routed level |
+| `make handoff` | every level to GDS with its hand-off views in build/LEVEL/views, SDC included |
+| `make signoff` | `make handoff`, then `signoff run` on every level and the own checks |
+| `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, floorplan, SLVT share, idle power, IR across levels) |
+| `make ste_tile.image` | layout picture of the routed level |
+
+`make signoff` runs for hours. Its partitions come first, because the top is
+placed on their views.
 
 Build results go to `build/`, which can be a link to a cache folder.
 
@@ -75,7 +82,7 @@ Build results go to `build/`, which can be a link to a cache folder.
 | formal/ | Murphi models |
 | constraints/ | SDC of every level in func and shift mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by flow/flow.mk |
-| scripts/ | floorplan and scan check, CI check runner |
+| scripts/ | own sign-off checks, floorplan and scan check, CI check runner |
 | signoff/ | sign-off configurations, the specification's limits and open items |
 | runs/ | run table, run records and layout pictures |
-| tests/ | test inputs (tests/cases) and planted faults (tests/faults) |
+| tests/ | test inputs (tests/cases), planted faults (tests/faults), benches of the own checks (tests/sim, tests/power) |
