@@ -16,7 +16,7 @@ FLOW_SETUP := flow/setup.tcl flow/plan.tcl flow/scan.tcl
 
 THREADS_ste_tile    := 8
 THREADS_ste_xbar    := 8
-THREADS_bressay_ste := 4
+THREADS_bressay_ste := 12
 
 BLOCKS_bressay_ste := ste_tile ste_xbar
 
