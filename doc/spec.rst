@@ -1048,3 +1048,26 @@ the routed database and saves that before it extracts. The GDS is streamed
 out by KLayout from the final DEF with the kit's cell layouts and the
 partitions' GDS. The database's own wire segments are added as rectangles,
 because KLayout shortens a DEF path that ends in a very short segment.
+
+17. RTL freeze and die outline
+==============================
+
+The RTL is frozen. The first routed runs of every level called for no RTL
+change: their misses were mended in the flow, the constraints or the
+floorplan, or stand as open items. Later changes to the frozen design are
+made as ECOs on its database.
+
+The die outline that the utilization targets give is listed below. It is
+the outline of the routed top, built from the partitions' outlines in
+section 12.1.
+
+.. table:: Die outline of bressay_ste
+
+   ==============  ==============
+   Quantity        Value
+   ==============  ==============
+   Width           404.244 um
+   Height          223.020 um
+   Area            90,154.5 um2
+   Aspect ratio    1.81 : 1
+   ==============  ==============
