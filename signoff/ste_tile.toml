@@ -131,4 +131,4 @@ says    = "PSM-0069"
 patch   = "tests/faults/floorplan_orientation.patch"
 command = "make flow-ci"
 needs   = ["build/kit/*", "build/ste_tile/synth.v", "build/ste_tile/2_floorplan.odb", "build/ste_tile/3_pdn.odb", "build/ste_tile/4_gpl.odb"]
-says    = "macro_orientation"
+says    = "FAIL  macro_orientation"
