@@ -1,0 +1,9 @@
+name,figure,value
+ste_tile,cell_area_um2,1943.25
+ste_tile,core_area_um2,15774.4
+ste_tile,die_area_um2,15962.2
+ste_tile,hold_slack_ns,0.000332
+ste_tile,period_ns,1
+ste_tile,setup_slack_ns,0.000928
+ste_tile,synth_cells,8450
+ste_tile,wire_length_um,198766
