@@ -18,3 +18,5 @@ ste_tile,grt,-11.4,-56.6,+8.2,0,-,-,-,ste_tile_route
 ste_tile,route,-81.0,-3199.1,+0.9,0,0,-,-,ste_tile_route
 ste_tile,eco,+2.4,0,+0.9,0,0,-,-,ste_tile_route
 ste_tile,signoff,+2.4,0,+2.9,0,0,1924.8,-,ste_tile_route
+ste_xbar,route,-,-,-,0,21934,-,-,ste_xbar_route
+ste_xbar,route,-,-,-,0,10175,-,-,ste_xbar_route
