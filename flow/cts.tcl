@@ -37,7 +37,7 @@ proc add_chain {net name points} {
         $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_$index]
+        set net [odb::dbNet_create $block ${name}_net_$index]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         incr index
