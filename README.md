@@ -12,36 +12,41 @@ another's old one. The design has two hardened partitions, `ste_tile` (four
 copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 `bressay_ste`.
 
-![bressay_ste placed on the partitions' abstracts](runs/bressay_ste_place.png)
+![bressay_ste routed with its partitions](runs/bressay_ste_final.png)
 
-The design is **not signed off**. It is placed at every level, and its
-testbench, mutant, early sign-off and flow checks pass in CI. Clock trees,
-routing, GDS and the whole sign-off runs have not been made yet, and every
-item that they would fail stands in signoff/pending.
+The design is **not signed off**. Every level has been routed and streamed out
+to GDS, the partitions have been through the whole sign-off, and the RTL is
+frozen. The top's whole sign-off run is still to be made. The
+misses that remain stand in signoff/pending with their figures, and the
+main ones are in the table below.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that produced it. Placement figures use ideal clocks and
-placement parasitics, and rest on the typical-only SRAM views, so they are
-estimates.
+figure and the run that produced it. Sign-off figures use extracted
+parasitics. The SRAMs have only a typical view, derated by 10%, so every
+timing figure through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 1.0 GHz, placed WNS no worse than -50 ps | ste_tile +12.2 ps, ste_xbar +11.1 ps, bressay_ste +5.0 ps | runs/bressay_ste_place.rst |
-| Hold at FF | met | not repaired yet (ste_tile -8.6 ps, bressay_ste -45.0 ps) | runs/bressay_ste_place.rst |
-| Testbench | every run passes at every level | 12 of 12 runs | runs/bench.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile +0.9 ps; ste_xbar -53.1 ps (10 endpoints); bressay_ste +0.2 ps (flow extraction; its sign-off run was not completed) | build/signoff/LEVEL, runs/ste_tile_route.rst |
+| Hold at FF | met | ste_tile +0.3 ps; ste_xbar -1.7 ps; bressay_ste -43.1 ps (flow extraction, clk to ctl_clk paths) | build/signoff/LEVEL |
+| Flat timing | met across all levels | written, not yet run on the final data of all levels | runs/flat_timing.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | ste_tile 95.7 ps at TT on 71 of 1,945 pins; own check not yet run on final data | build/signoff/ste_tile, runs/clock_pin_slew.rst |
+| Testbench | every run passes at every level | 12 of 12 runs, on RTL and gate netlists | build/signoff/LEVEL |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/bench.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 64,039 (4 x 10,526 + 12,168 + 9,767) | runs/sizing.rst |
+| Placed cells | about 108,000 | 64,039 at placement; routed counts not yet tabulated | runs/sizing.rst |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
-| Utilization | tile 52%, crossbar 50% | tile 54.2% | runs/bressay_ste_place.rst |
-| Channels | at most 12 um | tile pin channels 10.03 um | runs/bressay_ste_place.rst |
-| Routing layers | partitions M6, top M7 | set in the flow; not routed yet | |
-| SLVT share | at most 25% of cells | 0% at every level | runs/runs.csv |
-| Static IR drop | 3% per rail in all | not run | |
-| Idle power | at most 15% of sustained | not run | |
+| Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/floorplan_figures.rst |
+| Channels | at most 12 um | tile pin channels 10.03 um | runs/floorplan_figures.rst |
+| Routing layers | partitions M6, top M7 | ste_tile M6 clean; ste_xbar M6 with 9,084 router violations; bressay_ste M7 | build/signoff/LEVEL |
+| ste_tile 0.05%; others not yet judged on final data share | at most 25% of cells | ste_tile 0.05%; others not yet judged on final data | runs/slvt_share.rst |
+| Static ste_tile VDD 0.75%, VSS 0.94% of its 1%; others not yet run drop | 3% per rail in all | ste_tile VDD 0.75%, VSS 0.94% of its 1%; others not yet run | runs/ir_levels.rst |
+| Idle power | at most 15% of sustained | 5.7% (estimate on partly placed data) | runs/idle_power.rst |
+| Die outline | about 2:1 | 404.244 x 223.020 um, 1.81:1 | doc/spec.rst, section 17 |
 
 ## Using the repository
 
@@ -65,7 +70,7 @@ passed and failed steps.
 | `make ste_tile.abstract` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of one routed level |
 | `make handoff` | every level to GDS with its hand-off views in build/LEVEL/views, SDC included |
 | `make signoff` | `make handoff`, then `signoff run` on every level and the own checks |
-| `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, floorplan, SLVT share, idle power, IR across levels) |
+| `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, floorplan, ste_tile 0.05%; others not yet judged on final data share, idle power, ste_tile VDD 0.75%, VSS 0.94% of its 1%; others not yet run across levels) |
 | `make ste_tile.image` | layout picture of the routed level |
 
 `make signoff` runs for hours. Its partitions come first, because the top is
