@@ -125,10 +125,13 @@ switch $level {
         }
     }
     ste_xbar {
-        # The crossbar is as tall as the spine band allows, so that each of
-        # its west and east edges holds the 496 pins of four lanes.
+        # The crossbar's height sets its east-west routing tracks, which
+        # every request and response bit crosses. At 108 rows the detailed
+        # router failed in the middle of the crossbar, where about 1,160
+        # nets cross (runs/ste_xbar_route.rst); 120 rows give 11% more
+        # tracks and keep the spine band near the planned height.
         set target 0.50
-        set rows 108
+        set rows 120
         set height [expr {$rows * $row + 2 * $margin}]
         set width [outline_width [expr {$cell_area / $target / ($rows * $row)}]]
     }

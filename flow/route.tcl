@@ -10,11 +10,9 @@ set_flow_routing_layers
 if {![grt::have_routes]} {
     utl::error FLW 40 "7_grt.odb holds no global route"
 }
-# The crossbar's router stalled near 11,700 violations from its third pass
-# on, so it stops after four passes and its violations stay open.
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \
-    -droute_end_iter [dict get {ste_tile 64 ste_xbar 4 bressay_ste 64} $level] \
+    -droute_end_iter 64 \
     -verbose 1
 
 # ==========================================================================
