@@ -16,12 +16,7 @@ proc load_routed_stage {stage {corners {ss ff}}} {
 proc set_flow_routing_layers {} {
     global level
     set top [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level]
-    # The tile's gated branches reach registers spread along the spine
-    # edge, and on M2 and M3 their leaf wires gave clock pins up to 96 ps
-    # of slew at TT (run ste_tile_clock_layers). Its clock nets route from
-    # M4 up, where the wire has half the resistance.
-    set clock_bottom [dict get {ste_tile M4 ste_xbar M2 bressay_ste M2} $level]
-    set_routing_layers -signal M2-$top -clock $clock_bottom-$top
+    set_routing_layers -signal M2-$top -clock M2-$top
     set_global_routing_layer_adjustment M2-M4 0.10
     set_global_routing_layer_adjustment M5-$top 0.0
 }
