@@ -1052,14 +1052,21 @@ because KLayout shortens a DEF path that ends in a very short segment.
 17. RTL freeze and die outline
 ==============================
 
-The RTL is frozen. The first routed runs of every level called for no RTL
-change: their misses were mended in the flow, the constraints or the
-floorplan, or stand as open items. Later changes to the frozen design are
-made as ECOs on its database.
+The RTL is frozen. The first routed runs of every level called for one
+RTL change: the crossbar's detailed router failed where its nets cross the
+centre line (runs/ste_xbar_route.rst), and ste_rotator was rewritten from a
+shared three-stage barrel shifter to one 8:1 select per output, with the
+same function and ports. The same run made the crossbar 120 rows tall, in
+place of 108. The other misses of those runs were mended in the flow, the
+constraints or the floorplan, or stand as open items. Later changes to the
+frozen design are made as ECOs on its database.
 
 The die outline that the utilization targets give is listed below. It is
-the outline of the routed top, built from the partitions' outlines in
-section 12.1.
+the outline that the committed floorplan gives the top with the 120-row
+crossbar (92.232 x 33.480 um), from the top's floorplan stage run on the
+crossbar's abstract after four router passes (run ste_xbar_rotator). The
+routed top of the first pass, and its sign-off run, have the outline of the
+108-row crossbar, 404.244 x 223.020 um (90,154.5 um2).
 
 .. table:: Die outline of bressay_ste
 
@@ -1067,7 +1074,8 @@ section 12.1.
    Quantity        Value
    ==============  ==============
    Width           404.244 um
-   Height          223.020 um
-   Area            90,154.5 um2
-   Aspect ratio    1.81 : 1
+   Height          226.260 um
+   Area            91,464.2 um2
+   Aspect ratio    1.79 : 1
+   ==============  ==============
    ==============  ==============

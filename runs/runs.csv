@@ -20,3 +20,7 @@ ste_tile,eco,+2.4,0,+0.9,0,0,-,-,ste_tile_route
 ste_tile,signoff,+2.4,0,+2.9,0,0,1924.8,-,ste_tile_route
 ste_xbar,route,-,-,-,0,21934,-,-,ste_xbar_route
 ste_xbar,route,-,-,-,0,10175,-,-,ste_xbar_route
+ste_xbar,grt,-,-,-,0,-,-,-,ste_xbar_rotator
+ste_xbar,route,-,-,-,0,209,-,-,ste_xbar_rotator
+ste_tile,signoff,+1.9,0,-4.1,0,0,-,-,ste_tile_clock_layers
+bressay_ste,signoff,-31.4,-,-6.3,0,-,1787.3,-,bressay_ste_signoff

@@ -48,3 +48,71 @@ next step; none of them was tried in this run.
    First, 4 threads            21,934       12,144       stopped      -
    Padded, 8 threads           24,486       13,376       13,704       10,175
    ==========================  ===========  ===========  ===========  ===========
+
+Run ste_xbar_rotator: rotators with a select per output, 120 rows
+=================================================================
+
+The violations of the padded run lay in the middle of the crossbar, from
+about 25 to 80 um in x, and none within 20 um of the west and east edges.
+A count of the nets whose pins span a vertical cut of the placed crossbar
+(an OpenROAD script over 5_place.odb, not committed) gave 1,165 at the
+centre and over 1,000 from x = 25 to 80 um, where the crossbar's east-west
+layers hold roughly that many usable tracks. Requests enter at the west
+and east edges and banks sit on both halves of the north and south edges,
+so about 1,000 bits (8 x 57 and 8 x 69) must cross the centre whatever the
+logic. Two changes went into one run:
+
+1. ste_rotator written as one 8:1 select per output, in place of the
+   shared three-stage barrel shifter, whose middle stages join lanes on
+   both halves.
+2. The crossbar 120 rows tall, in place of 108 (33.480 um, and 92.232 um
+   wide at the same 50% starting utilization), for 11% more east-west
+   tracks.
+
+.. table:: Nets across vertical cuts of the placed crossbar
+
+   ===========================  =====  =====  =====  =====  =====
+   Placement                    edge   quarter centre quarter edge
+   ===========================  =====  =====  =====  =====  =====
+   Barrel shifter, 108 rows     794    1,104  1,165  1,101  828
+   Select per output, 120 rows  755    1,147  1,132  1,147  817
+   ===========================  =====  =====  =====  =====  =====
+
+The cuts lie at about 15%, 35%, 50%, 65% and 85% of each width. The nets
+across the centre fell by 3% only, so the gain below is mostly the
+height's; the share of each change was not separated. Global route, still
+without overflow, used less of every east-west layer:
+
+.. code-block:: text
+
+   Layer   108 rows (padded run)   120 rows (this run)
+   M2      73.60%                  64.56%
+   M4      78.08%                  70.50%
+   M6      70.07%                  64.70%
+
+The detailed router, on eight threads with its pass limit raised to 64,
+then fell as below, against 24,486, 13,376, 13,704 and 10,175 in the padded
+run. Its 18th pass rose to 408, and the run had not ended when this record
+was written, after 2 hours 55 minutes; its final figure, final stage and
+sign-off run are not made. Every crossbar figure of the sign-off runs and
+the top's database still comes from the 108-row crossbar.
+
+.. table:: ste_xbar detailed routing at 120 rows
+
+   ======  ==========  ======  ==========
+   Pass    Violations  Pass    Violations
+   ======  ==========  ======  ==========
+   1       12,053      10      639
+   2       4,383       11      399
+   3       3,665       12      302
+   4       1,752       13      275
+   5       1,329       14      268
+   6       1,076       15      220
+   7       896         16      210
+   8       781         17      209
+   9       681         18      408
+   ======  ==========  ======  ==========
+
+The committed floorplan gives the top 404.244 x 226.260 um with this
+crossbar (the top's floorplan stage, run on the crossbar's abstract after
+four passes).
