@@ -1078,4 +1078,3 @@ routed top of the first pass, and its sign-off run, have the outline of the
    Area            91,464.2 um2
    Aspect ratio    1.79 : 1
    ==============  ==============
-   ==============  ==============

@@ -18,7 +18,7 @@ stock-block rules leaves out, as in the tile's passing run); the drc check
 gave no verdict. The second run left drc and lvs out (six cores, all other
 checks). Its results are below; the configuration then gained two
 [[allow]] entries and a shift-mode [[crossing]] entry, and a short run of
-structure and crossings passed (build/signoff/so_top_sc is not kept).
+structure and crossings passed (its output folder was not kept).
 
 .. table:: bressay_ste, second sign-off run (drc and lvs not run)
 

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 Run ste_tile_clock_layers: tile clock nets routed from M4 up
-===========================================================
+============================================================
 
 The tile's whole sign-off run failed clock-pin slew at TT: 95.7 ps against
 60 ps on 71 of 1,945 pins, worst at rsp_o[26]. That pin's leaf net

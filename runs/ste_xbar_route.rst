@@ -71,12 +71,12 @@ logic. Two changes went into one run:
 
 .. table:: Nets across vertical cuts of the placed crossbar
 
-   ===========================  =====  =====  =====  =====  =====
-   Placement                    edge   quarter centre quarter edge
-   ===========================  =====  =====  =====  =====  =====
-   Barrel shifter, 108 rows     794    1,104  1,165  1,101  828
-   Select per output, 120 rows  755    1,147  1,132  1,147  817
-   ===========================  =====  =====  =====  =====  =====
+   ===========================  =======  =======  =======  =======  =======
+   Placement                    Edge     Quarter  Centre   Quarter  Edge
+   ===========================  =======  =======  =======  =======  =======
+   Barrel shifter, 108 rows     794      1,104    1,165    1,101    828
+   Select per output, 120 rows  755      1,147    1,132    1,147    817
+   ===========================  =======  =======  =======  =======  =======
 
 The cuts lie at about 15%, 35%, 50%, 65% and 85% of each width. The nets
 across the centre fell by 3% only, so the gain below is mostly the
