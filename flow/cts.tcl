@@ -119,6 +119,147 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ==========================================================================
+# Leaf drivers
+# ==========================================================================
+
+# The tree builder left gated branches' leaf buffers up to 40 um from their
+# registers, and those pins reached 105 ps of slew at TT. Registers more
+# than 25 um from their driver, counting the driver's own place, get a
+# buffer at the centre of each group of them within 25 um.
+proc load_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc split_loads {loads limit} {
+    lassign [load_box $loads] x0 y0 x1 y1
+    if {[llength $loads] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $limit} {
+        return [list $loads]
+    }
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set limit 25000
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+set index 0
+foreach net $clock_nets {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {![string match BUF* $master] && ![string match INV* $master]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    lassign [load_box [concat $loads [list $driver]]] x0 y0 x1 y1
+    if {($x1 - $x0) + ($y1 - $y0) <= $limit} {
+        continue
+    }
+    foreach group [split_loads $loads $limit] {
+        lassign [load_box $group] x0 y0 x1 y1
+        set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+            -buffer_name clk_leaf_$index -net_name clk_leaf_net
+        [[lindex $group 0] getNet] setSigType CLOCK
+        incr index
+    }
+}
+utl::info FLW 56 "$index leaf buffers added on clock nets longer than 25 um."
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Top register balance
+# ==========================================================================
+
+# The top's tree is built without insertion-delay balancing, and its port
+# registers arrived from 123 ps before to 75 ps after the mean at SS
+# (runs/bressay_ste_signoff.rst). Each round gives the registers of a leaf
+# net one more buffer, where its earliest register is more than 15 ps
+# before the mean and its latest stays within 35 ps after it. Nets that
+# clock an SRAM are left alone. In a trial on the first pass's tree that
+# delayed them too, hold at the queue SRAM's write data fell to -80 ps.
+if {$level eq "bressay_ste"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    for {set round 0} {$round < 16} {incr round} {
+        set mean [mean_clock_arrival clk ss]
+        set early {}
+        set late {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+            set arrival [sta::time_sta_ui [dict get $corners ss]]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {![dict exists $early $net] || $arrival < [dict get $early $net]} {
+                dict set early $net $arrival
+            }
+            if {![dict exists $late $net] || $arrival > [dict get $late $net]} {
+                dict set late $net $arrival
+            }
+        }
+        set added 0
+        dict for {net first} $early {
+            if {$first > $mean - 15 || [dict get $late $net] + 30 > $mean + 35} {
+                continue
+            }
+            set loads {}
+            set macro 0
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock]} {
+                    set macro 1
+                } elseif {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+                    lappend loads $iterm
+                }
+            }
+            if {$macro} {
+                continue
+            }
+            lassign [load_box $loads] x0 y0 x1 y1
+            set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+                -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+                -buffer_name clk_delay -net_name clk_delay_net
+            [[lindex $loads 0] getNet] setSigType CLOCK
+            incr added
+        }
+        utl::info FLW 57 [format "Round %d: mean clk arrival %.1f ps at SS, %d buffers added." $round $mean $added]
+        if {$added == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 # ctl_clk is timed synchronously with clk, so its tree is delayed by a
 # chain at its root until its registers' mean arrival at SS is within one
 # buffer of clk's.

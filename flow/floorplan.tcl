@@ -128,10 +128,12 @@ switch $level {
         # The crossbar's height sets its east-west routing tracks, which
         # every request and response bit crosses. At 108 rows the detailed
         # router failed in the middle of the crossbar, where about 1,160
-        # nets cross (runs/ste_xbar_route.rst); 120 rows give 11% more
-        # tracks and keep the spine band near the planned height.
+        # nets cross, and at 120 rows it stalled at about 200 violations
+        # with M4 at 71% in global route (runs/ste_xbar_route.rst). The
+        # bank pins, which repeat the tiles' spine pins, need a width of
+        # 84 um, which at 50% utilization allows at most 128 rows.
         set target 0.50
-        set rows 120
+        set rows 128
         set height [expr {$rows * $row + 2 * $margin}]
         set width [outline_width [expr {$cell_area / $target / ($rows * $row)}]]
     }

@@ -21,11 +21,14 @@ estimate_parasitics -global_routing
 
 # Two rounds, since legalizing the first round's buffers and rerouting
 # their nets left the crossbar's output paths 50 ps short again.
+# With a hold margin of 8 ps the top's first sign-off missed hold at FF
+# by 6.3 ps (runs/bressay_ste_signoff.rst).
+set hold_margin [dict get {ste_tile 8 ste_xbar 8 bressay_ste 14} $level]
 foreach round {1 2} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100
     allow_delay_cells
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
     forbid_delay_cells
     global_route -start_incremental
     detailed_placement
