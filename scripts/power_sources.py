@@ -3,15 +3,17 @@
 # ==========================================================================
 
 # Prints the [power] sources of signoff/bressay_ste.toml. The top's M8
-# straps run east to west, VDD and VSS in pairs every 21.6 um, and each
-# strap is fed every 43.2 um along its length, as from a bump array above.
+# straps run east to west, VDD and VSS in pairs every 10.8 um. Every other
+# pair, 21.6 um apart as before the straps were doubled, is fed every
+# 43.2 um along its length, as from a bump array above. The pairs between
+# are fed only through M7.
 
-WIDTH = 404.244
+WIDTH = 404.190
 STRAP_PITCH = 21.6
 FEED_PITCH = 43.2
 FIRST_VDD = 6.54
 FIRST_VSS = 4.54
-STRAPS = {"VDD": 10, "VSS": 11}
+STRAPS = {"VDD": 11, "VSS": 11}
 
 
 def points(first_y, count, offset):

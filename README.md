@@ -75,7 +75,7 @@ passed and failed steps.
 | `make ste_tile.abstract` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of one routed level |
 | `make handoff` | every level to GDS with its hand-off views in build/LEVEL/views, SDC included |
 | `make signoff` | `make handoff`, then `signoff run` on every level and the own checks |
-| `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, floorplan, ste_tile 0.05%; others not yet judged on final data share, idle power, ste_tile VDD 0.75%, VSS 0.94% of its 1%; others not yet run across levels) |
+| `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, floorplan, SLVT share, idle power, IR drop across levels), on the sign-off runs' data |
 | `make ste_tile.image` | layout picture of the routed level |
 
 `make signoff` runs for hours. Its partitions come first, because the top is
