@@ -10,9 +10,12 @@ set_flow_routing_layers
 if {![grt::have_routes]} {
     utl::error FLW 40 "7_grt.odb holds no global route"
 }
+# The crossbar's router stalled near 150 violations from its 12th pass at
+# 128 rows and rose to 266 at its 18th (runs/ste_xbar_route.rst), so it
+# stops after 14 passes and its violations stand as open items.
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter [dict get {ste_tile 64 ste_xbar 14 bressay_ste 64} $level] \
     -verbose 1
 
 # ==========================================================================

@@ -7,11 +7,22 @@ bressay_ste,period_ns,1
 bressay_ste,setup_slack_ns,-0.031396
 bressay_ste,synth_cells,5119
 bressay_ste,wire_length_um,304520
-ste_tile,cell_area_um2,1943.25
+ste_tile,bench_cycles,8034
+ste_tile,bench_idle_end_ns,8011
+ste_tile,bench_idle_start_ns,6987
+ste_tile,bench_latency_cycles,12
+ste_tile,bench_lookups_per_kcycle,7500
+ste_tile,bench_traffic_end_ns,6957
+ste_tile,bench_traffic_start_ns,4909
+ste_tile,cell_area_um2,1961.88
 ste_tile,core_area_um2,15774.4
 ste_tile,die_area_um2,15962.2
-ste_tile,hold_slack_ns,0.000332
+ste_tile,excepted_endpoints,0
+ste_tile,exceptions,1
+ste_tile,hold_slack_ns,-0.006859
 ste_tile,period_ns,1
-ste_tile,setup_slack_ns,0.000928
+ste_tile,power_mw,40.3963
+ste_tile,setup_slack_ns,-0.00036
 ste_tile,synth_cells,8450
-ste_tile,wire_length_um,198766
+ste_tile,timed_endpoints,12334
+ste_tile,wire_length_um,201952

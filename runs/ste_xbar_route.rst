@@ -113,6 +113,56 @@ the top's database still comes from the 108-row crossbar.
    9       681         18      408
    ======  ==========  ======  ==========
 
-The committed floorplan gives the top 404.244 x 226.260 um with this
+The floorplan of that time gave the top 404.244 x 226.260 um with this
 crossbar (the top's floorplan stage, run on the crossbar's abstract after
 four passes).
+
+Run ste_xbar_rows128: 128 rows
+==============================
+
+Global route at 120 rows had M4 at 70.5% and M3 at 55.1%, with M5 at
+16.6%. Rows were added at the same 50% utilization, which makes the
+crossbar narrower and gives the east-west layers more tracks. A first try
+at 136 rows (81.432 um wide) stopped in global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0209] Pin bank_idle_o[1] is completely outside the die area and cannot bet routed.
+
+The bank pins repeat the tiles' spine pins, which span about 38.5 um on
+each side of the tile gap, so the crossbar must be at least 84 um wide.
+At 50% that allows 128 rows, and the crossbar is now 86.616 x 35.640 um.
+
+.. code-block:: text
+
+   Layer   120 rows   128 rows
+   M2      64.56%     61.38%
+   M3      55.14%     55.14%
+   M4      70.50%     68.77%
+   M5      16.63%     20.21%
+   M6      64.70%     58.21%
+
+The detailed router, on eight threads, fell faster than at 120 rows but
+stalled from its 12th pass, and its 18th pass rose to 266. The run was
+stopped there, after 1 hour 55 minutes, with no database written.
+
+.. table:: ste_xbar detailed routing at 128 rows, pass limit 64
+
+   ======  ==========  ======  ==========
+   Pass    Violations  Pass    Violations
+   ======  ==========  ======  ==========
+   1       11,055      10      255
+   2       3,148       11      185
+   3       2,937       12      159
+   4       1,046       13      156
+   5       693         14      156
+   6       472         15      151
+   7       370         16      141
+   8       340         17      141
+   9       306         18      266
+   ======  ==========  ======  ==========
+
+The router now stops the crossbar after 14 passes, so that the crossbar's
+final stage and views, and the top built on them, are made in the time at
+hand. A run from the same global route with that limit gave the same
+figures pass by pass as far as it was compared.
