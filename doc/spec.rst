@@ -1056,25 +1056,25 @@ The RTL is frozen. The first routed runs of every level called for one
 RTL change: the crossbar's detailed router failed where its nets cross the
 centre line (runs/ste_xbar_route.rst), and ste_rotator was rewritten from a
 shared three-stage barrel shifter to one 8:1 select per output, with the
-same function and ports. The same run made the crossbar 120 rows tall, in
-place of 108. The other misses of those runs were mended in the flow, the
-constraints or the floorplan, or stand as open items. Later changes to the
-frozen design are made as ECOs on its database.
+same function and ports. The crossbar was also made taller, first 120 rows
+and then 128 rows (86.616 x 35.640 um), the most that keeps its 50%
+starting utilization with its bank pins inside its outline. The other
+misses of those runs were mended in the flow, the constraints or the
+floorplan, or stand as open items. Later changes to the frozen design are
+made as ECOs on its database.
 
 The die outline that the utilization targets give is listed below. It is
-the outline that the committed floorplan gives the top with the 120-row
-crossbar (92.232 x 33.480 um), from the top's floorplan stage run on the
-crossbar's abstract after four router passes (run ste_xbar_rotator). The
-routed top of the first pass, and its sign-off run, have the outline of the
-108-row crossbar, 404.244 x 223.020 um (90,154.5 um2).
+the outline that the committed floorplan gives the top with the 128-row
+crossbar, from the top's floorplan stage run on the crossbar's abstract of
+its global route.
 
 .. table:: Die outline of bressay_ste
 
    ==============  ==============
    Quantity        Value
    ==============  ==============
-   Width           404.244 um
-   Height          226.260 um
-   Area            91,464.2 um2
-   Aspect ratio    1.79 : 1
+   Width           404.190 um
+   Height          228.420 um
+   Area            92,325.1 um2
+   Aspect ratio    1.77 : 1
    ==============  ==============

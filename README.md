@@ -51,7 +51,7 @@ timing figure through a macro is an estimate.
 | SLVT share | at most 25% of cells | ste_tile 0.05%; others not yet judged on final data | runs/slvt_share.rst |
 | Static drop | 3% per rail in all | ste_tile VDD 0.75%, VSS 0.94% of its 1%; bressay_ste VDD 2.11% of its 2% (miss); ste_xbar passes its 1% | runs/ir_levels.rst, runs/bressay_ste_signoff.rst |
 | Idle power | at most 15% of sustained | 5.7% (estimate on partly placed data) | runs/idle_power.rst |
-| Die outline | about 2:1 | 404.244 x 226.260 um, 1.79:1 (committed floorplan); routed top 404.244 x 223.020 um | doc/spec.rst, section 17 |
+| Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 (committed floorplan, 128-row crossbar) | doc/spec.rst, section 17 |
 
 ## Using the repository
 
