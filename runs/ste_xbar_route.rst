@@ -165,4 +165,18 @@ stopped there, after 1 hour 55 minutes, with no database written.
 The router now stops the crossbar after 14 passes, so that the crossbar's
 final stage and views, and the top built on them, are made in the time at
 hand. A run from the same global route with that limit gave the same
-figures pass by pass as far as it was compared.
+figures pass by pass, 156 after its 14th pass, and ended with 151 after
+post-processing, in 1 hour 40 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 151.
+
+The violations have moved out of the middle band. All but one lie within
+5 um of the west and east edges (89 at x < 5 um and 61 at x > 85 um),
+93 of them on M6, 30 on M5 and 17 on M4: 63 metal spacing, 38 shorts and
+38 end-of-line keep-outs (route_drc.rpt). Those edges hold the lane pins,
+responses on every M6 track and requests on every second M4 track, in
+bands crossed by the M6 supply straps. Spreading those pins, or keeping
+them off the straps' tracks, is the next step. It changes the crossbar's
+and the top's pins, so it needs a new floorplan of both, and was not tried.
