@@ -26,3 +26,6 @@ ste_tile,signoff,+1.9,0,-4.1,0,0,-,-,ste_tile_clock_layers
 bressay_ste,signoff,-31.4,-,-6.3,0,-,1787.3,-,bressay_ste_signoff
 ste_tile,signoff,-0.4,-0.4,-6.9,0,0,1961.9,-,ste_tile_clock_leaves
 ste_xbar,route,+1.2,0,+1.7,0,151,-,-,ste_xbar_rows128
+bressay_ste,cts,+12.1,0,+12.0,-,-,-,-,bressay_ste_rebuild
+bressay_ste,grt,-69.6,-5986.9,-152.6,0,-,-,-,bressay_ste_rebuild
+ste_xbar,signoff,-19.4,-20.2,+2.5,0,151,1976.4,-,ste_xbar_rows128

@@ -26,3 +26,22 @@ ste_tile,setup_slack_ns,-0.00036
 ste_tile,synth_cells,8450
 ste_tile,timed_endpoints,12334
 ste_tile,wire_length_um,201952
+ste_xbar,bench_cycles,8034
+ste_xbar,bench_idle_end_ns,8011
+ste_xbar,bench_idle_start_ns,6987
+ste_xbar,bench_latency_cycles,12
+ste_xbar,bench_lookups_per_kcycle,7500
+ste_xbar,bench_traffic_end_ns,6957
+ste_xbar,bench_traffic_start_ns,4909
+ste_xbar,cell_area_um2,1976.44
+ste_xbar,core_area_um2,2993.45
+ste_xbar,die_area_um2,3086.99
+ste_xbar,excepted_endpoints,0
+ste_xbar,exceptions,1
+ste_xbar,hold_slack_ns,0.002509
+ste_xbar,period_ns,1
+ste_xbar,power_mw,10.2197
+ste_xbar,setup_slack_ns,-0.019378
+ste_xbar,synth_cells,9719
+ste_xbar,timed_endpoints,12550
+ste_xbar,wire_length_um,144762

@@ -12,16 +12,18 @@ another's old one. The design has two hardened partitions, `ste_tile` (four
 copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 `bressay_ste`.
 
-![bressay_ste routed with its partitions](runs/bressay_ste_final.png)
+![bressay_ste routed with its partitions, first pass](runs/bressay_ste_final.png)
 
-The design is **not signed off**. Every level has been routed and streamed out
-to GDS, and every level has been through the sign-off command: the
-partitions whole, the top in every check but drc and lvs (its first whole
-run was stopped by the kernel at 46 GB during drc, runs/bressay_ste_signoff.rst).
-The RTL is frozen, after one change to the crossbar's rotators that its
-routing called for (doc/spec.rst, section 17). The routed databases predate
-that change and the crossbar's new height; the crossbar's new routing had
-not ended at the last record (runs/ste_xbar_route.rst). The
+The design is **not signed off**. The RTL is frozen, after one change to
+the crossbar's rotators that its routing called for (doc/spec.rst, section
+17). The partitions have been rebuilt to GDS with the committed flow and
+signed off whole, both OPEN: the tile misses hold by 6.9 ps on one input,
+and the crossbar, now 128 rows tall, keeps 151 router violations at its
+lane pins (runs/ste_xbar_route.rst). The top's rebuild on them stopped in
+global route, where the tiles' clock came out 191 ps late at FF
+(runs/bressay_ste_rebuild.rst). The top's routed database, GDS and sign-off
+figures are still those of the first pass (runs/bressay_ste_signoff.rst),
+and the own checks have not yet run on the committed flow's data. The
 misses that remain stand in signoff/pending with their figures, and the
 main ones are in the table below.
 
@@ -34,10 +36,10 @@ timing figure through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 1.0 GHz, setup met | ste_tile +0.9 ps; ste_xbar -53.1 ps (10 endpoints); bressay_ste -31.4 ps (68 endpoints) | build/signoff/LEVEL, runs/bressay_ste_signoff.rst |
-| Hold at FF | met | ste_tile +0.3 ps; ste_xbar -1.7 ps; bressay_ste -6.3 ps (2 endpoints, s_axi_wdata) | build/signoff/LEVEL, runs/bressay_ste_signoff.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile -0.4 ps (one output budget); ste_xbar -19.4 ps (2 endpoints); bressay_ste -31.4 ps (68 endpoints, first pass) | build/signoff/LEVEL, runs/bressay_ste_signoff.rst |
+| Hold at FF | met | ste_tile -6.4 ps (wbus_header_i); ste_xbar +2.5 ps; bressay_ste -6.3 ps (2 endpoints, first pass) | build/signoff/LEVEL, runs/bressay_ste_signoff.rst |
 | Flat timing | met across all levels | written, not yet run on the final data of all levels | runs/flat_timing.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | ste_tile 95.7 ps at TT on 71 of 1,945 pins; bressay_ste 92.1 ps on 14 of 1,887; own check not yet run on final data | build/signoff/ste_tile, runs/clock_pin_slew.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | ste_tile 34.3 ps at TT; ste_xbar passes; bressay_ste 92.1 ps on 14 of 1,887 (first pass); own check not yet run on final data | build/signoff/LEVEL, runs/ste_tile_clock_leaves.rst |
 | Testbench | every run passes at every level | 12 of 12 runs, on RTL and gate netlists | build/signoff/LEVEL |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/bench.rst |
@@ -47,9 +49,9 @@ timing figure through a macro is an estimate.
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
 | Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/floorplan_figures.rst |
 | Channels | at most 12 um | tile pin channels 10.03 um | runs/floorplan_figures.rst |
-| Routing layers | partitions M6, top M7 | ste_tile M6 clean; ste_xbar M6 with 9,084 router violations at 108 rows, 209 after 17 passes at 120 rows (not ended); bressay_ste M7 | build/signoff/LEVEL |
+| Routing layers | partitions M6, top M7 | ste_tile M6 clean; ste_xbar M6 with 151 router violations at its lane pins (128 rows, 14 passes); bressay_ste M7 (first pass) | build/signoff/LEVEL, runs/ste_xbar_route.rst |
 | SLVT share | at most 25% of cells | ste_tile 0.05%; others not yet judged on final data | runs/slvt_share.rst |
-| Static drop | 3% per rail in all | ste_tile VDD 0.75%, VSS 0.94% of its 1%; bressay_ste VDD 2.11% of its 2% (miss); ste_xbar passes its 1% | runs/ir_levels.rst, runs/bressay_ste_signoff.rst |
+| Static drop | 3% per rail in all | ste_tile VDD 0.80%, VSS 0.88% of its 1%; ste_xbar VDD 0.53%, VSS 0.71% of its 1%; bressay_ste VDD 2.11% of its 2% (miss, first pass) | build/signoff/LEVEL, runs/bressay_ste_signoff.rst |
 | Idle power | at most 15% of sustained | 5.7% (estimate on partly placed data) | runs/idle_power.rst |
 | Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 (committed floorplan, 128-row crossbar) | doc/spec.rst, section 17 |
 
