@@ -52,11 +52,20 @@ session on 6_cts.odb (not committed) timed that stage at FF:
    Global route                200.9 ps      7.5 fF     453.8 ps
    ==========================  ============  =========  ====================
 
-The load hardly changed, so the global route of that short net must run
-through very resistive wire, which makes the tiles' clock 191 ps later than
-the top's registers expect. The route itself was not inspected. The tiles'
-clk pins lie on M5 at the edge of the 4 um channel, beside the M5 supply
-pair and the clock trunk in the tile gap, whose offsets follow the die
-centre. Looking at that net's global route and at the pin's access is the
-next step. The first pass's global-route stage had ended with hold at
-+8.0 ps.
+The report lists output pins only, so that stage's delay also holds the
+wire that feeds the BUFx8. Its input net, net4117, is driven by wire4117, a
+BUFx24 that a long-wire repair put in the tree at (149.9, 112.9), and
+runs 116 x 45 um to 12 leaf buffers of the top's tree, one of which feeds
+both tiles. Its delay with global-route parasitics was not broken out.
+A likely cause is wire on layers below M5, whose resistance the tree and
+the placement estimate (M5 for clock nets) do not assume; its guides were
+not listed. A second session over the same global route found the leaf net
+itself short (guides on M4 and M5 over about 4 um, 1.6 fF of wire), which
+leaves net4117 as the long wire. The tiles' clock then comes 191 ps later
+at FF than the top's registers expect, which the hold repair cannot
+absorb.
+
+Splitting long branch nets of the top's tree, as the leaf buffers already
+do for register nets, or keeping the top's clock nets on M5 and above in
+global route, is the next step. Neither was tried. The first pass's
+global-route stage had ended with hold at +8.0 ps.
