@@ -132,3 +132,15 @@ left to check_floorplan.tcl, which CI runs on the placed tile. The channel
 and orientation tables name the top's instances, so a new macro at the top
 is reported as not in the plan by macro_orientation, but it gets no
 channel limit until it is added to the table.
+
+4. Partitions of the committed flow
+===================================
+
+``make own-floorplan LEVELS="ste_tile ste_xbar"`` on the final databases
+of the rebuilt partitions passed. The top has no final database of the
+committed flow and was not run.
+
+.. code-block:: text
+
+   floorplan ste_tile: PASS 71.2% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6 (9_final)
+   floorplan ste_xbar: PASS 66.5% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6 (9_final)

@@ -112,3 +112,15 @@ The same cut made before the trace fails the trace itself with
 Capture cycles and the timing of the shift paths are not simulated. Shift
 timing is judged by the sign-off's timing check in shift mode. The netlists
 are simulated without delays.
+
+5. Partitions of the committed flow
+===================================
+
+``scripts/scan_sim_run.sh ste_tile ste_xbar`` on the final netlists of the
+rebuilt tile and 128-row crossbar passed. The top was not run, since its
+rebuild stopped in global route (runs/bressay_ste_rebuild.rst).
+
+.. code-block:: text
+
+   scan_shift_simulation ste_tile: PASS 2 chains, 1945 flops shifted (build/ste_tile/views/ste_tile.v)
+   scan_shift_simulation ste_xbar: PASS 2 chains, 2090 flops shifted (build/ste_xbar/views/ste_xbar.v)

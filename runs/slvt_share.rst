@@ -70,3 +70,15 @@ its own build folder, the check failed as it must:
    slvt_share ste_xbar: FAIL 62.52% SLVT, at most 25% (7544 of 12067 cells, RVT 4460, LVT 63, 5_place)
 
 The same commands on the clean copy passed with 0.00%.
+
+3. Partitions of the committed flow
+===================================
+
+``make own-slvt_share LEVELS="ste_tile ste_xbar"`` on the final databases
+of the rebuilt partitions passed. The top has no final database of the
+committed flow and was not run.
+
+.. code-block:: text
+
+   slvt_share ste_tile: PASS 0.02% SLVT, at most 25% (2 of 12146 cells, RVT 9956, LVT 2188, 9_final)
+   slvt_share ste_xbar: PASS 0.01% SLVT, at most 25% (2 of 14026 cells, RVT 13167, LVT 857, 9_final)
