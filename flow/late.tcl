@@ -13,10 +13,15 @@ proc load_routed_stage {stage {corners {ss ff}}} {
     set_propagated_clock [all_clocks]
 }
 
+# The top's clock nets stay on M5 to M7. Routed from M2, the branch net
+# that feeds the tiles' clock pins made them 191 ps later at FF than the
+# placement estimate, which assumes M5 for clock wires; on M5 to M7 it
+# was 18 ps later (runs/bressay_ste_rebuild.rst).
 proc set_flow_routing_layers {} {
     global level
     set top [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level]
-    set_routing_layers -signal M2-$top -clock M2-$top
+    set clock [dict get {ste_tile M2 ste_xbar M2 bressay_ste M5} $level]
+    set_routing_layers -signal M2-$top -clock $clock-$top
     set_global_routing_layer_adjustment M2-M4 0.10
     set_global_routing_layer_adjustment M5-$top 0.0
 }

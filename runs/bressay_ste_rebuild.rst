@@ -67,5 +67,36 @@ absorb.
 
 Splitting long branch nets of the top's tree, as the leaf buffers already
 do for register nets, or keeping the top's clock nets on M5 and above in
-global route, is the next step. Neither was tried. The first pass's
-global-route stage had ended with hold at +8.0 ps.
+global route, was the next step. The first pass's global-route stage had
+ended with hold at +8.0 ps.
+
+Run bressay_ste_clock_layers: top clock nets on M5 to M7
+========================================================
+
+Two OpenROAD sessions (not committed) loaded 6_cts.odb, set the clock
+nets' routing layers, ran global route and timed the design with
+global-route parasitics before any repair. The signal layers stayed M2 to
+M7.
+
+.. table:: Top at global route by clock-net layers, before repair
+
+   ==============  ====================  ==========  ==========  ===========
+   Clock layers    u_tile0/clk at FF     Setup SS    Hold FF     Setup TNS
+   ==============  ====================  ==========  ==========  ===========
+   M2 to M7        453.8 ps              -69.6 ps    -152.6 ps   -
+   M4 to M7        324.8 ps              -88.0 ps    -77.4 ps    -5,063 ps
+   M5 to M7        280.7 ps              -63.8 ps    -46.3 ps    -2,980 ps
+   ==============  ====================  ==========  ==========  ===========
+
+The M2 to M7 row is the stopped rebuild's, after its first setup repair.
+With M5 to M7 the tiles' clock comes 18 ps later than the placement
+estimate (262.5 ps), and net4117's stage (wire4117 to
+clkbuf_leaf_18_clk_trunk_net_3) takes 93.2 ps at FF. The worst hold is at
+u_tile0/wbus_data_i[0] and the worst setup at scan_out[2], out of
+u_tile1's scan chain. The flow now routes the top's clock nets on M5 to M7
+(flow/late.tcl); the partitions keep M2 to M6.
+
+The global-route stage of the committed flow then repaired 219 setup and
+216 hold endpoints in its first round (215 hold buffers, against over an
+hour unfinished before) and ended at setup +5.4 ps at SS and hold +14.0 ps
+at FF, with 13 hold buffers in its second round.
