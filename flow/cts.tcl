@@ -203,60 +203,74 @@ estimate_parasitics -placement
 # registers arrived from 123 ps before to 75 ps after the mean at SS
 # (runs/bressay_ste_signoff.rst). Each round gives the registers of a leaf
 # net one more buffer, where its earliest register is more than 15 ps
-# before the mean and its latest stays within 35 ps after it. Nets that
-# clock an SRAM are left alone. In a trial on the first pass's tree that
-# delayed them too, hold at the queue SRAM's write data fell to -80 ps.
+# before the mean and its latest stays within 35 ps after it. SRAMs are
+# not delayed: in a trial on the first pass's tree that delayed them too,
+# hold at the queue SRAM's write data fell to -80 ps. On a net that clocks
+# an SRAM, or whose latest register would end too late, only the
+# registers more than 15 ps early move behind the new buffer. Balanced
+# as whole nets only, one clk register beside the data SRAM stayed 108 ps
+# early and 19 ctl_clk registers up to 114 ps (runs/bressay_ste_rebuild.rst).
+# Both clocks are balanced, each to its own mean.
+proc balance_round {clock} {
+    set mean [mean_clock_arrival $clock ss]
+    set entries {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend entries [$iterm getNet] [list $iterm [sta::time_sta_ui [dict get $corners ss]]]
+    }
+    set added 0
+    dict for {net pairs} $entries {
+        set arrivals [lmap pair $pairs {lindex $pair 1}]
+        if {[tcl::mathfunc::min {*}$arrivals] > $mean - 15} {
+            continue
+        }
+        set macro 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                set macro 1
+            } elseif {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {$macro || [tcl::mathfunc::max {*}$arrivals] + 30 > $mean + 35} {
+            set loads {}
+            foreach pair $pairs {
+                lassign $pair iterm arrival
+                if {$arrival < $mean - 15 && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [load_box $loads] x0 y0 x1 y1
+        set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+            -buffer_name clk_delay -net_name clk_delay_net
+        [[lindex $loads 0] getNet] setSigType CLOCK
+        incr added
+    }
+    utl::info FLW 57 [format "%s round: mean arrival %.1f ps at SS, %d buffers added." $clock $mean $added]
+    return $added
+}
+
 if {$level eq "bressay_ste"} {
     set ::clock_tree_built 1
     read_flow_constraints
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    for {set round 0} {$round < 16} {incr round} {
-        set mean [mean_clock_arrival clk ss]
-        set early {}
-        set late {}
-        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-            set arrival [sta::time_sta_ui [dict get $corners ss]]
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {![dict exists $early $net] || $arrival < [dict get $early $net]} {
-                dict set early $net $arrival
+    foreach clock {clk ctl_clk} {
+        for {set round 0} {$round < 16} {incr round} {
+            if {[balance_round $clock] == 0} {
+                break
             }
-            if {![dict exists $late $net] || $arrival > [dict get $late $net]} {
-                dict set late $net $arrival
-            }
+            detailed_placement
+            estimate_parasitics -placement
         }
-        set added 0
-        dict for {net first} $early {
-            if {$first > $mean - 15 || [dict get $late $net] + 30 > $mean + 35} {
-                continue
-            }
-            set loads {}
-            set macro 0
-            foreach iterm [$net getITerms] {
-                set master [[$iterm getInst] getMaster]
-                if {[$master isBlock]} {
-                    set macro 1
-                } elseif {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
-                    lappend loads $iterm
-                }
-            }
-            if {$macro} {
-                continue
-            }
-            lassign [load_box $loads] x0 y0 x1 y1
-            set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
-                -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
-                -buffer_name clk_delay -net_name clk_delay_net
-            [[lindex $loads 0] getNet] setSigType CLOCK
-            incr added
-        }
-        utl::info FLW 57 [format "Round %d: mean clk arrival %.1f ps at SS, %d buffers added." $round $mean $added]
-        if {$added == 0} {
-            break
-        }
-        detailed_placement
-        estimate_parasitics -placement
     }
 }
 

@@ -298,6 +298,21 @@ switch $level {
 
         # Lanes in pipeline order from north to south, ingress on the west
         # edge and egress on the east. Requests use M4 and responses M6.
+        # The M6 supply straps run to the west and east edges, so response
+        # pins skip the M6 tracks within 0.048 um of a strap pair. On every
+        # M6 track, 93 of the router's 151 violations at 128 rows were on
+        # M6 at those edges (runs/ste_xbar_route.rst). pdngen centres the
+        # first strap at the core's edge plus the offset of 0.513 um, and
+        # a pair (0.288 + 0.096 + 0.288 um) repeats every 5.4 um; the power
+        # grid stage stops if a pin touches a strap.
+        proc m6_track_clear {y} {
+            global margin
+            set base [expr {$margin + 0.513 - 0.144}]
+            set phase [expr {fmod($y - $base + 5.4 * 100, 5.4)}]
+            set low [expr {-0.016 - 0.048}]
+            set high [expr {0.672 + 0.016 + 0.048}]
+            return [expr {!($phase > $low + 5.4 || ($phase > $low && $phase < $high))}]
+        }
         set quarter [expr {$height / 4}]
         for {set lane 0} {$lane < 8} {incr lane} {
             set x [expr {$lane < 4 ? 0 : $width}]
@@ -306,9 +321,13 @@ switch $level {
                 set y [expr {[snap [expr {$top - $bit * 0.096}] 0.048] + 0.012}]
                 pin "lane_req_i\[[expr {56 * $lane + $bit}]\]" M4 $x $y
             }
+            set y [expr {[snap $top 0.064] + 0.016}]
             for {set bit 0} {$bit < 68} {incr bit} {
-                set y [expr {[snap [expr {$top - $bit * 0.064}] 0.064] + 0.016}]
+                while {![m6_track_clear $y]} {
+                    set y [expr {$y - 0.064}]
+                }
                 pin "lane_rsp_o\[[expr {68 * $lane + $bit}]\]" M6 $x $y
+                set y [expr {$y - 0.064}]
             }
         }
 

@@ -22,8 +22,9 @@ estimate_parasitics -global_routing
 # Two rounds, since legalizing the first round's buffers and rerouting
 # their nets left the crossbar's output paths 50 ps short again.
 # With a hold margin of 8 ps the top's first sign-off missed hold at FF
-# by 6.3 ps (runs/bressay_ste_signoff.rst).
-set hold_margin [dict get {ste_tile 8 ste_xbar 8 bressay_ste 14} $level]
+# by 6.3 ps (runs/bressay_ste_signoff.rst), and with 14 ps the rebuilt
+# top's by 5.2 ps at SS (runs/bressay_ste_rebuild.rst).
+set hold_margin [dict get {ste_tile 8 ste_xbar 8 bressay_ste 24} $level]
 foreach round {1 2} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100

@@ -72,8 +72,14 @@ if {$level eq "bressay_ste"} {
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
     # The M7 straps cross the partitions and join their M6 supply pins.
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ste_tile ste_xbar} -halo {0 0 0 0} -grid_over_boundary
-    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+    # The crossbar's lane pins on its west and east edges take every free
+    # M6 track, and the top's M6 straps ended on 44 of them as shorts in
+    # detailed routing (runs/bressay_ste_rebuild.rst), so the top's
+    # straps keep 1 um from those edges.
+    define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {ste_tile} -halo {0 0 0 0} -grid_over_boundary
+    add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+    define_pdn_grid -name crossbar -voltage_domains CORE -macro -cells {ste_xbar} -halo {1.0 0 1.0 0} -grid_over_boundary
+    add_pdn_connect -grid crossbar -layers {M6 M7} -cut_pitch {0.078 0.078}
 
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo {2 2 2 2}
     add_pdn_connect -grid sram -layers {M4 M7}
@@ -88,5 +94,78 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+
+# No signal pin may sit on a track that a supply strap of its own layer
+# crosses within 0.25 um of it, so that every pin can leave along its
+# layer. The crossbar's lane pins on the M6 straps' tracks, 0.07 um from
+# the straps' ends, left 93 router violations and 4 shorts
+# (runs/ste_xbar_route.rst).
+proc check_pin_straps {reach clearance} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set along [expr {round($reach * $units)}]
+    set across [expr {round($clearance * $units)}]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    lappend straps [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    # Pins of the partitions placed in the block count as well.
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set mpins [[$iterm getMTerm] getMPins]
+            set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+            lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] $layer [$iterm getBBox]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins [list [$bterm getName] [$box getTechLayer] $box]
+            }
+        }
+    }
+    set bad 0
+    foreach pin $pins {
+        lassign $pin name layer box
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            lassign [list $along $across] gap_x gap_y
+        } else {
+            lassign [list $across $along] gap_x gap_y
+        }
+        foreach strap $straps {
+            lassign $strap strap_layer x0 y0 x1 y1
+            if {$strap_layer eq [$layer getName]
+                && [$box xMin] < $x1 + $gap_x && [$box xMax] > $x0 - $gap_x
+                && [$box yMin] < $y1 + $gap_y && [$box yMax] > $y0 - $gap_y} {
+                if {$bad < 10} {
+                    utl::warn FLW 60 "Pin $name on [$layer getName] is on a supply strap's track within $reach um."
+                }
+                incr bad
+                break
+            }
+        }
+    }
+    if {$bad} {
+        utl::error FLW 61 "$bad pins on supply straps' tracks."
+    }
+    utl::info FLW 62 "No signal pin on a supply strap's track within $reach um."
+}
+check_pin_straps 0.25 0.032
 
 save_stage 3_pdn

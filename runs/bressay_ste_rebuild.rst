@@ -100,3 +100,82 @@ The global-route stage of the committed flow then repaired 219 setup and
 216 hold endpoints in its first round (215 hold buffers, against over an
 hour unfinished before) and ended at setup +5.4 ps at SS and hold +14.0 ps
 at FF, with 13 hold buffers in its second round.
+
+Run bressay_ste_clock_layers_route: routing and a partial sign-off
+==================================================================
+
+The same top, with its clock nets on M5 to M7, went on through detailed
+routing, the ECO swaps, the final stage and its views. It still holds the
+crossbar of runs/ste_xbar_route.rst (128 rows, lane pins on every M6
+track).
+
+.. table:: bressay_ste by stage, from its logs and figure reports
+
+   ==========  ==========  ==========  ==========================
+   Stage       Setup SS    Hold FF     Note
+   ==========  ==========  ==========  ==========================
+   cts         +12.1 ps    +12.0 ps    447 hold buffers
+   grt         +5.4 ps     +14.0 ps    228 hold buffers
+   eco         +1.2 ps     -12.5 ps    176 cells to LVT
+   final       +1.2 ps     -12.5 ps    scan_in[0] to u_tile0
+   ==========  ==========  ==========  ==========================
+
+The detailed router fell from 5,570 violations to about 200 by its fifth
+pass and then stalled; after 64 passes and 71 minutes 121 were left
+(route_drc.rpt). Every one lies at the crossbar's west edge (x = 169.4 to
+169.6 um) or east edge (x = 256.3 um): 44 shorts, 52 metal spacing and
+25 end-of-line or cut-spacing markers, most of them between lane_response
+wires and the top's VDD M6 straps, which end on the crossbar's lane pins.
+
+A sign-off run of the timing and layout groups only (signoff run
+--only timing,layout, its own --out; no sign-off, SIGNOFF FAIL for the
+pending rows below) then read:
+
+.. table:: Partial sign-off of the routed top
+
+   ==========================  ============================================
+   Check                       Result
+   ==========================  ============================================
+   slack, setup                met at every corner and mode; +3.4 ps at SS
+                               (command_data to the data SRAM's wd_in)
+   slack, hold                 -5.2 ps at SS (scan_in[0] to u_tile0), 1 of
+                               5,526 endpoints; -2.9 ps at FF (read_data[2]
+                               to s_axi_rdata[2]), 2 endpoints
+   clocks, port skew clk       108.6 ps at SS against 50 ps: one register,
+                               active_version, 108 ps early; the other
+                               1,002 within the limit
+   clocks, port skew ctl_clk   113.8 ps at SS against 100 ps, 19 of 88
+   clocks, clock-pin slew      71.6 ps at TT against 60 ps on 3 pins of the
+                               net that also clocks the data SRAM
+   electrical                  pass (worst slew 316.6 ps against 320 ps at
+                               input523)
+   ir                          pass: VDD 1.71%, VSS 1.73% against 2%
+   routing                     fail: the crossbar-edge violations above
+   macros, power, grid         pass
+   ==========================  ============================================
+
+The register balance thus brought the clk port registers from 454 of
+1,003 over the limit (124 ps, first pass) to one. That register,
+active_version, shares its leaf net with the data SRAM's clock pin, and
+the balance left nets that clock an SRAM alone. ctl_clk had no balance.
+
+Run bressay_ste_balance_registers: register balance per register, both clocks
+=============================================================================
+
+The register balance of the clock tree stage now moves only the early
+registers of a leaf net behind a new buffer where the net also clocks an
+SRAM or where its latest register would end more than 35 ps after the
+mean, and it balances ctl_clk's registers to their own mean as well. A
+trial of the clock tree stage on the same 5_place.odb (a separate output
+folder) converged in 14 rounds on clk (406 buffers, mean 448.8 to 493.7 ps
+at SS) and 7 rounds on ctl_clk (38 buffers, mean 216.4 to 231.6 ps),
+after which ctl_clk's root chain took 12 buffers and left clk 7.8 ps
+before ctl_clk. The stage ended at setup +7.6 ps at SS and hold -0.0 ps
+at FF with placement parasitics; the global-route stage repairs hold,
+now with a margin of 24 ps for the top.
+
+The power grid stage of the top keeps its M5 and M6 straps 1 um from the
+crossbar's west and east edges (a macro grid of its own with that halo),
+and checks the partitions' pins against the top's straps as well as the
+top's ports. Run on the top's power grid of the run above, that check
+fails with 60 crossbar lane pins; with the halo it passes.

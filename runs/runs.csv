@@ -30,3 +30,4 @@ bressay_ste,cts,+12.1,0,+12.0,-,-,-,-,bressay_ste_rebuild
 bressay_ste,grt,-69.6,-5986.9,-152.6,0,-,-,-,bressay_ste_rebuild
 ste_xbar,signoff,-19.4,-20.2,+2.5,0,151,1976.4,-,ste_xbar_rows128
 bressay_ste,grt,+5.4,0,+14.0,0,-,-,-,bressay_ste_clock_layers
+ste_xbar,route,+1.2,0,+2.7,0,7,-,-,ste_xbar_lane_pins

@@ -43,3 +43,21 @@ and fails slack on one input path. wbus_header_i to bus_header misses hold
 by 6.9 ps at SS and 6.4 ps at FF, and rbus_data_o[0] misses its output
 budget at SS by 0.4 ps. The hold repair at global route reported RSZ-0064
 (unable to repair all hold checks within margin) and left that path.
+
+Run ste_tile_hold_margin: the input paths of the write bus (stopped)
+===================================================================
+
+The flow times that path at +4.2 ps of hold at FF (an OpenROAD session
+on 9_final.odb with the final SPEF, not committed), 10.6 ps better than the
+sign-off run: the launching register's clock and the capturing one's
+differ by about 5 ps each between the two tools. The global-route stage
+was run again from 6_cts.odb with a hold margin of 16 ps in place of 8
+(a separate build folder). Its repair again stopped with RSZ-0064, and
+left eight endpoints under the margin, all bus_data and bus_header
+registers behind the wbus input buffers, at +2.0 to +3.7 ps. Their setup
+slack at SS is about 50 ps, which leaves no room for the kit's delay cells
+at SS; a BUFx2 would fit. Two sessions that inserted a buffer at those
+data pins by script (insert_buffer -load_pins) stopped in OpenROAD, with a
+segmentation fault and a floating-point exception, after the first
+insertion. The run was stopped before detailed routing, the margin is
+back at 8 ps, and the tile keeps the database of the run above.

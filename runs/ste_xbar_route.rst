@@ -180,3 +180,61 @@ responses on every M6 track and requests on every second M4 track, in
 bands crossed by the M6 supply straps. Spreading those pins, or keeping
 them off the straps' tracks, is the next step. It changes the crossbar's
 and the top's pins, so it needs a new floorplan of both, and was not tried.
+
+Run ste_xbar_lane_pins: lane pins off the supply straps' tracks
+===============================================================
+
+The crossbar's M6 supply straps run to its west and east edges, and in
+the run above a response pin sat on every M6 track there, 0.07 um from
+the straps' ends where a strap crosses. The floorplan now skips, for the
+lane response pins, every M6 track within 0.048 um of a strap pair, so
+that each lane's 68 pins span about 5.2 um in place of 4.35 um of the
+lane's 8.9 um band. The power grid stage then checks that no signal pin
+lies on a supply strap's track within 0.25 um of that strap
+(check_pin_straps in flow/pdn.tcl, FLW-0060 to FLW-0062). Before the
+change it failed the crossbar's floorplan of the run above with 82 pins
+and the top's with 60 crossbar pins (sessions over those 3_pdn databases,
+not committed); it passed the tile's, and passes the new crossbar's.
+
+The rest of the crossbar is unchanged: 128 rows, 86.616 x 35.640 um, 2,090
+scan flops. The run was made in a separate build folder, on eight threads
+beside the top's detailed route on twelve, and its stages were then
+copied into the build folder.
+
+.. code-block:: text
+
+   Layer   previous run   lane pins off the straps
+   M2      61.38%         62.18%
+   M3      55.14%         55.48%
+   M4      68.77%         68.90%
+   M5      20.21%         19.88%
+   M6      58.21%         57.00%
+
+.. table:: ste_xbar detailed routing, 14 passes, by run
+
+   ======  ==============  ==================
+   Pass    Previous run    Lane pins moved
+   ======  ==============  ==================
+   1       11,055          10,480
+   2       3,148           2,758
+   3       2,937           2,543
+   4       1,046           765
+   5       693             331
+   6       472             251
+   7       370             219
+   8       340             162
+   9       306             112
+   10      255             88
+   11      185             59
+   12      159             59
+   13      156             11
+   14      156             7
+   end     151             7
+   ======  ==============  ==================
+
+The router ended with 7 violations in 2 hours 17 minutes (peak 19.9 GB),
+all in the centre of the crossbar near (55, 24) um and one near (22, 18)
+um: 6 metal spacing and 1 cut spacing markers, each on a root net of a
+lane, station or bank clock (clknet_0_*), whose non-default rule doubles
+the spacing. None is at the lane pins. The flow's final figures were setup
++1.2 ps at SS and hold +2.7 ps at FF.
