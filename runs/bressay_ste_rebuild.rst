@@ -179,3 +179,87 @@ crossbar's west and east edges (a macro grid of its own with that halo),
 and checks the partitions' pins against the top's straps as well as the
 top's ports. Run on the top's power grid of the run above, that check
 fails with 60 crossbar lane pins; with the halo it passes.
+
+Run bressay_ste_final: the top on the crossbar with moved lane pins
+===================================================================
+
+The top was built from its floorplan with the committed flow on the
+crossbar of runs/ste_xbar_route.rst (lane pins off the straps' tracks),
+the tile of runs/ste_tile_clock_leaves.rst, the halo of its straps at the
+crossbar's lane edges, the register balance of both clocks, clock nets on
+M5 to M7 and a hold margin of 24 ps at global route.
+
+.. table:: bressay_ste by stage, from its logs and figure reports
+
+   ==========  ==========  ==========  ====================================
+   Stage       Setup SS    Hold FF     Note
+   ==========  ==========  ==========  ====================================
+   cts         +9.5 ps     +9.8 ps     balance: clk 11 rounds, 350
+                                       buffers, mean 418.0 to 459.2 ps;
+                                       ctl_clk 9 rounds, 37 buffers,
+                                       mean 207.7 to 220.4 ps;
+                                       112 hold buffers
+   grt         +4.3 ps     +24.0 ps    1,003 hold buffers in two rounds;
+                                       no overflow
+   route       -           -           0 violations after 7 passes,
+                                       13 minutes 55 seconds
+   eco         -5.1 ps     -11.5 ps    304 cells to LVT, 6 slew drivers
+   final       -5.1 ps     -11.5 ps    flow's own timing, both corners
+                                       in one session
+   ==========  ==========  ==========  ====================================
+
+The detailed router fell from 4,439 violations to 0 in 7 passes, against
+121 left after 64 passes in the run above, so the halo removed the
+crossbar-edge conflicts. A sign-off run of the timing and layout groups
+(--only timing,layout, its own --out) then read:
+
+.. table:: Partial sign-off of the top on the new crossbar
+
+   ==========================  ============================================
+   Check                       Result
+   ==========================  ============================================
+   slack, setup                met in both modes at every corner; +1.3 ps
+                               at SS (command_data to the data SRAM)
+   slack, hold                 -6.1 ps at FF, 1 of 5,526 endpoints
+                               (u_engine.wbus_data_o[0] to
+                               u_tile2/wbus_data_i[0]); +16.7 ps at SS
+   clocks                      pass: port skew clk 33.3 ps at SS (limit
+                               50), ctl_clk 15.4 ps (limit 100); clock-pin
+                               slew 51.4 ps at TT (limit 60)
+   electrical                  pass (worst slew 318.8 ps against 320 ps)
+   routing                     pass
+   ir                          pass: VDD 1.71%, VSS 1.72% against 2%
+   macros, power, grid         pass
+   ==========================  ============================================
+
+The whole sign-off run of this top (signoff run signoff/bressay_ste.toml
+-j 8 --record, about 30 minutes, beside the own checks' sessions; the
+machine's memory in use read under 9 GB whenever it was read, drc
+included) ended SIGNOFF FAIL: 26 checks passed, slack and levels
+open, drc failed.
+
+.. table:: Whole sign-off run of the top
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   drc         fail    755 markers of V6.S.1-2-3 (V6 spacing, 45 nm) in the
+                       189 of 943 windows that the deck ran on, all over the
+                       data SRAM (x 2 to 19 um, y 10 to 97 um)
+   lvs         pass    the partitions traced to their pins
+   slack       open    hold -6.1 ps at FF on 1 endpoint (pending row)
+   levels      open    ste_tile and ste_xbar whole runs are OPEN
+   others      pass    lock, design, bench, coverage, mutants, gatesim,
+                       size, equiv, rtl, structure, crossings, placement,
+                       macros, grid, routing, power, ir, corners,
+                       parasitics, clocks, electrical, sdc, constrained,
+                       exceptions, goals
+   ==========  ======  =====================================================
+
+The SRAMs' macro grid in flow/pdn.tcl joins their M4 pins to the M7
+straps with add_pdn_connect and no -cut_pitch, while the core grid's M6 to
+M7 vias use a cut pitch of 0.078 um for this rule. Giving the SRAM grid's
+connection a cut pitch changes the top's power grid and every later
+stage, and was not run. The crossbar's whole run, repeated after its
+stale pending rows were removed, ended SIGNOFF OPEN (24 passed; routing
+and slack open).

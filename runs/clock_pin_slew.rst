@@ -66,3 +66,31 @@ final data.
 
 The final layouts and extracted SPEF of the three levels were not yet
 available, so no figure here judges the design's clock trees.
+
+5. Run on the final data
+========================
+
+``make own-checks`` ran the check on the final data of the three levels
+(build/signoff, the whole sign-off runs of each level).
+
+.. table:: Worst clock-path slew on the final data (ps), limit 75 ps
+
+   ===========  ======  ======  ======  ========================================
+   Level        SS      TT      FF      Pin (SS)
+   ===========  ======  ======  ======  ========================================
+   ste_tile     120.9   116.8   116.0   u_tile3/clkbuf_1_1_0_clk/A
+   ste_xbar     41.5    32.5    29.3    u_xbar/g_in[5].data_q[5]$_SDFF_PN0_/CLK
+   bressay_ste  160.1   153.5   152.1   clkbuf_leaf_19_clk_trunk_net_3/A
+   ===========  ======  ======  ======  ========================================
+
+The tile had 36 pins over the limit and the top 27 in the worst session;
+the crossbar passes. The pins over are inputs of tree buffers on long
+branch nets (the tile's first branch level, and the top's branch net
+from wire4117 to the leaf buffers near the tiles' spine corners), not
+register clock pins: the sign-off runs' 60 ps at TT at register clock
+pins passes at every level (34.3, 28.8 and 51.4 ps). The check fails.
+
+Its per-level verdict had read FAIL for the crossbar too, with no pin over,
+because a failed level set the flag that the next levels' verdicts read.
+The verdict of a level now counts its own pins and the sessions' missing
+limits only; the check's exit status is unchanged.

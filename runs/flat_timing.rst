@@ -74,3 +74,44 @@ The run on the final netlists and extracted SPEF of all three levels is
 still to be made. The closing notes put hold inside a block 4 to 6 ps worse
 flat than alone on ASAP7, and that comparison with the partitions' own
 sign-off slack can only be read from the final run.
+
+5. Run on the final data
+========================
+
+``make own-checks`` ran the check on the final netlists and extracted SPEF
+of the three levels as the whole sign-off runs wrote them (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, ste_xbar of
+runs/ste_xbar_route.rst, section Run ste_xbar_lane_pins, and bressay_ste
+of runs/bressay_ste_rebuild.rst, section Run bressay_ste_final). Every
+loaded net had parasitics; 806 unloaded nets had none.
+
+.. table:: Flat slack on the final data (ps)
+
+   =========  ======  ======  ========  =================
+   Session    Judged  WNS     TNS       Failing endpoints
+   =========  ======  ======  ========  =================
+   func SS    setup   -156.4  -2,165.5  77
+   shift SS   setup   +153.1  0         0
+   func FF    hold    -8.6    -21.5     3
+   shift FF   hold    -8.6    -21.5     3
+   =========  ======  ======  ========  =================
+
+By region, setup at SS in func mode is worst in the top (-156.4 ps), then
+u_tile1 (-81.7), u_tile3 (-60.2), u_tile0 (-9.1), u_tile2 (+5.1) and
+u_xbar (+7.6); hold at FF is worst in the top (-8.6) and in u_tile2
+(-5.7, core_reset_n_q to u_tile2/tile_rst_n). The check fails.
+
+A separate sta session over the same data (not committed) listed the
+worst setup endpoints: ing_req_0[55] to the request gate's enable of
+u_ing_station0 (-156.4 ps), and the same path of stations 1 and 2 (-125.0
+and -123.8 ps). Their input delay counts from the register at the mean
+clock arrival of the whole design, which is a tile register at 635.9 ps
+at SS, while the top's own registers sit near 459 ps (their mean in the
+clock tree stage). The top's tree balances the top's registers to their
+own mean, not to the partitions' registers as the architecture asks, so
+every port budget of the top loses about 150 ps when timed flat. The
+paths from scan_in into u_tile1 and u_tile3 in func mode (-81.7 and
+-60.2 ps) count from the same reference. The sign-off run of the top,
+which reads the partitions' Liberty views, met setup (+1.3 ps).
+
+The planted fault was not run again on this data, which fails unpatched.

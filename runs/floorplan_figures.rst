@@ -144,3 +144,14 @@ committed flow and was not run.
 
    floorplan ste_tile: PASS 71.2% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6 (9_final)
    floorplan ste_xbar: PASS 66.5% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6 (9_final)
+
+Run on the final data of all levels
+===================================
+
+.. code-block:: text
+
+   floorplan ste_tile: PASS 71.2% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6 (9_final)
+   floorplan ste_xbar: PASS 66.5% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6 (9_final)
+   floorplan bressay_ste: PASS 10.6% over rows (6.2% at 4_gpl), aspect 1.77:1, widest channel 6.02 um, top wire M7 (9_final)
+
+``make own-checks`` on the final databases of the committed flow.

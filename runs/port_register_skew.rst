@@ -78,3 +78,26 @@ be seen on the final data, where the unpatched check can pass.
 
 The final layouts and extracted SPEF of the three levels were not yet
 available, so no figure here judges the design's clock trees.
+
+5. Run on the final data
+========================
+
+``make own-checks`` ran the check on the final data of the three levels
+(build/signoff). Against the clk mean of all 11,388 registers of the
+flat design, the offsets at SS in func mode ran from -197.5 to +127.4 ps
+(bar 50 ps): u_tile0 -196.2 to +70.7 ps, u_tile1 -197.5 to +70.7 ps,
+u_tile2 -196.2 to +127.2 ps, u_tile3 -196.2 to +127.4 ps, u_xbar -196.5 to
++108.0 ps, and the top's port registers -196.5 to +78.0 ps, with 1,014 of
+1,024 over. ctl_clk's 89 port registers lay within
+-15.4 to +3.4 ps (bar 100 ps). The check fails at every level.
+
+The top's sign-off run, which reads the partitions' views, put the top's
+clk port registers within 33.3 ps of the top's own mean. The flat mean,
+which the partitions' 9,870 registers dominate, lies about 150 ps later,
+so the top's registers read early and the partitions' registers spread
+around it. The architecture asks the top's tree to balance its registers
+to the partitions' registers; the committed tree balances them to their
+own mean. That is the next step, with the partitions' insertion delay
+from their timing views as the target.
+
+The planted fault was not run again on this data, which fails unpatched.

@@ -127,3 +127,16 @@ and rightly so: the line is fed from a register that is reset, so the
 Lookups of written tables are not made, because writing them is the
 testbench's job and would lengthen the run. The gate-level runs have no
 delays, and the resets are applied at their minimum lengths only.
+
+7. Run on the final netlists
+============================
+
+``make own-checks`` ran the simulation on the RTL and on the final
+netlists of the three levels of the committed flow (the top of
+runs/bressay_ste_rebuild.rst, section Run bressay_ste_final, with the
+tile and crossbar it was built on). Every run passed.
+
+.. code-block:: text
+
+   reset_four_state_simulation bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass,
+     netlist both pass, netlist core pass, netlist control pass

@@ -31,3 +31,7 @@ bressay_ste,grt,-69.6,-5986.9,-152.6,0,-,-,-,bressay_ste_rebuild
 ste_xbar,signoff,-19.4,-20.2,+2.5,0,151,1976.4,-,ste_xbar_rows128
 bressay_ste,grt,+5.4,0,+14.0,0,-,-,-,bressay_ste_clock_layers
 ste_xbar,route,+1.2,0,+2.7,0,7,-,-,ste_xbar_lane_pins
+bressay_ste,grt,+4.3,0,+24.0,0,-,-,-,bressay_ste_final
+bressay_ste,route,-,-,-,0,0,-,-,bressay_ste_final
+bressay_ste,signoff,+1.3,0,-6.1,0,755,1849.4,11643,bressay_ste_final
+ste_xbar,signoff,-11.1,-14.2,+4.1,0,1,1977.5,14037,ste_xbar_lane_pins

@@ -97,9 +97,9 @@ failed as below.
    =============================  ================================================  ==========================================================
    Patch                          Fault                                             Result
    =============================  ================================================  ==========================================================
-   scan_shift_simulation_         SE of one tile flop tied low in the netlist       trace passes, simulation fails chain 0 of the tile (256
+   scan_shift_simulation\_        SE of one tile flop tied low in the netlist       trace passes, simulation fails chain 0 of the tile (256
    scan_enable                    copy, which the trace does not read               unknown) and chains 0, 2, 4, 6 at the top
-   scan_shift_simulation_         SI of one tile flop tied low after the trace,     first known bit at shift 746 instead of 973, 116 wrong
+   scan_shift_simulation\_        SI of one tile flop tied low after the trace,     first known bit at shift 746 instead of 973, 116 wrong
    cut_chain                      in the simulated copy only
    =============================  ================================================  ==========================================================
 
@@ -124,3 +124,21 @@ rebuild stopped in global route (runs/bressay_ste_rebuild.rst).
 
    scan_shift_simulation ste_tile: PASS 2 chains, 1945 flops shifted (build/ste_tile/views/ste_tile.v)
    scan_shift_simulation ste_xbar: PASS 2 chains, 2090 flops shifted (build/ste_xbar/views/ste_xbar.v)
+
+Run on the final data of all levels
+===================================
+
+``make own-checks`` ran the check on the final netlists of the three
+levels, the top with its rebuilt partitions (runs/bressay_ste_rebuild.rst,
+section Run bressay_ste_final). Every chain shifted its pattern through
+with no wrong or unknown bit.
+
+.. code-block:: text
+
+   scan_shift_simulation ste_tile: PASS 2 chains, 1945 flops shifted (build/ste_tile/views/ste_tile.v)
+   scan_shift_simulation ste_xbar: PASS 2 chains, 2090 flops shifted (build/ste_xbar/views/ste_xbar.v)
+   scan_shift_simulation bressay_ste: PASS 12 chains, 11757 flops shifted (build/bressay_ste/views/bressay_ste.v)
+
+The top's chains 0 to 7 run through the four tiles (972 or 973 flops),
+8 and 9 through the crossbar (1,045 each), 10 through the top's clk
+registers (1,518) and 11 through its ctl_clk registers (369).

@@ -1,12 +1,24 @@
 name,figure,value
-bressay_ste,cell_area_um2,1787.25
-bressay_ste,core_area_um2,89717.9
-bressay_ste,die_area_um2,90154.5
-bressay_ste,hold_slack_ns,-0.006297
+bressay_ste,bench_cycles,8034
+bressay_ste,bench_idle_end_ns,8011
+bressay_ste,bench_idle_start_ns,6987
+bressay_ste,bench_latency_cycles,12
+bressay_ste,bench_lookups_per_kcycle,7500
+bressay_ste,bench_traffic_end_ns,6957
+bressay_ste,bench_traffic_start_ns,4909
+bressay_ste,cell_area_um2,1849.37
+bressay_ste,core_area_um2,91888.6
+bressay_ste,die_area_um2,92325.1
+bressay_ste,excepted_endpoints,8
+bressay_ste,exceptions,9
+bressay_ste,hold_slack_ns,-0.006079
+bressay_ste,max_delays_ns,3
 bressay_ste,period_ns,1
-bressay_ste,setup_slack_ns,-0.031396
+bressay_ste,power_mw,188.266
+bressay_ste,setup_slack_ns,0.001263
 bressay_ste,synth_cells,5119
-bressay_ste,wire_length_um,304520
+bressay_ste,timed_endpoints,14170
+bressay_ste,wire_length_um,300919
 ste_tile,bench_cycles,8034
 ste_tile,bench_idle_end_ns,8011
 ste_tile,bench_idle_start_ns,6987
@@ -33,15 +45,15 @@ ste_xbar,bench_latency_cycles,12
 ste_xbar,bench_lookups_per_kcycle,7500
 ste_xbar,bench_traffic_end_ns,6957
 ste_xbar,bench_traffic_start_ns,4909
-ste_xbar,cell_area_um2,1976.44
+ste_xbar,cell_area_um2,1977.53
 ste_xbar,core_area_um2,2993.45
 ste_xbar,die_area_um2,3086.99
 ste_xbar,excepted_endpoints,0
 ste_xbar,exceptions,1
-ste_xbar,hold_slack_ns,0.002509
+ste_xbar,hold_slack_ns,0.00409
 ste_xbar,period_ns,1
-ste_xbar,power_mw,10.2197
-ste_xbar,setup_slack_ns,-0.019378
+ste_xbar,power_mw,10.2213
+ste_xbar,setup_slack_ns,-0.011057
 ste_xbar,synth_cells,9719
 ste_xbar,timed_endpoints,12550
-ste_xbar,wire_length_um,144762
+ste_xbar,wire_length_um,144719

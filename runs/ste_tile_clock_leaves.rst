@@ -24,14 +24,14 @@ runs on every level, before timing repair.
 
 .. table:: Clock-pin slew of the tile at TT
 
-   =============================  ==========  ===========  =================
-   Tree                           Worst       Pins over    Source
-   =============================  ==========  ===========  =================
-   First pass                     95.7 ps     71 of 1,945  sign-off run
-   First pass, placement          105.6 ps    113 of 1,953 estimate, 6_cts
-   Leaf buffers, placement        30.5 ps     0 of 1,953   estimate, 6_cts
-   Leaf buffers, routed           34.3 ps     0 of 1,945   sign-off run
-   =============================  ==========  ===========  =================
+   =============================  ==========  ============  =================
+   Tree                           Worst       Pins over     Source
+   =============================  ==========  ============  =================
+   First pass                     95.7 ps     71 of 1,945   sign-off run
+   First pass, placement          105.6 ps    113 of 1,953  estimate, 6_cts
+   Leaf buffers, placement        30.5 ps     0 of 1,953    estimate, 6_cts
+   Leaf buffers, routed           34.3 ps     0 of 1,945    sign-off run
+   =============================  ==========  ============  =================
 
 The flow added 178 buffers in the tile and 126 in the crossbar (FLW-0056 in
 the clock tree stage's log). The tile's skew at port registers stayed within
@@ -45,7 +45,7 @@ budget at SS by 0.4 ps. The hold repair at global route reported RSZ-0064
 (unable to repair all hold checks within margin) and left that path.
 
 Run ste_tile_hold_margin: the input paths of the write bus (stopped)
-===================================================================
+====================================================================
 
 The flow times that path at +4.2 ps of hold at FF (an OpenROAD session
 on 9_final.odb with the final SPEF, not committed), 10.6 ps better than the

@@ -60,6 +60,9 @@ proc summarize {} {
         }
     }
 
+    # A session without limits fails every level; one level's pins over
+    # the limit fail that level and the check.
+    set session_failed $failed
     foreach level $::levels {
         if {![dict exists $worst $level]} {
             puts "clock_pin_slew $level: FAIL no clock pin found"
@@ -67,7 +70,7 @@ proc summarize {} {
             continue
         }
         set count [expr {[dict exists $over $level] ? [dict get $over $level] : 0}]
-        set verdict [expr {$count || $failed ? "FAIL" : "PASS"}]
+        set verdict [expr {$count || $session_failed ? "FAIL" : "PASS"}]
         if {$count} {
             set failed 1
         }

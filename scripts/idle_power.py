@@ -20,11 +20,18 @@ def main():
     state = {}
     with open(source) as dump, open(target, "w") as window:
 
-        # Header
+        # Header. The bench's own event and real variables carry no net's
+        # activity, and OpenSTA's reader stops on their values (stoll), so
+        # they are left out of the window.
         tokens = []
+        skipped = set()
         for line in dump:
+            words = line.split()
+            if len(words) >= 4 and words[0] == "$var" and words[1] in ("event", "real"):
+                skipped.add(words[3])
+                continue
             header.append(line)
-            tokens.extend(line.split())
+            tokens.extend(words)
             if "$enddefinitions" in line:
                 break
         if "$timescale" not in tokens:
@@ -46,9 +53,11 @@ def main():
                     break
             elif line[0] in "br":
                 value, code = line.split()
-                state[code] = value
+                if code not in skipped:
+                    state[code] = value
             elif line.strip() and line[0] != "$":
-                state[line[1:].strip()] = line[0]
+                if line[1:].strip() not in skipped:
+                    state[line[1:].strip()] = line[0]
         if time < start:
             sys.exit(f"{source}: the dump ends at {time} before the window starts at {start}")
         window.write("$dumpvars\n")
@@ -66,13 +75,18 @@ def main():
                     if time >= end:
                         break
                     window.write(f"#{time - start}\n")
+                elif line.strip() and line[0] != "$":
+                    code = line.split()[-1] if line[0] in "br" else line[1:].strip()
+                    if code not in skipped:
+                        window.write(line)
+                        changes += 1
                 else:
                     window.write(line)
-                    changes += 1
         if time < end:
             sys.exit(f"{source}: the dump ends at {time} before the window ends at {end}")
         window.write(f"#{end - start}\n")
-    print(f"window {start}..{end} of {source}: {len(state)} signals, {changes} changes")
+    print(f"window {start}..{end} of {source}: {len(state)} signals, {changes} changes, "
+          f"{len(skipped)} event or real variables left out")
 
 
 if __name__ == "__main__":
