@@ -81,8 +81,11 @@ if {$level eq "bressay_ste"} {
     define_pdn_grid -name crossbar -voltage_domains CORE -macro -cells {ste_xbar} -halo {1.0 0 1.0 0} -grid_over_boundary
     add_pdn_connect -grid crossbar -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+    # Without a cut pitch, the V6 cuts of these stacks broke V6.S.1-2-3
+    # 755 times over the data SRAM in the top's sign-off
+    # (runs/bressay_ste_rebuild.rst).
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo {2 2 2 2}
-    add_pdn_connect -grid sram -layers {M4 M7}
+    add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.078 0.078}
 }
 
 pdngen

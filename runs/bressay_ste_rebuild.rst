@@ -260,6 +260,44 @@ The SRAMs' macro grid in flow/pdn.tcl joins their M4 pins to the M7
 straps with add_pdn_connect and no -cut_pitch, while the core grid's M6 to
 M7 vias use a cut pitch of 0.078 um for this rule. Giving the SRAM grid's
 connection a cut pitch changes the top's power grid and every later
-stage, and was not run. The crossbar's whole run, repeated after its
+stage; the next section does so. The crossbar's whole run, repeated after its
 stale pending rows were removed, ended SIGNOFF OPEN (24 passed; routing
 and slack open).
+
+Run bressay_ste_sram_vias: a cut pitch for the SRAM grid's vias
+===============================================================
+
+The SRAM macro grid's add_pdn_connect from M4 to M7 now takes
+-cut_pitch {0.078 0.078}, as the core grid's M6 to M7 vias do. The top was
+built again from its power grid stage; the clock tree stage gave the same
+figures as above (setup +9.5 ps, hold +9.8 ps), the router reached 0
+violations in 5 passes (4,380, 639, 428, 6, 0), and the flow's final
+figures were setup -0.7 ps and hold -10.0 ps in its own two-corner
+session. Its whole sign-off run (-j 12 --record, about 22 minutes)
+ended SIGNOFF FAIL: 26 checks passed, slack and levels open, drc failed.
+
+.. table:: Whole sign-off run of the top, SRAM grid with a cut pitch
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   drc         fail    63 markers of M5.W.3 (M5 horizontal width an even
+                       multiple of its minimum width), at x = 18.47 um over
+                       the data SRAM, in the 189 of 943 windows that the
+                       deck ran on; V6.S.1-2-3 no longer appears
+   slack       open    setup +2.1 ps at SS; hold -6.6 ps at FF on 2 of
+                       5,526 endpoints (u_engine.wbus_data_o[8] to
+                       u_tile2/wbus_data_i[8]), +16.1 ps at SS
+   clocks      pass    port skew clk 31.0 ps, ctl_clk 15.3 ps at SS;
+                       clock-pin slew 53.5 ps at TT
+   ir          pass    VDD 1.71%, VSS 1.73%
+   electrical  pass    worst slew 317.6 ps against 320 ps at SS
+   levels      open    ste_tile and ste_xbar whole runs are OPEN
+   others      pass    as in the run above, lvs and routing included
+   ==========  ======  =====================================================
+
+The cut pitch spread the V6 cuts, but the via stacks' M5 landing shapes
+now come out at widths that M5.W.3 forbids. The stack's M5 enclosure is
+the next thing to set (a via rule or a wider pitch on that layer); it
+needs the power grid and every later stage again and was not run. These
+are the top's figures in runs/signoff.csv and the README.

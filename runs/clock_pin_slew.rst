@@ -71,7 +71,10 @@ available, so no figure here judges the design's clock trees.
 ========================
 
 ``make own-checks`` ran the check on the final data of the three levels
-(build/signoff, the whole sign-off runs of each level).
+(build/signoff, the whole sign-off runs of each level; the top of
+runs/bressay_ste_rebuild.rst, section Run bressay_ste_sram_vias). A first
+run on the top of section Run bressay_ste_final read 160.1 ps with 27
+pins over at the top.
 
 .. table:: Worst clock-path slew on the final data (ps), limit 75 ps
 
@@ -80,10 +83,10 @@ available, so no figure here judges the design's clock trees.
    ===========  ======  ======  ======  ========================================
    ste_tile     120.9   116.8   116.0   u_tile3/clkbuf_1_1_0_clk/A
    ste_xbar     41.5    32.5    29.3    u_xbar/g_in[5].data_q[5]$_SDFF_PN0_/CLK
-   bressay_ste  160.1   153.5   152.1   clkbuf_leaf_19_clk_trunk_net_3/A
+   bressay_ste  157.3   151.1   150.7   clkbuf_leaf_19_clk_trunk_net_3/A
    ===========  ======  ======  ======  ========================================
 
-The tile had 36 pins over the limit and the top 27 in the worst session;
+The tile had 36 pins over the limit and the top 48 in the worst session;
 the crossbar passes. The pins over are inputs of tree buffers on long
 branch nets (the tile's first branch level, and the top's branch net
 from wire4117 to the leaf buffers near the tiles' spine corners), not

@@ -82,36 +82,37 @@ sign-off slack can only be read from the final run.
 of the three levels as the whole sign-off runs wrote them (build/signoff:
 ste_tile of runs/ste_tile_clock_leaves.rst, ste_xbar of
 runs/ste_xbar_route.rst, section Run ste_xbar_lane_pins, and bressay_ste
-of runs/bressay_ste_rebuild.rst, section Run bressay_ste_final). Every
-loaded net had parasitics; 806 unloaded nets had none.
+of runs/bressay_ste_rebuild.rst, section Run bressay_ste_sram_vias). Every
+loaded net had parasitics; 806 unloaded nets had none. A first run on the
+top of section Run bressay_ste_final read setup -156.4 ps and hold
+-8.6 ps; the figures below are the final top's.
 
 .. table:: Flat slack on the final data (ps)
 
    =========  ======  ======  ========  =================
    Session    Judged  WNS     TNS       Failing endpoints
    =========  ======  ======  ========  =================
-   func SS    setup   -156.4  -2,165.5  77
+   func SS    setup   -135.1  -2,049.6  74
    shift SS   setup   +153.1  0         0
-   func FF    hold    -8.6    -21.5     3
-   shift FF   hold    -8.6    -21.5     3
+   func FF    hold    -6.5    -12.7     3
+   shift FF   hold    -6.5    -12.7     3
    =========  ======  ======  ========  =================
 
-By region, setup at SS in func mode is worst in the top (-156.4 ps), then
-u_tile1 (-81.7), u_tile3 (-60.2), u_tile0 (-9.1), u_tile2 (+5.1) and
-u_xbar (+7.6); hold at FF is worst in the top (-8.6) and in u_tile2
-(-5.7, core_reset_n_q to u_tile2/tile_rst_n). The check fails.
+By region, setup at SS in func mode is worst in the top (-135.1 ps), then
+u_tile1 (-61.2), u_tile3 (-58.1), u_tile0 (-10.3), u_tile2 (+5.1) and
+u_xbar (+7.6); hold at FF is worst in the top (-6.5) and in u_tile2
+(-0.2, core_reset_n_q to u_tile2/tile_rst_n). The check fails.
 
 A separate sta session over the same data (not committed) listed the
 worst setup endpoints: ing_req_0[55] to the request gate's enable of
-u_ing_station0 (-156.4 ps), and the same path of stations 1 and 2 (-125.0
-and -123.8 ps). Their input delay counts from the register at the mean
-clock arrival of the whole design, which is a tile register at 635.9 ps
-at SS, while the top's own registers sit near 459 ps (their mean in the
+u_ing_station0 (-135.1 ps), and the same path of station 1 (-113.0 ps).
+Their input delay counts from the register at the mean clock arrival of
+the whole design, which is a tile register at 636.0 ps at SS, while the top's own registers sit near 459 ps (their mean in the
 clock tree stage). The top's tree balances the top's registers to their
 own mean, not to the partitions' registers as the architecture asks, so
 every port budget of the top loses about 150 ps when timed flat. The
-paths from scan_in into u_tile1 and u_tile3 in func mode (-81.7 and
--60.2 ps) count from the same reference. The sign-off run of the top,
-which reads the partitions' Liberty views, met setup (+1.3 ps).
+paths from scan_in into u_tile1 and u_tile3 in func mode (-61.2 and
+-58.1 ps) count from the same reference. The sign-off run of the top,
+which reads the partitions' Liberty views, met setup.
 
 The planted fault was not run again on this data, which fails unpatched.

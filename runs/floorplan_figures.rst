@@ -154,4 +154,6 @@ Run on the final data of all levels
    floorplan ste_xbar: PASS 66.5% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6 (9_final)
    floorplan bressay_ste: PASS 10.6% over rows (6.2% at 4_gpl), aspect 1.77:1, widest channel 6.02 um, top wire M7 (9_final)
 
-``make own-checks`` on the final databases of the committed flow.
+``make own-checks`` on the final databases of the committed flow (the top
+of runs/bressay_ste_rebuild.rst, sections Run bressay_ste_final and Run
+bressay_ste_sram_vias, the same figures on both).

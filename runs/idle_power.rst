@@ -116,3 +116,30 @@ The SRAMs have a typical view only, which does not change the standard
 cells' figures. OpenSTA reports the generated ``ctl_clk`` as having no
 period while the dump is read, which only affects that warning, since
 every clock pin takes its activity from the dump.
+
+Run on the final data of all levels
+===================================
+
+``make own-idle_power`` on the final netlists and parasitics of the three
+whole sign-off runs (build/signoff; the top of runs/bressay_ste_rebuild.rst,
+section Run bressay_ste_final, and again on that of section Run
+bressay_ste_sram_vias, which read 6.88%: 3.978 mW idle, 57.859 mW
+sustained). Its first run stopped: OpenSTA's dump
+reader ended with "Error: stoll" on the window of the workload dump,
+whose header now holds the bench's own event and real variables (tick,
+tick_time). The check failed as it should ("cannot run"). The window
+writer (scripts/idle_power.py) now leaves event and real variables out of
+the window, and the second run passed.
+
+.. code-block:: text
+
+                              workload       idle
+   internal_mw                 30.7284     2.6730
+   switching_mw                27.1147     1.2610
+   leakage_mw                   0.0348     0.0438
+   cells_total_mw              57.8779     3.9778
+   macro_mw                    90.5530     9.7626
+   instances                74298.0000 74298.0000
+   annotated_pct              100.0000   100.0000
+   ratio_pct                      6.87
+   idle_power bressay_ste: PASS ratio 6.87% (3.978 mW idle, 57.878 mW sustained)

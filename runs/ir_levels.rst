@@ -89,13 +89,15 @@ Run on the final data of all levels
 ===================================
 
 ``make own-checks`` read the three whole sign-off runs of the committed
-flow (build/signoff).
+flow (build/signoff; the top of runs/bressay_ste_rebuild.rst, section Run
+bressay_ste_sram_vias, which differs from the first run of section Run
+bressay_ste_final by 0.001 point of VDD drop).
 
 .. code-block:: text
 
    ir_levels ste_tile: PASS VDD 0.798%, VSS 0.877% of a 1% share
    ir_levels ste_xbar: PASS VDD 0.448%, VSS 0.532% of a 1% share
-   ir_levels bressay_ste: PASS VDD 1.713%, VSS 1.731% of a 2% share; with the partitions
+   ir_levels bressay_ste: PASS VDD 1.714%, VSS 1.731% of a 2% share; with the partitions
      VDD 2.511% at u_tile2, VSS 2.608% at u_tile1 of 3%; bound with the top's worst drop 2.608%
 
 The top's grid with doubled M8 straps brought its own drop from 2.11% to

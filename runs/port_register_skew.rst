@@ -83,13 +83,15 @@ available, so no figure here judges the design's clock trees.
 ========================
 
 ``make own-checks`` ran the check on the final data of the three levels
-(build/signoff). Against the clk mean of all 11,388 registers of the
-flat design, the offsets at SS in func mode ran from -197.5 to +127.4 ps
-(bar 50 ps): u_tile0 -196.2 to +70.7 ps, u_tile1 -197.5 to +70.7 ps,
-u_tile2 -196.2 to +127.2 ps, u_tile3 -196.2 to +127.4 ps, u_xbar -196.5 to
-+108.0 ps, and the top's port registers -196.5 to +78.0 ps, with 1,014 of
-1,024 over. ctl_clk's 89 port registers lay within
--15.4 to +3.4 ps (bar 100 ps). The check fails at every level.
+(build/signoff; the top of runs/bressay_ste_rebuild.rst, section Run
+bressay_ste_sram_vias). Against the clk mean of all 11,388 registers of
+the flat design, the offsets at SS in func mode ran from -194.2 to
++127.2 ps (bar 50 ps): u_tile0 -193.3 to +70.7 ps, u_tile1 -194.2 to
++70.7 ps, u_tile2 -193.3 to +127.1 ps, u_tile3 -193.3 to +127.2 ps, u_xbar
+-193.6 to +107.9 ps, and the top's port registers -193.6 to +77.9 ps, with
+1,014 of 1,024 over. ctl_clk's 89 port registers lay within -15.3 to
++3.5 ps (bar 100 ps). The check fails at every level. A first run on the
+top of section Run bressay_ste_final read -197.5 to +127.4 ps.
 
 The top's sign-off run, which reads the partitions' views, put the top's
 clk port registers within 33.3 ps of the top's own mean. The flat mean,

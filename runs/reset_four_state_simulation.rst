@@ -133,8 +133,9 @@ delays, and the resets are applied at their minimum lengths only.
 
 ``make own-checks`` ran the simulation on the RTL and on the final
 netlists of the three levels of the committed flow (the top of
-runs/bressay_ste_rebuild.rst, section Run bressay_ste_final, with the
-tile and crossbar it was built on). Every run passed.
+runs/bressay_ste_rebuild.rst, sections Run bressay_ste_final and Run
+bressay_ste_sram_vias, with the tile and crossbar they were built on).
+Every run passed on both.
 
 .. code-block:: text
 

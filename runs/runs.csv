@@ -35,3 +35,5 @@ bressay_ste,grt,+4.3,0,+24.0,0,-,-,-,bressay_ste_final
 bressay_ste,route,-,-,-,0,0,-,-,bressay_ste_final
 bressay_ste,signoff,+1.3,0,-6.1,0,755,1849.4,11643,bressay_ste_final
 ste_xbar,signoff,-11.1,-14.2,+4.1,0,1,1977.5,14037,ste_xbar_lane_pins
+bressay_ste,route,-,-,-,0,0,-,-,bressay_ste_sram_vias
+bressay_ste,signoff,+2.1,0,-6.6,0,63,1849.2,11642,bressay_ste_sram_vias

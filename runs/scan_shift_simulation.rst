@@ -130,7 +130,8 @@ Run on the final data of all levels
 
 ``make own-checks`` ran the check on the final netlists of the three
 levels, the top with its rebuilt partitions (runs/bressay_ste_rebuild.rst,
-section Run bressay_ste_final). Every chain shifted its pattern through
+sections Run bressay_ste_final and Run bressay_ste_sram_vias, the same
+result on both). Every chain shifted its pattern through
 with no wrong or unknown bit.
 
 .. code-block:: text

@@ -6,19 +6,19 @@ bressay_ste,bench_latency_cycles,12
 bressay_ste,bench_lookups_per_kcycle,7500
 bressay_ste,bench_traffic_end_ns,6957
 bressay_ste,bench_traffic_start_ns,4909
-bressay_ste,cell_area_um2,1849.37
+bressay_ste,cell_area_um2,1849.15
 bressay_ste,core_area_um2,91888.6
 bressay_ste,die_area_um2,92325.1
 bressay_ste,excepted_endpoints,8
 bressay_ste,exceptions,9
-bressay_ste,hold_slack_ns,-0.006079
+bressay_ste,hold_slack_ns,-0.006584
 bressay_ste,max_delays_ns,3
 bressay_ste,period_ns,1
-bressay_ste,power_mw,188.266
-bressay_ste,setup_slack_ns,0.001263
+bressay_ste,power_mw,188.256
+bressay_ste,setup_slack_ns,0.002104
 bressay_ste,synth_cells,5119
 bressay_ste,timed_endpoints,14170
-bressay_ste,wire_length_um,300919
+bressay_ste,wire_length_um,300859
 ste_tile,bench_cycles,8034
 ste_tile,bench_idle_end_ns,8011
 ste_tile,bench_idle_start_ns,6987

@@ -90,9 +90,10 @@ Run on the final data of all levels
 
    slvt_share ste_tile: PASS 0.02% SLVT, at most 25% (2 of 12146 cells, RVT 9956, LVT 2188, 9_final)
    slvt_share ste_xbar: PASS 0.02% SLVT, at most 25% (3 of 14037 cells, RVT 13179, LVT 855, 9_final)
-   slvt_share bressay_ste: PASS 0.01% SLVT, at most 25% (1 of 11643 cells, RVT 8938, LVT 2704, 9_final);
-     with 4 x ste_tile and 1 x ste_xbar 0.02% (12 of 74264 cells)
+   slvt_share bressay_ste: PASS 0.00% SLVT, at most 25% (0 of 11642 cells, RVT 8980, LVT 2662, 9_final);
+     with 4 x ste_tile and 1 x ste_xbar 0.01% (11 of 74263 cells)
 
 ``make own-checks`` on the final databases of the committed flow (the
 crossbar of runs/ste_xbar_route.rst, section Run ste_xbar_lane_pins, and
-the top of runs/bressay_ste_rebuild.rst, section Run bressay_ste_final).
+the top of runs/bressay_ste_rebuild.rst, section Run bressay_ste_sram_vias;
+on the top of section Run bressay_ste_final it read 0.01%, 1 of 11,643).
