@@ -298,26 +298,46 @@ from ctl_clk to clk is therefore carried by a request and acknowledge
 handshake, or by logic that knows the ctl_clk phase, because a one-cycle
 pulse would be taken twice.
 
-The clk port is on the south edge at the die centre, in the gap between
-the south tiles. The top's tree starts with a trunk of four BUFx12 buffers
-up that gap to the spine band, where all five partition clock pins lie
-within 10 um of each other. From the trunk's end the tree feeds the
-partitions' clock pins and the top's registers in the band and the
-columns. The top's own registers are balanced to the partitions' registers
-by the floorplan rather than by the tree builder. The branches to the
-columns add about as much delay as a tile's own tree, and the tree
-builder's insertion-delay balancing brought the top's gated registers to
-1.1 ns after the port. The ctl_clk port is on the south edge beside the
-control port, and its tree serves only the west column. A chain of buffers
-at its root delays it to clk's mean arrival at SS, because the two clocks
-are timed as one.
+The clk port is on the south edge, and the top's tree starts with a trunk
+of four BUFx12 buffers up to the spine band, where the five partition
+clock pins lie. The partitions' clock pins are kept out of the tree
+builder's tree and hang on one buffer at the trunk's end (with the
+flow's 25 um leaf split, one buffer for each pair of tiles). From the
+trunk's end the tree builder's tree feeds the top's registers in the band
+and the columns, without the builder's insertion-delay balancing, which
+brought the top's gated registers to 1.1 ns after the port. Its branch
+nets over 60 ps of slew at SS are split in halves behind buffers, and a
+register balance delays the early leaf nets of each clock to its mean.
+
+The top is then balanced to the partitions' registers from their timing
+views. A partition's registers arrive at its clock pin's arrival plus the
+midpoint of the view's earliest and latest clock-tree paths at SS. The
+tiles set the target: buffers go into the root of the top's tree until
+the top's registers' mean at SS is within 11 ps of the tiles' registers,
+and into the crossbar's clock pin until the crossbar's registers reach
+them. The ctl_clk port is on the south edge beside the control port, and
+its tree serves only the west column. A chain of buffers at its root
+delays it to clk's mean arrival at SS, because the two clocks are timed
+as one.
 
 Each partition builds its own tree from a root next to its clock pin. The
 SRAM clock pins hang behind their clock gates on the register tree and get
 no tree of their own, and the clock gates are sinks of the first levels of
-the tree. Leaf clusters hold at most 12 sinks within 20 um. The partitions'
-insertion delays, which their timing views carry to the top, are listed
-in section 16.
+the tree. The first buffer of a gate's tree stands next to its gate. Leaf
+clusters hold at most 12 sinks within 20 um. The partitions' insertion
+delays, which their timing views carry to the top, are listed below; the
+figures are the registers' mean clock arrival in each partition's own
+whole sign-off run (runs/signoff.csv) and the midpoint that the top's
+balance reads from the SS view.
+
+.. table:: Partition insertion delays
+
+   ==========  =========  =========  =========  ====================
+   Partition   SS (ps)    TT (ps)    FF (ps)    View midpoint, SS
+   ==========  =========  =========  =========  ====================
+   ste_tile    366.7      279.2      228.6      368.3
+   ste_xbar    214.5      157.5      125.2      203.0
+   ==========  =========  =========  =========  ====================
 
 5.2 Reset synchronizers
 -----------------------
@@ -1033,14 +1053,16 @@ of its inputs changes. The stages are listed below.
                                 written in a session of its own
    =========  ================  =============================================
 
-Signal and clock nets route on M2 to M6 in the partitions and M2 to M7 at
-the top. Global routing derates M2 to M4 by 10% and leaves M5 and up at
+Signal nets route on M2 to M6 in the partitions and M2 to M7 at the top.
+Clock nets route on M2 to M6 in the crossbar, M4 to M6 in the tile and M5
+to M7 at the top. Global routing derates M2 to M4 by 10% and leaves M5 and up at
 their full capacity. The crossbar's cells are padded by one site on each
 side, because its rotators' pins were too dense for the detailed router.
 
 The ECO stage mends the last setup and slew misses on the routed database
-with extracted parasitics. It swaps RVT cells on failing setup paths to
-LVT, and the drivers of nets over their slew limit to LVT, or to SLVT where
+with extracted parasitics. It swaps RVT cells on paths within 25 ps of
+their setup limit at SS to LVT, where the cell's output keeps 10 ps of hold
+slack at FF, and the drivers of nets over their slew limit to LVT, or to SLVT where
 LVT is not enough. The threshold flavours of a cell share its layout, so no
 wire moves. Extraction drops the router's patches from the database, so the
 ECO stage writes only its list of swaps, and the final stage applies it to

@@ -22,10 +22,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
 
 # Buffers in a chain from a net, placed at the given points. The net's
-# loads move to the last buffer's output, whose net is returned.
-proc add_chain {net name points} {
+# loads, or the given ones, move to the last buffer's output, whose net is
+# returned.
+proc add_chain {net name points {loads {}}} {
     global block trunk_master
-    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        set loads [$net getITerms]
+    }
     foreach iterm $loads {
         if {[$iterm isOutputSignal]} {
             set loads [lsearch -all -inline -not -exact $loads $iterm]
@@ -50,6 +53,19 @@ proc add_chain {net name points} {
     return $net
 }
 
+# The bounding box of pins, in database units
+proc load_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 if {$level eq "bressay_ste"} {
     # The clk port is on the south edge at the die centre, between the
     # south tiles, where the power grid keeps a row of sites free. A trunk
@@ -65,6 +81,26 @@ if {$level eq "bressay_ste"} {
     }
     set trunk [add_chain [$port getNet] clk_trunk $points]
 
+    # The partitions' clock pins lie within 10 um of each other at the
+    # trunk's end. They are left out of the tree builder's tree and hang
+    # on one buffer at the trunk's end, so that the partitions' registers,
+    # which sit behind their own trees, are not later than the top's by
+    # the depth of the top's tree as well. Fed by the tree builder, the
+    # tiles' registers arrived about 200 ps after the top's at SS, and the
+    # north tiles 54 ps after the south ones (runs/bressay_ste_rebuild.rst).
+    # Left on the trunk's net as loads of a buffer, they were taken into
+    # the tree builder's tree all the same, so they are disconnected while
+    # it runs.
+    set partition_pins {}
+    foreach iterm [$trunk getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $blocks} {
+            lappend partition_pins $iterm
+        }
+    }
+    foreach iterm $partition_pins {
+        $iterm disconnect
+    }
+
     # Gated nets get a tree only when named.
     set nets [list [$trunk getName] [[[$block findBTerm ctl_clk] getNet] getName]]
     foreach inst [$block getInsts] {
@@ -73,9 +109,9 @@ if {$level eq "bressay_ste"} {
         }
     }
 
-    # The partitions are balanced by their place in the floorplan. With
-    # the tree builder's insertion delays the top's gated registers came
-    # 1.1 ns after the clock port.
+    # The tree is built without the tree builder's insertion delays, with
+    # which the top's gated registers came 1.1 ns after the clock port.
+    # The top and the partitions are balanced against each other below.
     clock_tree_synthesis \
         -root_buf BUFx12_ASAP7_75t_L \
         -buf_list $clock_buffers \
@@ -87,6 +123,10 @@ if {$level eq "bressay_ste"} {
         -no_insertion_delay \
         -dont_use_dummy_load \
         -repair_clock_nets
+
+    lassign [load_box $partition_pins] x0 y0 x1 y1
+    set partition_net [add_chain $trunk clk_partitions \
+        [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] $partition_pins]
 } else {
     clock_tree_synthesis \
         -root_buf BUFx12_ASAP7_75t_L \
@@ -115,6 +155,47 @@ foreach port [get_ports -quiet {clk ctl_clk}] {
         }
     }
 }
+# A gate's tree starts at one buffer, which the tree builder places at the
+# centre of the gate's registers. Where that was far from the gate, the
+# gate's weak output drove the whole way: in the tile, the command gate's
+# output reached 108.9 ps of slew at SS (runs/clock_pin_slew.rst). That
+# buffer moves next to its gate, which sits near the tree's root. The
+# crossbar's gate outputs stayed within 41.5 ps, and its tree is kept as
+# built.
+if {$level ne "ste_xbar"} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set root [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$root getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] gate_x gate_y
+        lassign [$root getLocation] root_x root_y
+        if {abs($gate_x - $root_x) + abs($gate_y - $root_y) <= 10000} {
+            continue
+        }
+        $root setLocation $gate_x $gate_y
+        $root setPlacementStatus PLACED
+        incr moved
+    }
+    utl::info FLW 69 "$moved gate tree roots moved next to their gates."
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -127,17 +208,6 @@ estimate_parasitics -placement
 # registers, and those pins reached 105 ps of slew at TT. Registers more
 # than 25 um from their driver, counting the driver's own place, get a
 # buffer at the centre of each group of them within 25 um.
-proc load_box {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
 
 proc split_loads {loads limit} {
     lassign [load_box $loads] x0 y0 x1 y1
@@ -258,11 +328,80 @@ proc balance_round {clock} {
     return $added
 }
 
+# The top's branch nets run along the columns. Built by the tree builder,
+# two of them spanned 142 and 181 um and reached 136 and 131 ps of slew at
+# SS on the placement estimate, against the constraints' 75 ps, and 157 ps
+# once routed (runs/clock_pin_slew.rst). A clock net whose slowest load
+# is over 60 ps at SS is split in two halves along its longer side, each
+# behind a buffer at its centre, and each half again while it spans more
+# than 60 um. The register balance below evens out the added levels.
+proc split_clock_net {net span depth} {
+    global branch_index
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 2 || $depth > 3} {
+        return
+    }
+    lassign [load_box [$net getITerms]] x0 y0 x1 y1
+    if {($x1 - $x0) + ($y1 - $y0) <= $span} {
+        return
+    }
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        lassign [load_box $group] x0 y0 x1 y1
+        set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+            -buffer_name clk_branch_$branch_index -net_name clk_branch_net
+        incr branch_index
+        set child [[lindex $group 0] getNet]
+        $child setSigType CLOCK
+        split_clock_net $child $span [expr {$depth + 1}]
+    }
+}
+
 if {$level eq "bressay_ste"} {
     set ::clock_tree_built 1
     read_flow_constraints
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    set slow {}
+    foreach net [$block getNets] {
+        # The trunk and the partitions' net are left as they are, so that
+        # the balance below finds the partitions' buffer on the trunk.
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"
+            || [regexp {^clk_(trunk|partitions)_net_} [$net getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && [get_property $pin slew_max] > 60} {
+                lappend slow $net
+                break
+            }
+        }
+    }
+    set branch_index 0
+    foreach net $slow {
+        split_clock_net $net 60000 0
+    }
+    utl::info FLW 70 "[llength $slow] clock nets over 60 ps of slew at SS split, with $branch_index buffers."
+    detailed_placement
+    estimate_parasitics -placement
+
     foreach clock {clk ctl_clk} {
         for {set round 0} {$round < 16} {incr round} {
             if {[balance_round $clock] == 0} {
@@ -272,6 +411,132 @@ if {$level eq "bressay_ste"} {
             estimate_parasitics -placement
         }
     }
+}
+
+# ==========================================================================
+# Partitions against the top
+# ==========================================================================
+
+# A partition's registers arrive at its clock pin's arrival plus its own
+# insertion delay, which is taken from its timing view at SS as the
+# midpoint of the view's earliest and latest clock-tree paths (359 ps for
+# the tile against a mean of 360 ps in its own run, 203 ps for the
+# crossbar against 214 ps). The tiles set the target. The top's tree gets
+# buffers at its root until its registers' mean at SS is within half a
+# buffer of the target, or the partitions' buffer gets them where the
+# top's registers are the later. Then the crossbar's pin gets buffers
+# until its registers reach the tiles'.
+proc view_insertion {master} {
+    global view_insertions
+    if {![info exists view_insertions($master)]} {
+        set file $::env(BUILD_ROOT)/$master/views/${master}_ss.lib
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+            utl::error FLW 63 "$file: the time unit is not 1ps."
+        }
+        foreach side {min max} {
+            set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+            if {![regexp $pattern $text -> value]} {
+                utl::error FLW 64 "$file: no ${side}_clock_tree_path on the clock pin."
+            }
+            set $side $value
+        }
+        set view_insertions($master) [expr {($min + $max) / 2.0}]
+    }
+    return $view_insertions($master)
+}
+
+proc clock_pin_arrival {name} {
+    # The arrivals are searched as the budget helper does before it reads them.
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk ss]]
+}
+
+# {instance arrival}: the partitions' registers' mean arrival at SS
+proc partition_arrivals {} {
+    global block blocks
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $blocks} {
+            dict set found [$inst getName] \
+                [expr {[clock_pin_arrival [$inst getName]/clk] + [view_insertion $master]}]
+        }
+    }
+    return $found
+}
+
+proc tile_target {arrivals} {
+    set values [dict values [dict filter $arrivals key u_tile*]]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# One buffer between a net's driver and the given loads, or all its loads,
+# placed at the driver; returns the buffer's output net.
+proc delay_loads {net name {loads {}}} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    return [add_chain $net $name [list $x $y] $loads]
+}
+
+if {$level eq "bressay_ste"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set top_net $trunk
+    set half 11.0
+    for {set round 0} {$round < 24} {incr round} {
+        set arrivals [partition_arrivals]
+        set target [tile_target $arrivals]
+        set mean [mean_clock_arrival clk ss]
+        utl::info FLW 65 [format "Round %d: tiles' registers at %.1f ps, top's at %.1f ps at SS." \
+            $round $target $mean]
+        if {$mean < $target - $half} {
+            if {$top_net eq $trunk} {
+                set loads {}
+                foreach iterm [$trunk getITerms] {
+                    if {![$iterm isOutputSignal] && ![string match clk_partitions_* [[$iterm getInst] getName]]} {
+                        lappend loads $iterm
+                    }
+                }
+                set top_net [delay_loads $trunk clk_top_delay_$round $loads]
+            } else {
+                set top_net [delay_loads $top_net clk_top_delay_$round]
+            }
+        } elseif {$mean > $target + $half} {
+            set partition_net [delay_loads $partition_net clk_partitions_delay_$round]
+        } else {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    foreach inst [dict keys [partition_arrivals]] {
+        if {[string match u_tile* $inst]} {
+            continue
+        }
+        for {set round 0} {$round < 24} {incr round} {
+            set arrival [dict get [partition_arrivals] $inst]
+            utl::info FLW 66 [format "Round %d: %s's registers at %.1f ps, the tiles' at %.1f ps at SS." \
+                $round $inst $arrival $target]
+            if {$arrival >= $target - $half} {
+                break
+            }
+            set iterm [[$block findInst $inst] findITerm clk]
+            delay_loads [$iterm getNet] ${inst}_clk_delay_$round [list $iterm]
+            estimate_parasitics -placement
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [partition_arrivals]
+    dict for {inst arrival} $arrivals {
+        utl::info FLW 67 [format "%s's registers at %.1f ps at SS, its clock pin at %.1f ps." \
+            $inst $arrival [clock_pin_arrival $inst/clk]]
+    }
+    utl::info FLW 68 [format "The top's registers at %.1f ps at SS." [mean_clock_arrival clk ss]]
 }
 
 # ctl_clk is timed synchronously with clk, so its tree is delayed by a

@@ -67,15 +67,42 @@ proc slew_drivers {} {
 # Setup
 # ==========================================================================
 
+# Sign-off read the crossbar's worst path 12.3 ps below this session's
+# figure (+1.2 ps here, -11.1 ps there) and the tile's output budget of
+# rbus_data_o[0] 0.4 ps short where this session saw it met
+# (runs/ste_tile_clock_leaves.rst). With a margin of 15 ps, a crossbar
+# path that this session put at +17.5 ps read -2.1 ps in sign-off, behind
+# an input buffer with 170 ps of slew (runs/ste_xbar_route.rst), so paths
+# within 25 ps of their limit are swapped. A cell whose output has less
+# than 10 ps of hold slack is not swapped.
+set setup_margin 25
+set hold_floor 10
 for {set round 0} {$round < 10} {incr round} {
-    set swapped 0
-    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    # The path objects go stale at the next timing update, so the drivers
+    # are collected by name before any slack is asked for or cell swapped.
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] eq "output"} {
-                incr swapped [swap_to_lvt [get_cells -of_objects $pin]]
+                lappend drivers [get_full_name $pin]
             }
         }
+    }
+    set cells {}
+    foreach name [lsort -unique $drivers] {
+        # Output ports are points of the paths too, and are no cells' pins.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[get_property $pin slack_min] >= $hold_floor} {
+            lappend cells [get_cells -of_objects $pin]
+        }
+    }
+    set swapped 0
+    foreach cell $cells {
+        incr swapped [swap_to_lvt $cell]
     }
     utl::info FLW 51 [format "Setup round %d: %d cells to LVT, worst slack %.1f ps." \
         $round $swapped [sta::worst_slack -scene ss -max]]

@@ -31,6 +31,14 @@ foreach round {1 2} {
     allow_delay_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
     forbid_delay_cells
+    # Where the setup slack at SS is smaller than a delay cell, the repair
+    # above leaves the endpoint failing; a second pass then uses buffers
+    # only. With delay cells alone the tile's bus_data and bus_header
+    # registers behind the write bus's inputs stayed at -6.7 ps
+    # (runs/ste_tile_clock_leaves.rst).
+    if {[sta::worst_slack -scene ff -min] < 0} {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_$round.rpt

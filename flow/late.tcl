@@ -16,11 +16,14 @@ proc load_routed_stage {stage {corners {ss ff}}} {
 # The top's clock nets stay on M5 to M7. Routed from M2, the branch net
 # that feeds the tiles' clock pins made them 191 ps later at FF than the
 # placement estimate, which assumes M5 for clock wires; on M5 to M7 it
-# was 18 ps later (runs/bressay_ste_rebuild.rst).
+# was 18 ps later (runs/bressay_ste_rebuild.rst). The tile's clock nets
+# stay on M4 to M6: routed from M2, the nets from its root buffer to the
+# first level reached 120.9 ps of slew at SS against the constraints'
+# 75 ps (runs/clock_pin_slew.rst).
 proc set_flow_routing_layers {} {
     global level
     set top [dict get {ste_tile M6 ste_xbar M6 bressay_ste M7} $level]
-    set clock [dict get {ste_tile M2 ste_xbar M2 bressay_ste M5} $level]
+    set clock [dict get {ste_tile M4 ste_xbar M2 bressay_ste M5} $level]
     set_routing_layers -signal M2-$top -clock $clock-$top
     set_global_routing_layer_adjustment M2-M4 0.10
     set_global_routing_layer_adjustment M5-$top 0.0

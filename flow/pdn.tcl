@@ -85,7 +85,7 @@ if {$level eq "bressay_ste"} {
     # 755 times over the data SRAM in the top's sign-off
     # (runs/bressay_ste_rebuild.rst).
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo {2 2 2 2}
-    add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid sram -layers {M4 M5}
 }
 
 pdngen

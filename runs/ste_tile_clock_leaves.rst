@@ -61,3 +61,51 @@ data pins by script (insert_buffer -load_pins) stopped in OpenROAD, with a
 segmentation fault and a floating-point exception, after the first
 insertion. The run was stopped before detailed routing, the margin is
 back at 8 ps, and the tile keeps the database of the run above.
+
+Run ste_tile_clock_layers: clock nets on M4 to M6, a second hold pass
+=====================================================================
+
+Four changes, all rebuilt from 5_place.odb with the committed flow
+(``make ste_tile.abstract``, 8 threads):
+
+- flow/late.tcl routes the tile's clock nets on M4 to M6 instead of M2 to
+  M6. The nets from the root buffer to the first level had reached
+  120.9 ps of slew at SS in the flat clock-pin slew check
+  (runs/clock_pin_slew.rst).
+- flow/cts.tcl moves the first buffer of each clock gate's tree next to
+  its gate (5 moved in the tile); the command gate's output had reached
+  108.9 ps at SS.
+- flow/grt.tcl runs a second hold repair, with buffers only, where the
+  first one, with the kit's delay cells, leaves an endpoint failing. On
+  a trial from the old tree it took the write-bus inputs from -9.1 ps to
+  +7.2 ps at FF (margin 8 ps).
+- flow/eco.tcl swaps to LVT the cells on paths within 25 ps of their
+  setup limit at SS, where the cell's output keeps 10 ps of hold slack
+  (runs/ste_xbar_route.rst, Run ste_xbar_eco_margin).
+
+The router reached 0 violations in 10 passes (6,057, 1,797, 1,281, 217,
+90, 13, 13, 1, 1, 0) in 31 minutes, peak 8.8 GB. The ECO stage swapped
+556 cells to LVT for setup, 35 slew drivers to LVT and 6 to SLVT.
+
+.. table:: Whole sign-off run of the tile, run ste_tile_clock_layers
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   slack       pass    setup +10.4 ps at SS (rbus_valid_o), hold +2.3 ps
+                       at FF (wbus_data_i[5] to bus_data[5])
+   clocks      pass    mean insertion 366.7 ps at SS, 279.2 ps at TT,
+                       228.6 ps at FF; port skew 45.1 ps at SS (bar 50);
+                       clock-pin slew 33.8 ps at TT (was 53.5)
+   ir          pass    VDD 0.97%, VSS 0.85%
+   electrical  pass    worst slew 319.8 ps against 320 ps at SS
+   routing     pass    0 router markers
+   drc         pass    0 judged markers
+   others      pass    every other check; 28 passed in all
+   ==========  ======  =====================================================
+
+The first whole run of this layout ended SIGNOFF FAIL only because the
+pending row ste_tile:slack had nothing left under it. With the row
+removed, the second whole run (-j 3 --record) ended SIGNOFF PASS (28
+passed). These are the tile's figures in runs/signoff.csv, the README and
+the partitions' views that the top reads.

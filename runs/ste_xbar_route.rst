@@ -238,3 +238,43 @@ um: 6 metal spacing and 1 cut spacing markers, each on a root net of a
 lane, station or bank clock (clknet_0_*), whose non-default rule doubles
 the spacing. None is at the lane pins. The flow's final figures were setup
 +1.2 ps at SS and hold +2.7 ps at FF.
+
+Run ste_xbar_eco_margin: threshold swaps with a setup margin
+===========================================================
+
+The crossbar's routed database of the run above was kept, and only its
+ECO, final and view stages were run again (``make ste_xbar.abstract``).
+The failing paths run from lane_req_i through the input buffer (BUFx2 at
+RVT, 144 to 170 ps of slew) and an OR2 into a lane gate's enable.
+
+- With the ECO stage's setup swaps taken over paths within 15 ps of their
+  limit (489 cells to LVT, worst slack +15.1 ps in the flow's session),
+  the whole sign-off run read setup -2.1 ps at SS on 2 endpoints
+  (lane_req_i[391] to the enable of g_in[6]) and hold +2.4 ps at FF. The
+  flow's session put that path at +17.5 ps, with its input buffer still
+  at RVT.
+- With a margin of 25 ps, and no swap of a cell whose output has less than
+  10 ps of hold slack at FF, the stage swapped 679 cells to LVT (worst
+  slack +25.2 ps in its session), 1 slew driver to LVT and 3 to SLVT.
+
+.. table:: Whole sign-off run of the crossbar, run ste_xbar_eco_margin
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   slack       pass    setup +8.8 ps at SS (lane_req_i[335] to the enable
+                       of g_in[5]), hold +2.4 ps at FF
+   clocks      pass    mean insertion 214.5 ps at SS, 157.5 ps at TT,
+                       125.2 ps at FF; port skew 24.8 ps at SS; clock-pin
+                       slew 28.8 ps at TT
+   ir          pass    VDD 0.45%, VSS 0.53%
+   routing     open    the V3 cut-spacing marker of the run above
+                       (pending row)
+   others      pass    25 passed in all
+   ==========  ======  =====================================================
+
+The first whole run of this layout failed only because the pending row
+ste_xbar:slack had nothing left under it; the second (-j 12 --record),
+with the row removed, ended SIGNOFF OPEN with routing open alone. The
+marker needs the router again (2 hours 17 minutes for this level), which
+was not run.
