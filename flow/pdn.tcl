@@ -38,7 +38,7 @@ if {$level ne "bressay_ste"} {
 
 # The top's own rows get rails on M1 and M2 and straps on M5 and M6 like a
 # partition, and straps on M7 and M8 over the whole die. The partitions'
-# M6 pins and the queue macros' M4 pins join the M7 straps.
+# M6 pins join the M7 straps, and the SRAMs' M4 pins the M5 straps.
 if {$level eq "bressay_ste"} {
     # One M7 pair runs over the gap between the tiles, where the clock
     # trunk rises.
@@ -81,8 +81,12 @@ if {$level eq "bressay_ste"} {
     define_pdn_grid -name crossbar -voltage_domains CORE -macro -cells {ste_xbar} -halo {1.0 0 1.0 0} -grid_over_boundary
     add_pdn_connect -grid crossbar -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-    # Without a cut pitch, the V6 cuts of these stacks broke V6.S.1-2-3
-    # 755 times over the data SRAM in the top's sign-off
+    # The SRAMs' M4 pins join the core grid's M5 straps above them, as in
+    # the partitions, and reach M7 through the core grid's M5 to M6 and
+    # M6 to M7 vias. Joined straight to the M7 straps, the stacks' V6
+    # cuts broke V6.S.1-2-3 755 times over the data SRAM in the top's
+    # sign-off, and with a cut pitch of 0.078 um their M5 landing shapes,
+    # clipped to 0.336 um at the pins' ends, broke M5.W.3 63 times
     # (runs/bressay_ste_rebuild.rst).
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo {2 2 2 2}
     add_pdn_connect -grid sram -layers {M4 M5}

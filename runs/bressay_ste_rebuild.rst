@@ -301,3 +301,67 @@ now come out at widths that M5.W.3 forbids. The stack's M5 enclosure is
 the next thing to set (a via rule or a wider pitch on that layer); it
 needs the power grid and every later stage again and was not run. These
 are the top's figures in runs/signoff.csv and the README.
+
+Run bressay_ste_partition_balance: SRAM grid on M5, top balanced to the partitions
+===================================================================================
+
+The top was built again from its floorplan on the new partition views
+(ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin), with
+``make bressay_ste.final`` (12 threads), after trials of the clock tree
+stage in a separate build folder.
+
+- flow/pdn.tcl: the SRAM macro grid joins the SRAMs' M4 pins to the core
+  grid's M5 straps, which now run over the SRAMs as they do in the
+  partitions, instead of stacking vias from M4 to the M7 straps. Those
+  stacks were clipped at the data SRAM's pin ends to M5 landing shapes
+  0.336 um wide (the 63 M5.W.3 markers). check_power_grid and the
+  pin-strap check (FLW-0062) pass.
+- flow/cts.tcl: the partitions' clock pins are disconnected while the tree
+  builder runs and then hang on one buffer at the trunk's end (left on
+  the trunk's net, a first trial found them taken into the builder's
+  tree). The top's tree then gets buffers at its root until its
+  registers' mean at SS is within 11 ps of the tiles' registers, which
+  arrive at the tile's clock pin plus the midpoint of its view's
+  clock-tree paths (368.3 ps), and the crossbar's pin gets buffers until
+  its registers reach the tiles'. Clock nets over 60 ps of slew at SS are
+  split in halves behind buffers before the register balance.
+
+In the clock tree stage's session, 5 nets were split with 16 buffers, the
+register balance added 410 buffers on clk and 37 on ctl_clk, 5 buffers
+went into the root of the top's tree and 8 into the crossbar's pin, and
+ctl_clk's chain has 18 buffers. The stage's placement estimate put the
+tiles' registers at 619.6 to 624.2 ps at SS (clock pins at 251 to 256
+ps), the crossbar's at 631.7 ps (pin at 428.7 ps) and the top's mean at
+632.2 ps; before this run the tiles' pins were at 267 to 321 ps and the
+top's mean at 432 ps on the routed database. The router reached 0
+violations in 5 passes (4,132, 589, 391, 2, 0) in 13 minutes.
+
+.. table:: Whole sign-off run of the top, run bressay_ste_partition_balance
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   drc         pass    0 judged markers in the 189 of 943 windows that the
+                       deck ran on (M5.W.3 and V6.S.1-2-3 gone)
+   slack       pass    setup +13.9 ps at SS (ing_req_0[55] to the request
+                       gate of ingress station 0), hold +3.2 ps at FF
+   clocks      pass    mean insertion of clk 592.5 ps at SS, 442.0 ps at
+                       TT, 355.9 ps at FF; port skew clk 17.9 ps, ctl_clk
+                       15.1 ps at SS; clock-pin slew 44.7 ps at TT
+   ir          pass    VDD 1.71%, VSS 1.73%
+   electrical  pass    worst slew 308.9 ps against 320 ps at SS
+   power       pass    188.6 mW at TT on the workload, the partitions' own
+                       runs' figures included
+   levels      open    ste_tile PASS, ste_xbar OPEN
+   others      pass    28 passed in all
+   ==========  ======  =====================================================
+
+The first whole run of this layout (-j 8, started while the partitions'
+runs were still going) failed on the stale pending rows bressay_ste:slack
+and bressay_ste:drc, which had nothing left under them, on levels, which
+found no finished run of the partitions, and on record, whose power
+(16.72 mW) then lacked the partitions' figures. With the rows removed and
+both partitions' runs finished, the second run (-j 12 --record) ended
+SIGNOFF OPEN with levels open alone. These are the top's figures in
+runs/signoff.csv and the README.

@@ -97,3 +97,40 @@ Its per-level verdict had read FAIL for the crossbar too, with no pin over,
 because a failed level set the flag that the next levels' verdicts read.
 The verdict of a level now counts its own pins and the sessions' missing
 limits only; the check's exit status is unchanged.
+
+6. Run on the final data, top balanced to the partitions
+========================================================
+
+``make own-checks`` ran the check again on the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance).
+
+.. table:: Worst clock-path slew on the final data (ps), limit 75 ps
+
+   ===========  ======  ======  ======  ========================================
+   Level        SS      TT      FF      Pin (SS)
+   ===========  ======  ======  ======  ========================================
+   ste_tile     131.4   126.5   125.1   u_tile2/clkbuf_1_1_0_clk/A
+   ste_xbar     41.5    32.5    29.3    u_xbar/g_in[5].data_q[5]$_SDFF_PN0_/CLK
+   bressay_ste  85.9    60.0    59.1    clk_leaf_214305/Y
+   ===========  ======  ======  ======  ========================================
+
+The top's branch nets, split in halves where they were over 60 ps at SS
+in the clock tree stage, went from 157.3 ps with 48 pins over to 85.9 ps
+with one pin over (the output of one leaf buffer), and pass at TT and FF.
+The tile's nets from its root buffer to the first level still fail with
+40 pins over at SS: routing its clock nets on M4 to M6 did not bring them
+down (131.4 ps against 120.9 ps before), because that net spans the tile
+from the root at its clock pin to the far level-1 buffer (76.8 ps of wire
+and cell delay at SS), and in the flat design the tile's root is driven
+by the top's leaf buffer of the two tiles' pins (BUFx4). The command
+gate's output no longer appears among the pins over. The sign-off runs'
+60 ps at TT at register clock pins passes at every level (33.8, 28.8 and
+44.7 ps). The check fails.
+
+The planted fault (tests/faults/clock_pin_slew_tight_limit.patch, 20 ps)
+was run on this data in a separate worktree. The crossbar's line, which
+passes unpatched, failed::
+
+   clock_pin_slew ste_xbar: FAIL worst 41.5 ps of 20.0 at func_SS, u_xbar/g_in[5].data_q[5]$_SDFF_PN0_/CLK, 2655 pins over in the worst session

@@ -116,3 +116,50 @@ paths from scan_in into u_tile1 and u_tile3 in func mode (-61.2 and
 which reads the partitions' Liberty views, met setup.
 
 The planted fault was not run again on this data, which fails unpatched.
+
+6. Run on the final data, top balanced to the partitions
+========================================================
+
+``make own-checks`` ran the check again on the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance). The partitions' clock
+pins now hang on the trunk's end and the top's tree and the crossbar's pin
+are delayed to the tiles' registers. Every loaded net had parasitics.
+
+.. table:: Flat slack on the final data, top balanced to the partitions (ps)
+
+   =========  ======  ======  ======  =================
+   Session    Judged  WNS     TNS     Failing endpoints
+   =========  ======  ======  ======  =================
+   func SS    setup   -243.3  -376.6  2
+   shift SS   setup   +149.7  0       0
+   func FF    hold    +2.4    0       0
+   shift FF   hold    +2.4    0       0
+   =========  ======  ======  ======  =================
+
+Hold is met at FF everywhere, across the crossbar to tile boundary too
+(u_xbar +2.4 ps, the tiles +4.3 ps, the top +3.2 ps). Setup at SS in
+func mode is met in the top (+8.7 ps), u_tile0 (+27.0), u_tile2 (+27.0)
+and u_xbar (+95.9); the top's port paths that failed by 135.1 ps now
+pass. Two endpoints fail, both scan paths timed at the functional period:
+scan_in[7] to u_tile3/rsp_o[0] (SI) at -243.3 ps and scan_in[3] to
+u_tile1/rsp_o[0] (SI) at -133.3 ps. On the first, the top's input buffer
+drives 69 fF of wire to the tile, and the tile's hold buffer behind its
+scan_in pin (HB4xp67) with the wire before it takes 767.7 ps; with the
+tiles' registers no longer 150 to 200 ps later than the top's, the path
+has lost that margin (it read -58.1 ps before). The top's sign-off run,
+which times the tile's scan_in pins through the tile's Liberty view (setup
+-180 ps at the pin), met setup, so the view does not carry this path's
+flat delay. scan_en is 0 in func mode, so the SI pins are not selected;
+in shift mode the same paths pass (+149.7 ps). The check fails; the
+design and the check are unchanged.
+
+The planted fault (tests/faults/flat_timing_spef_left_out.patch, brought
+up to the current scripts/flat_design.tcl, whose read loop had moved into
+a procedure) was run on this data in a separate worktree
+(``make own-flat_timing TIMING_OUT=...``). It failed the lines that pass
+unpatched::
+
+   flat_timing ste_xbar: FAIL setup 294.3 ps (u_xbar func_SS), hold -1.7 ps (u_xbar func_FF)
+   flat_timing bressay_ste: FAIL setup 16.3 ps (bressay_ste func_SS), hold -14.1 ps (bressay_ste func_FF), 16352 loaded nets unannotated

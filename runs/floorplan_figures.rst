@@ -157,3 +157,17 @@ Run on the final data of all levels
 ``make own-checks`` on the final databases of the committed flow (the top
 of runs/bressay_ste_rebuild.rst, sections Run bressay_ste_final and Run
 bressay_ste_sram_vias, the same figures on both).
+
+Run on the final data, top balanced to the partitions
+======================================================
+
+``make own-checks`` on the final databases of the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance).
+
+.. code-block:: text
+
+   floorplan ste_tile: PASS 70.9% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6 (9_final)
+   floorplan ste_xbar: PASS 66.5% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6 (9_final)
+   floorplan bressay_ste: PASS 10.6% over rows (6.2% at 4_gpl), aspect 1.77:1, widest channel 6.02 um, top wire M7 (9_final)

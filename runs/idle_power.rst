@@ -143,3 +143,27 @@ the window, and the second run passed.
    annotated_pct              100.0000   100.0000
    ratio_pct                      6.87
    idle_power bressay_ste: PASS ratio 6.87% (3.978 mW idle, 57.878 mW sustained)
+
+Run on the final data, top balanced to the partitions
+======================================================
+
+``make own-checks`` on the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance).
+
+.. code-block:: text
+
+                              workload       idle
+   internal_mw                 30.9721     2.8998
+   switching_mw                27.1903     1.3557
+   leakage_mw                   0.0356     0.0449
+   cells_total_mw              58.1980     4.3003
+   macro_mw                    90.5530     9.7626
+   instances                73886.0000 73886.0000
+   annotated_pct              100.0000   100.0000
+   ratio_pct                      7.39
+   idle_power bressay_ste: PASS ratio 7.39% (4.300 mW idle, 58.198 mW sustained)
+
+The idle figure rose from 3.978 mW to 4.300 mW with the top's balance
+buffers (410 on clk, 37 on ctl_clk) and chains, which toggle at idle.

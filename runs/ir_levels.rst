@@ -102,3 +102,18 @@ bressay_ste_final by 0.001 point of VDD drop).
 
 The top's grid with doubled M8 straps brought its own drop from 2.11% to
 1.71% (runs/bressay_ste_signoff.rst for the first figure).
+
+Run on the final data, top balanced to the partitions
+======================================================
+
+``make own-checks`` read the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance).
+
+.. code-block:: text
+
+   ir_levels ste_tile: PASS VDD 0.966%, VSS 0.851% of a 1% share
+   ir_levels ste_xbar: PASS VDD 0.448%, VSS 0.532% of a 1% share
+   ir_levels bressay_ste: PASS VDD 1.709%, VSS 1.731% of a 2% share; with the partitions
+     VDD 2.675% at u_tile2, VSS 2.582% at u_tile1 of 3%; bound with the top's worst drop 2.675%

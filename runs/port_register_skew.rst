@@ -103,3 +103,42 @@ own mean. That is the next step, with the partitions' insertion delay
 from their timing views as the target.
 
 The planted fault was not run again on this data, which fails unpatched.
+
+6. Run on the final data, top balanced to the partitions
+========================================================
+
+``make own-checks`` ran the check again on the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance). The flat clk mean of
+the 11,388 registers is 598.2 ps at SS in func mode.
+
+.. table:: Offsets from the flat mean of clk, func mode at SS (ps), bar 50 ps
+
+   ========  =========  ======  =======  ========
+   Boundary  Registers  Lowest  Highest  Over bar
+   ========  =========  ======  =======  ========
+   u_tile0   580        -63.1   +39.7    2
+   u_tile1   580        -63.0   +39.7    2
+   u_tile2   580        -37.4   +49.0    0
+   u_tile3   580        -37.5   +48.9    0
+   u_xbar    4,004      -34.4   +48.2    0
+   ports     1,024      -58.0   +38.1    2
+   ========  =========  ======  =======  ========
+
+ctl_clk's 89 port registers lie within -15.1 to +2.8 ps of its mean
+(bar 100 ps). The spread fell from -194.2 to +127.2 ps to -63.1 to
++49.0 ps. Over the bar at SS in func mode are bus_valid (-63.1 ps) and
+g_bank[0].u_bank.hash_bucket[5] (-58.0 ps) of tiles 0 and 1, the latter
+on the top's port boundary too; the check counts 6 over at the tile line
+and 2 at the top's over all sessions. They sit early in the tile's own tree (bus_valid at 45.1 ps
+before the tile's mean in the tile's own run, within its 50 ps there), and
+the two west tiles' registers arrive about 5 ps before the east ones. The
+check fails at the tile and top lines; the crossbar passes.
+
+The planted fault (tests/faults/port_register_skew_slow_tile_tree.patch)
+was run on this data in a separate worktree. u_tile2's boundary, which
+passes unpatched, and the crossbar's line failed::
+
+   port_register_skew ste_tile: FAIL largest offset 219.2 ps against 50.0 (func_SS u_tile2 clk), 1218 over the bar in all sessions
+   port_register_skew ste_xbar: FAIL largest offset 205.0 ps against 50.0 (func_SS u_xbar clk), 983 over the bar in all sessions

@@ -141,3 +141,17 @@ Every run passed on both.
 
    reset_four_state_simulation bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass,
      netlist both pass, netlist core pass, netlist control pass
+
+Run on the final data, top balanced to the partitions
+======================================================
+
+``make own-checks`` on the final netlists of the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance).
+
+.. code-block:: text
+
+   reset_four_state_simulation bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass, netlist both pass,
+     netlist core pass, netlist control pass (build/bressay_ste/views/bressay_ste.v, build/ste_tile/views/ste_tile.v,
+     build/ste_xbar/views/ste_xbar.v)

@@ -37,3 +37,8 @@ bressay_ste,signoff,+1.3,0,-6.1,0,755,1849.4,11643,bressay_ste_final
 ste_xbar,signoff,-11.1,-14.2,+4.1,0,1,1977.5,14037,ste_xbar_lane_pins
 bressay_ste,route,-,-,-,0,0,-,-,bressay_ste_sram_vias
 bressay_ste,signoff,+2.1,0,-6.6,0,63,1849.2,11642,bressay_ste_sram_vias
+ste_tile,route,-,-,-,0,0,-,-,ste_tile_clock_layers
+ste_tile,signoff,+10.4,0,+2.3,0,0,1952.5,12058,ste_tile_clock_layers
+ste_xbar,signoff,+8.8,0,+2.4,0,1,1977.5,14037,ste_xbar_eco_margin
+bressay_ste,route,-,-,-,0,0,-,-,bressay_ste_partition_balance
+bressay_ste,signoff,+13.9,0,+3.2,0,0,1847.7,11583,bressay_ste_partition_balance

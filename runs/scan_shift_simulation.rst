@@ -143,3 +143,18 @@ with no wrong or unknown bit.
 The top's chains 0 to 7 run through the four tiles (972 or 973 flops),
 8 and 9 through the crossbar (1,045 each), 10 through the top's clk
 registers (1,518) and 11 through its ctl_clk registers (369).
+
+Run on the final data, top balanced to the partitions
+======================================================
+
+``make own-checks`` on the final netlists of the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance): the same chains and
+flop counts as above, every pattern shifted through.
+
+.. code-block:: text
+
+   scan_shift_simulation ste_tile: PASS 2 chains, 1945 flops shifted (build/ste_tile/views/ste_tile.v)
+   scan_shift_simulation ste_xbar: PASS 2 chains, 2090 flops shifted (build/ste_xbar/views/ste_xbar.v)
+   scan_shift_simulation bressay_ste: PASS 12 chains, 11757 flops shifted (build/bressay_ste/views/bressay_ste.v)

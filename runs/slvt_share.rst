@@ -97,3 +97,18 @@ Run on the final data of all levels
 crossbar of runs/ste_xbar_route.rst, section Run ste_xbar_lane_pins, and
 the top of runs/bressay_ste_rebuild.rst, section Run bressay_ste_sram_vias;
 on the top of section Run bressay_ste_final it read 0.01%, 1 of 11,643).
+
+Run on the final data, top balanced to the partitions
+======================================================
+
+``make own-checks`` on the final databases of the three levels' whole sign-off runs of this session (build/signoff:
+ste_tile of runs/ste_tile_clock_leaves.rst, Run ste_tile_clock_layers;
+ste_xbar of runs/ste_xbar_route.rst, Run ste_xbar_eco_margin; bressay_ste
+of runs/bressay_ste_rebuild.rst, Run bressay_ste_partition_balance).
+
+.. code-block:: text
+
+   slvt_share ste_tile: PASS 0.05% SLVT, at most 25% (6 of 12058 cells, RVT 9879, LVT 2173, 9_final)
+   slvt_share ste_xbar: PASS 0.02% SLVT, at most 25% (3 of 14037 cells, RVT 12775, LVT 1259, 9_final)
+   slvt_share bressay_ste: PASS 0.00% SLVT, at most 25% (0 of 11583 cells, RVT 8693, LVT 2890, 9_final);
+     with 4 x ste_tile and 1 x ste_xbar 0.04% (27 of 73852 cells)

@@ -17,19 +17,21 @@ copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 The design is **not signed off**. The RTL is frozen, after one change to the
 crossbar's rotators that its routing called for (doc/spec.rst, section 17).
 Every level has been built to GDS with the committed flow and signed off
-whole in both modes. ste_tile is OPEN (hold -6.9 ps on one input path),
-ste_xbar is OPEN (setup -11.1 ps on 4 endpoints, one cut-spacing marker on a
-clock root net), and bressay_ste fails drc on 63 M5 width markers in the
-power grid's via stacks over its data SRAM, with hold -6.6 ps on two
-endpoints open and the partitions' runs not yet PASS; its other checks pass
-(runs/bressay_ste_rebuild.rst). The own flat checks of the whole design
-fail: the top's registers are balanced to their own mean, while the
-partitions' registers arrive up to 200 ps after them, so flat port budgets
-and port-register skew miss, and the longest branch nets of both trees
-exceed the SDC's 75 ps clock-path slew at SS (runs/flat_timing.rst,
-runs/port_register_skew.rst, runs/clock_pin_slew.rst). The misses that
-remain stand in signoff/pending with their figures, and the main ones are in
-the table below.
+whole in both modes. ste_tile is **SIGNOFF PASS**. ste_xbar is OPEN on one
+cut-spacing marker on a clock root net, left by its router; its slack is
+met. bressay_ste is OPEN only because the crossbar's run is OPEN: its drc,
+slack, clocks, IR and every other check pass (runs/bressay_ste_rebuild.rst,
+Run bressay_ste_partition_balance). The top now feeds the partitions'
+clock pins from its trunk's end and balances its own registers and the
+crossbar's to the tiles' registers from their timing views. Of the own
+checks of the whole design, flat timing still fails on two scan paths
+timed at the functional period (hold and every other path met), clock-pin
+slew fails on the tile's nets from its root to the first level against
+the SDC's 75 ps at SS, and port-register skew fails by 13 ps on a few
+early tile registers (runs/flat_timing.rst, runs/clock_pin_slew.rst,
+runs/port_register_skew.rst). The misses that remain stand in
+signoff/pending with their figures, and the main ones are in the table
+below.
 
 ## Targets and results
 
@@ -40,24 +42,24 @@ timing figure through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 1.0 GHz, setup met | ste_tile -0.4 ps (one output budget); ste_xbar -11.1 ps (4 endpoints); bressay_ste +2.1 ps; flat -135.1 ps (top port paths) | build/signoff/LEVEL, runs/signoff.csv, runs/flat_timing.rst |
-| Hold at FF | met | ste_tile -6.4 ps (wbus_header_i); ste_xbar +4.1 ps; bressay_ste -6.6 ps (2 endpoints); flat -6.5 ps (3 endpoints) | build/signoff/LEVEL, runs/signoff.csv, runs/flat_timing.rst |
-| Flat timing | met across all levels | fails: setup -135.1 ps at SS on 74 endpoints, hold -6.5 ps at FF on 3 | runs/flat_timing.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 34.3 ps, ste_xbar 28.8 ps, bressay_ste 53.5 ps; own check at SS: ste_tile 120.9 ps (36 pins over), ste_xbar 41.5 ps, bressay_ste 157.3 ps (48 pins over), on branch buffers' inputs | build/signoff/LEVEL, runs/clock_pin_slew.rst |
-| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off: ste_tile 49.0 ps, ste_xbar 24.8 ps, bressay_ste 31.0 ps (clk) and 15.3 ps (ctl_clk) at SS; flat: -194.2 to +127.2 ps, the top not yet balanced to the partitions' registers | build/signoff/LEVEL, runs/port_register_skew.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile +10.4 ps; ste_xbar +8.8 ps; bressay_ste +13.9 ps; flat: met everywhere but two scan paths at the functional period, -243.3 ps | build/signoff/LEVEL, runs/signoff.csv, runs/flat_timing.rst |
+| Hold at FF | met | ste_tile +2.3 ps; ste_xbar +2.4 ps; bressay_ste +3.2 ps; flat +2.4 ps, the crossbar to tile boundary included | build/signoff/LEVEL, runs/signoff.csv, runs/flat_timing.rst |
+| Flat timing | met across all levels | fails: setup -243.3 ps at SS in func mode on 2 scan paths (scan_in to a tile SI); hold met (+2.4 ps); shift mode met | runs/flat_timing.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 33.8 ps, ste_xbar 28.8 ps, bressay_ste 44.7 ps; own check at SS: ste_tile 131.4 ps (40 pins over, root to first level), ste_xbar 41.5 ps, bressay_ste 85.9 ps (1 pin over) | build/signoff/LEVEL, runs/clock_pin_slew.rst |
+| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off: ste_tile 45.1 ps, ste_xbar 24.8 ps, bressay_ste 17.9 ps (clk) and 15.1 ps (ctl_clk) at SS; flat: -63.1 to +49.0 ps, over on two early registers of tiles 0 and 1 | build/signoff/LEVEL, runs/port_register_skew.rst |
 | Testbench | every run passes at every level | 12 of 12 runs, on RTL and gate netlists | build/signoff/LEVEL |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/bench.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 74,263 in the sign-off runs (4 x 12,146 tile, 14,037 crossbar, 11,642 top), fillers and taps left out | build/signoff/LEVEL |
+| Placed cells | about 108,000 | 73,852 in the sign-off runs (4 x 12,058 tile, 14,037 crossbar, 11,583 top), fillers and taps left out | build/signoff/LEVEL |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
 | Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/floorplan_figures.rst |
 | Channels | at most 12 um | tile pin channels 10.03 um | runs/floorplan_figures.rst |
-| Routing layers | partitions M6, top M7 | ste_tile M6 clean; ste_xbar M6 with one V3 cut-spacing marker on a clock root net; bressay_ste M7 clean (drc: 63 M5 width markers in the SRAM grid's vias) | build/signoff/LEVEL, runs/ste_xbar_route.rst |
-| SLVT share | at most 25% of cells | 0.02% tile, 0.02% crossbar, 0.00% top, 0.01% in all | runs/slvt_share.rst |
-| Static drop | 3% per rail in all | ste_tile VDD 0.80%, VSS 0.88% of its 1%; ste_xbar VDD 0.45%, VSS 0.53% of its 1%; bressay_ste VDD 1.71%, VSS 1.73% of its 2%; all levels 2.61% | build/signoff/LEVEL, runs/ir_levels.rst |
-| Idle power | at most 15% of sustained | 6.88% (3.978 of 57.859 mW of standard cells, final data of all levels) | runs/idle_power.rst |
+| Routing layers | partitions M6, top M7 | ste_tile M6 clean; ste_xbar M6 with one V3 cut-spacing marker on a clock root net; bressay_ste M7 clean, drc clean in the windows drawn | build/signoff/LEVEL, runs/ste_xbar_route.rst |
+| SLVT share | at most 25% of cells | 0.05% tile, 0.02% crossbar, 0.00% top, 0.04% in all | runs/slvt_share.rst |
+| Static drop | 3% per rail in all | ste_tile VDD 0.97%, VSS 0.85% of its 1%; ste_xbar VDD 0.45%, VSS 0.53% of its 1%; bressay_ste VDD 1.71%, VSS 1.73% of its 2%; all levels 2.68% | build/signoff/LEVEL, runs/ir_levels.rst |
+| Idle power | at most 15% of sustained | 7.39% (4.300 of 58.198 mW of standard cells, final data of all levels) | runs/idle_power.rst |
 | Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 (committed floorplan, 128-row crossbar) | doc/spec.rst, section 17 |
 
 ## Using the repository
