@@ -296,7 +296,16 @@ foreach net $clock_nets {
     foreach group [split_loads $loads $limit] {
         lassign [load_box $group] x0 y0 x1 y1
         set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        # An SRAM's clock pin (25 fF) behind a BUFx4 read 84.3 ps at SS on
+        # the top's command queue (runs/clock_pin_slew.rst), so a group
+        # with a macro's clock pin gets a BUFx12.
+        set cell BUFx4_ASAP7_75t_L
+        foreach iterm $group {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set cell BUFx12_ASAP7_75t_L
+            }
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins \
             -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
             -buffer_name clk_leaf_$index -net_name clk_leaf_net
         [[lindex $group 0] getNet] setSigType CLOCK

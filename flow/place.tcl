@@ -45,7 +45,14 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 77 "$moved drivers of constant outputs moved to their ports."
 
-repair_design -slew_margin 10 -cap_margin 10
+# In the tile, input buffers at the south edge drive bank registers up to
+# 145 um away. The routed net of one of them (input_key[13] of bank 1,
+# 143 um from a BUFx2) reached 348.5 ps at SS against the library's
+# 320 ps, where global routing had estimated it within the repair's
+# margin, and 137 pins of the tile ended between 300 and 320 ps
+# (runs/ste_tile_closure.rst). The tile's repair splits nets longer
+# than 100 um, which are its 97 port and bank-crossing nets.
+repair_design -slew_margin 10 -cap_margin 10 {*}[max_wire_option]
 detailed_placement
 estimate_parasitics -placement
 
