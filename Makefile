@@ -7,13 +7,13 @@ LEVELS       := ste_tile ste_xbar bressay_ste
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: help check test-model bench mutants early signoff-configs signoff handoff
+.PHONY: help check test-model bench mutants early signoff-configs signoff
 
 help:
 	@echo "make check        tests that CI runs (model, bench, mutants, flow, early sign-off)"
 	@echo "make model        Murphi models of the commit and read-modify-write protocols"
 	@echo "make LEVEL.place  flow of one level through placement"
-	@echo "make handoff      every level to GDS with its hand-off views"
+	@echo "make handoff      every level to GDS, hand-off views, budgets and ECO in build/handoff"
 	@echo "make signoff      handoff, then the sign-off of every level and the own scripts"
 
 # ==========================================================================
@@ -39,16 +39,8 @@ mutants:
 	done
 
 # ==========================================================================
-# Hand-off and sign-off
+# Sign-off
 # ==========================================================================
-
-# Partitions first, since the top is placed on their views. Each level's
-# views are GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC.
-handoff: ste_tile.abstract ste_xbar.abstract bressay_ste.abstract
-	@for level in $(LEVELS); do \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/$$level/views/; \
-	  ls build/$$level/views; \
-	done
 
 # With make -j3 the partitions are built side by side, and each is signed
 # off while the top is built on its views. The top is signed off after
@@ -74,6 +66,74 @@ signoff: handoff signoff-bressay_ste
 -include flow/flow.mk
 -include formal/model.mk
 include eco/eco.mk
+
+# ==========================================================================
+# Hand-off
+# ==========================================================================
+
+# Each deliverable is a folder of build/handoff, filled with copies of the
+# views that the flow wrote. A folder is emptied first, so it never keeps a
+# file of an older build.
+HANDOFF_DIR      := build/handoff
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
+handoff_views = $(addprefix $(1)/$(2),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef)
+handoff_sdc   = constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+# Frozen design
+HANDOFF_FROZEN := ste_tile ste_xbar bressay_ste
+HANDOFF_SOURCES_ste_tile    := $(call handoff_views,build/ste_tile/views,ste_tile) $(call handoff_sdc,ste_tile)
+HANDOFF_SOURCES_ste_xbar    := $(call handoff_views,build/ste_xbar/views,ste_xbar) $(call handoff_sdc,ste_xbar)
+HANDOFF_SOURCES_bressay_ste := $(addprefix build/bressay_ste/views/bressay_ste,.gds .v .spef) $(call handoff_sdc,bressay_ste)
+
+# ECO, once eco/eco.mk has its stages
+HANDOFF_ECO :=
+ifneq ($(and $(ECO_TILE_DIR),$(ECO_TILE_VIEWS),$(ECO_TOP_DIR)),)
+HANDOFF_ECO := ste_tile_eco bressay_ste_eco eco_database
+HANDOFF_SOURCES_ste_tile_eco    := $(call handoff_views,$(ECO_TILE_VIEWS),ste_tile) $(call handoff_sdc,ste_tile)
+HANDOFF_SOURCES_bressay_ste_eco := $(addprefix $(ECO_TOP_DIR)/views/bressay_ste,.gds .v .spef) $(call handoff_sdc,bressay_ste)
+HANDOFF_SOURCES_eco_database    := $(ECO_TILE_DIR)/9_final.odb
+endif
+
+handoff_files = $(foreach folder,$(1),$(addprefix $(HANDOFF_DIR)/$(folder)/,$(notdir $(HANDOFF_SOURCES_$(folder)))))
+handoff_pairs = $(foreach folder,$(1),$(addprefix $(folder):,$(HANDOFF_SOURCES_$(folder))))
+
+# A missing source is only named here. The manifest then fails on it, so
+# that one run names every missing file.
+define handoff_copy
+	@for folder in $(1); do rm -rf $(HANDOFF_DIR)/$$folder; mkdir -p $(HANDOFF_DIR)/$$folder; done
+	@for pair in $(call handoff_pairs,$(1)); do \
+	  folder=$${pair%%:*}; source=$${pair#*:}; \
+	  if [[ -f $$source ]]; then cp $$source $(HANDOFF_DIR)/$$folder/; else echo "handoff: no $$source"; fi; \
+	done
+endef
+
+.PHONY: handoff handoff-frozen handoff-eco
+
+handoff: handoff-frozen $(if $(HANDOFF_ECO),handoff-eco)
+
+# Partitions first, since the top is placed on their views
+handoff-frozen: ste_tile.abstract ste_xbar.abstract bressay_ste.abstract
+	$(call handoff_copy,$(HANDOFF_FROZEN))
+	@python3 scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_files,$(HANDOFF_FROZEN))
+
+# The ECO stages read the frozen databases without naming them as
+# prerequisites, so they are built here only once the frozen hand-off is
+# complete. The manifest then lists both parts.
+ifneq ($(HANDOFF_ECO),)
+handoff-eco: handoff-frozen
+	@$(MAKE) --no-print-directory ste_tile_eco.abstract bressay_ste_eco.final
+	$(call handoff_copy,$(HANDOFF_ECO))
+	@python3 scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_files,$(HANDOFF_FROZEN) $(HANDOFF_ECO))
+else
+handoff-eco:
+	@echo "handoff-eco: FAIL eco/eco.mk defines no ECO stages of ste_tile and the top"; exit 1
+endif
+
+# Pin map of the top for the integration notes
+.PHONY: pin-map
+pin-map:
+	@python3 scripts/pin_map.py --lef build/bressay_ste/views/bressay_ste.lef \
+	  --sdc constraints/bressay_ste.func.sdc --out doc/pin_map.rst
 
 # ==========================================================================
 # Own sign-off scripts

@@ -31,12 +31,10 @@ estimate_parasitics -global_routing
 # with 25%. The tile's own trial with 25% and a hold margin of 12 ps
 # crowded the top end of its middle channel, and its router then stalled
 # at one violation (runs/ste_tile_closure.rst), so the tile keeps 10%.
-# The tile's hold with a margin of 8 ps came out at +1.4 ps in sign-off
-# (an SRAM's chip enable at FF), so the tile repairs with 10 ps.
-set hold_margin [dict get {ste_tile 10 ste_xbar 8 bressay_ste 24} $level]
+set hold_margin [dict get {ste_tile 8 ste_xbar 8 bressay_ste 24} $level]
 set slew_margin [dict get {ste_tile 10 ste_xbar 10 bressay_ste 25} $level]
 foreach round {1 2} {
-    repair_design -slew_margin $slew_margin -cap_margin 10 {*}[max_wire_option]
+    repair_design -slew_margin $slew_margin -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100
     allow_delay_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

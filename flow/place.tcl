@@ -14,11 +14,34 @@ set_placement_padding -global -left $padding -right $padding
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# The tile's input buffers sit at its south edge, and some drive registers
+# of the far bank. One such net, 143 um from a BUFx2, reached 348.5 ps at
+# SS against the library's 320 ps once routed, where global routing had
+# estimated it within the repair's margin (runs/ste_tile_closure.rst). On
+# the same wires a BUFx6f read 286.1 ps, or 274.6 ps in LVT, so the tile's
+# input buffers on nets over 100 um are BUFx6f. Splitting every net over
+# 100 um instead added 111 buffers, and the tile then failed legalization
+# at global route.
+set block [ord::get_db_block]
+if {$level eq "ste_tile"} {
+    set upsized 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^input[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set box [[[$inst findITerm Y] getNet] getTermBBox]
+        if {[$box dx] + [$box dy] > 100000} {
+            replace_cell [$inst getName] BUFx6f_ASAP7_75t_R
+            incr upsized
+        }
+    }
+    utl::info FLW 79 "$upsized input buffers on nets over 100 um sized to BUFx6f."
+}
+
 # An output held constant by a tie cell gets no port buffer, and repair
 # leaves its net alone. At the top the drivers of s_axi_bresp[0] and
 # s_axi_rresp[0] stayed beside their tie cell and reached 249 ps of slew
 # at the ports, so such a driver is moved next to its port.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -45,14 +68,7 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 77 "$moved drivers of constant outputs moved to their ports."
 
-# In the tile, input buffers at the south edge drive bank registers up to
-# 145 um away. The routed net of one of them (input_key[13] of bank 1,
-# 143 um from a BUFx2) reached 348.5 ps at SS against the library's
-# 320 ps, where global routing had estimated it within the repair's
-# margin, and 137 pins of the tile ended between 300 and 320 ps
-# (runs/ste_tile_closure.rst). The tile's repair splits nets longer
-# than 100 um, which are its 97 port and bank-crossing nets.
-repair_design -slew_margin 10 -cap_margin 10 {*}[max_wire_option]
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 

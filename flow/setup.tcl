@@ -92,16 +92,6 @@ proc set_flow_cells {} {
     set_wire_rc -clock -layer M5
 }
 
-# Longest net that repair_design leaves unbuffered, in um, by level (none
-# where the default, from the buffers' drive, serves; flow/place.tcl)
-proc max_wire_option {} {
-    set length [dict get {ste_tile 100 ste_xbar 0 bressay_ste 0} $::level]
-    if {$length > 0} {
-        return [list -max_wire_length $length]
-    }
-    return {}
-}
-
 proc load_stage {stage {corners {ss ff}}} {
     global out
     read_timing_views $corners
