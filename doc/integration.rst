@@ -14,41 +14,112 @@ bressay-ste is one of the eight exact-match engines of the switch die, one
 per shared match stage. It serves pipelines 0 to 3 (ingress) on its west
 edge and pipelines 4 to 7 (egress) on its east edge, and its tables are
 written through an AXI4-Lite port on the south edge near the west corner.
-The block is a hardened top level of about 440 x 232 um that contains one
-ste_xbar and four ste_tile partitions. Its supply is fed at M8 points, and
-its 3% static-drop budget counts from them. The ports, registers and
+It is a hardened block of 404.190 x 228.420 um (implementation
+specification, section 17), the top level bressay_ste with one ste_xbar
+and four ste_tile partitions placed in it. The ports, registers and
 ordering rules are given in the interface description, and the
 implementation in the implementation specification.
+
+The block is delivered twice, with the same outline, pins and timing
+budgets. The frozen design is the one of the sign-off runs below. The ECO
+variant replaces the four tiles by a tile that merges an owed action
+write-back into a read of the same word (interface description, section
+8.2).
+
+The design is not signed off. Every level has been routed and run through
+sign-off whole, and the misses that remain are listed in section 10. The figures in
+this document are those of the closure runs of each level, the last runs
+with a written record. Each table names the run record and section that
+gave its figures.
 
 2. Clocks
 =========
 
-The block takes the two clocks listed below.
+2.1 Clock ports
+---------------
 
-.. table:: Clocks
+The block has the two clock ports listed below. Both enter on the south
+edge (section 4.1).
 
-   =========  =========  ===========  =============================================
-   Port       func       shift        Source
-   =========  =========  ===========  =============================================
-   clk        1.0 GHz    100 MHz      Chip clock
-   ctl_clk    500 MHz    100 MHz      clk divided by 2 outside the block, rising
-                                      edges aligned with every other rising edge
-                                      of clk
-   =========  =========  ===========  =============================================
+.. table:: Clock ports
 
-The skew between the clk and ctl_clk ports must stay within 50 ps in either
-direction, at every corner. The block's constraints time every path
-between the two clocks as a synchronous path and add this skew to its
-setup and hold uncertainty, so a larger skew breaks timing inside the
-block. In shift mode both ports run at 100 MHz with aligned edges. Both
-clocks must run whenever a reset is asserted.
+   =========  ===========  ============  ==================================
+   Port       func period  shift period  Source
+   =========  ===========  ============  ==================================
+   clk        1.000 ns     10.0 ns       Chip clock
+   ctl_clk    2.000 ns     10.0 ns       clk divided by 2 outside the block
+   =========  ===========  ============  ==================================
+
+ctl_clk must rise with a rising edge of clk and fall with the next one, so
+its rising edges meet every other rising edge of clk. The constraints
+declare it as a clock generated from the clk port, so every path between
+the two clocks is timed as a synchronous path. Either phase of the divider
+can be used. The block has no reference for the phase other than the two
+clocks, whose resets are released at any time, so the two phases differ
+only by one clk cycle in the timing of every clk domain event against
+ctl_clk, and a shift of one clk period leaves the timing unchanged. The
+testbench runs one of the two phases. In shift mode both ports run at
+100 MHz with aligned edges.
+
+Chip integration must keep the skew between the clk and ctl_clk ports
+within 50 ps in either direction, at every corner. The constraints add
+those 50 ps to the setup and hold uncertainty of every path between the
+clocks (80 ps and 58 ps, against 30 ps and 8 ps within one clock), so a
+larger skew breaks timing inside the block. Inside the block, ctl_clk's
+tree is delayed to clk's mean arrival at SS. Both clock ports are timed as
+driven by a BUFx2_ASAP7_75t_R, and both clocks must run whenever a reset is
+asserted.
+
+2.2 Insertion delay and port registers
+--------------------------------------
+
+Each level builds its own clock tree, and the top balances its registers
+to the partitions' registers from their timing views. The table below
+gives each level's mean clock arrival at its registers, from its own clock
+pin, and how far the registers on its port paths lie from that mean at SS,
+as each level's own sign-off run measured them. The top's arrival is that
+of its clock tree stage, on placement parasitics and the partitions'
+models, and is an estimate.
+
+.. table:: Insertion delay and port-register spread, own runs
+
+   ===========  =======  =====================  ===================  ===============================
+   Level        Clock    Mean arrival (ps)      Port registers       Run
+                         SS / TT / FF           from mean, SS (ps)
+   ===========  =======  =====================  ===================  ===============================
+   ste_tile     clk      423.8 / 315.9 / 254.0  within 21.4          Run ste_tile_clock_repeaters
+   ste_xbar     clk      221.4 / 162.1 / 128.6  within 25.4          Run ste_xbar_clock_rule
+   bressay_ste  clk      692.1 at SS, estimate  within 22.0          Run bressay_ste_closure,
+                                                                     Run on the closed partitions
+   bressay_ste  ctl_clk  clk's mean at SS       within 14.3          Run bressay_ste_closure,
+                                                                     Run on the closed partitions
+   ===========  =======  =====================  ===================  ===============================
+
+Timed flat across all levels, the registers on partition and top port
+paths lie within the offsets below of the flat mean of their clock. The
+bar is 50 ps on clk and 100 ps on ctl_clk. The figures are those of the
+record Port-register skew, section Run on the closure data.
+
+.. table:: Port-register offsets from the flat mean, func mode at SS
+
+   ============  =========  =======  =======  ========
+   Boundary      Registers  Lowest   Highest  Bar (ps)
+                            (ps)     (ps)
+   ============  =========  =======  =======  ========
+   u_tile0, 1    580 each   -42.5    +15.0    50
+   u_tile2, 3    580 each   -42.5    +36.4    50
+   u_xbar        4,004      -46.9    +36.4    50
+   top ports     1,024      -46.9    +24.4    50
+   ctl_clk       89         -14.3    +3.4     100
+   ============  =========  =======  =======  ========
 
 3. Resets
 =========
 
-Both resets are active low. They can be asserted at any time, without a
-timing relation to the clocks, and are synchronized inside the block. Their
-minimum lengths are listed below.
+Both resets are active low. They can be asserted and released at any
+time, without a timing relation to the clocks, because each pin goes
+through a two-stage synchronizer in its own clock inside the block. Their
+minimum lengths, with both clocks running, are listed below.
 
 .. table:: Resets
 
@@ -60,118 +131,269 @@ minimum lengths are listed below.
                                             accepted within 8 cycles
    ==========  =======  ==================  =========================================
 
-At power-up both resets must be low together for at least 8 ctl_clk
-cycles, because active_version is reset to 0 only when both domains are in
+At power-up both resets must be low together for at least their minimum
+lengths, because active_version is reset only when both domains are in
 reset. A reset of one domain alone is allowed in operation. It never
 changes active_version, and its other effects are given in the interface
-description (section 7.2).
+description (section 7.2). The reset pins are timed only to the first
+stage of their synchronizers, within one period of their own clock.
 
-4. Lookup ports
-===============
+4. Ports
+========
+
+4.1 Pin map
+-----------
+
+The tables below are written by a script from the top's LEF abstract and
+its functional constraints (``make pin-map``). Positions are the pin
+centres along the edge, from the die's lower left corner.
+
+.. include:: pin_map.rst
+
+4.2 Port budgets
+----------------
+
+The budgets of the top's ports are listed below. Each delay counts from
+the mean clock arrival at the block's registers, so the chip's registers on
+these paths are taken to be clocked at that time. Every input is timed as
+driven by a BUFx2_ASAP7_75t_R and every output with a 4 fF load. The top
+holds its data nets, the port nets included, to 150 ps of slew at SS.
+
+.. table:: Top port budgets
+
+   ====================================  =====  ========  ==============  ===============
+   Ports                                 Mode   Clock     Input delay     Output delay
+                                                          max / min (ps)  max / min (ps)
+   ====================================  =====  ========  ==============  ===============
+   ing_req_*, egr_req_*, idle_slot       func   clk       400 / 0
+   ing_rsp_*, egr_rsp_*, active_version  func   clk                       450 / 0
+   s_axi_* inputs                        func   ctl_clk   900 / 0
+   s_axi_* outputs                       func   ctl_clk                   1,000 / 0
+   scan_en, scan_in                      shift  clk       2,000 / 0
+   scan_out                              shift  clk                       2,000 / 0
+   ====================================  =====  ========  ==============  ===============
+
+The constraints take the budgets' reference from the procedure
+at_mean_arrival, which they read from the sign-off installation
+(/opt/signoff/sdc.tcl). A timing run of the chip that reads the delivered
+constraints must provide that procedure.
+
+4.3 Operation at the ports
+--------------------------
 
 A request sampled on a clk edge is answered exactly 12 cycles later on the
-same pipeline's response port. The port budgets are given in the
-implementation specification (section 6). They assume a BUFx2_ASAP7_75t_R
-driver on every input and a 4 fF load on every output, counted from the
-mean clock arrival.
+same pipeline's response port. Every pipeline and the block must see
+idle_slot in the same cycle, and no pipeline may present a valid request
+in an idle cycle. After rst_n the slot is unknown until the first idle
+cycle, and requests until then answer the not-looked-up code, so the first
+idle cycle should follow the release of rst_n soon.
 
-Every pipeline and the block must see idle_slot in the same cycle. An idle
-cycle carries no lookups and one table command. In an idle cycle no
-pipeline may present a valid request, because such a request is not looked
-up. It answers hit = 0 with ecc = 3'b111 and sets IDLE_REQUEST. The first
-lookup cycle after an idle cycle is slot 0, and each later lookup cycle
-adds one modulo 8. In slot s, pipeline p reads bank (p + s) mod 8, so the
-table compiler places table s of pipeline p in that bank, with each entry
-in the bucket given by the hash of the interface description (section
-4.2).
-
-The block sustains 7.5 lookups per cycle with one idle cycle in 16. Table
-updates need idle cycles, and the engine issues at most one command in
-each. After rst_n the slot is unknown until the first idle cycle, and
-requests until then answer the not-looked-up code, so the first idle cycle
-should come soon after the release of rst_n.
+Software sets RETIRE_CYCLES from the chip's pipelines. It must cover the
+longest time for which a packet stamped with the old version can still be
+looked up in any match stage. The other rules for software are given in
+the interface description (sections 6 to 8).
 
 5. Scan
 =======
 
-The scan ports are listed below.
+The block has full scan with mux-D flops in twelve chains. Chains 2t and
+2t + 1 run through tile t, chains 8 and 9 through the crossbar and chains
+10 and 11 through the top's own registers. Chains 0 to 10 are clocked by
+clk and chain 11 by ctl_clk. The scan flop's only output is inverted, so a
+chain can invert between flops, and the chain order must be taken from the
+delivered netlist. In functional mode scan_en and every scan_in bit must be
+held at 0, and scan_out is undefined. The ECO variant's tiles have longer
+chains than the frozen ones (implementation specification, section 18.8).
 
-.. table:: Scan ports
+6. Power
+========
 
-   ============  =====  =====  ===========================================
-   Port          Dir    Width  Use
-   ============  =====  =====  ===========================================
-   scan_en       in     1      Shift enable, held at 0 in func mode
-   scan_in       in     12     Chain inputs, held at 0 in func mode
-   scan_out      out    12     Chain outputs, undefined in func mode
-   ============  =====  =====  ===========================================
+6.1 Feed points
+---------------
 
-Chains 0 to 10 are clocked by clk and chain 11 by ctl_clk. Chains 2t and
-2t + 1 run through tile t, chains 8 and 9 through the crossbar, and chains
-10 and 11 through the top's own registers. Every flop is a mux-D scan flop
-whose only output is inverted, so a chain can invert between flops, and the
-chain order must be taken from the delivered netlist. In shift mode the
-scan ports have a budget of 2.0 ns each way.
+The top's supply straps on M8 run east to west over the whole die, 1.6 um
+wide, with a VDD and a VSS strap in every 10.8 um. Every other pair is fed
+at points every 43.2 um along its length, as from a bump array above, and
+the pairs between are fed through M7. The static IR analysis of the top's
+sign-off feeds the block at exactly these points, and its drop counts from
+them, so chip integration must hold them at the nominal supply. The points
+are listed below.
 
-6. Software rules
+.. table:: M8 feed points
+
+   ======  =======  ===============================  ===============================  ======
+   Net     Fed      y of strap centre (um)           x of feed points (um)            Points
+           straps
+   ======  =======  ===============================  ===============================  ======
+   VDD     11       6.54 + 21.6 k, k = 0 to 10       10.8 + 43.2 j, j = 0 to 9        110
+   VSS     11       4.54 + 21.6 k, k = 0 to 10       32.4 + 43.2 j, j = 0 to 8        99
+   ======  =======  ===============================  ===============================  ======
+
+6.2 IR drop by level
+--------------------
+
+The specification allows a static drop of 3% on each rail. A partition's
+drop adds to the top's drop at its supply pins, so the budget is shared as
+2% for the top and 1% for each partition. The analysis takes 2.0 mW for
+each 256x128 SRAM and 1.0 mW for the 256x32, and the standard cells'
+power from the activity of the testbench's workload run. Each level's own
+worst drop, against ideal supplies at its pins, is listed below with the
+sum of the levels at the worst partition copy.
+
+.. table:: Static IR drop
+
+   ============  =====  ========  ========  ================================================
+   Level         Share  VDD       VSS       Run
+   ============  =====  ========  ========  ================================================
+   ste_tile      1%     0.995%    0.86%     Run ste_tile_clock_repeaters
+   ste_xbar      1%     0.49%     0.49%     Run ste_xbar_clock_rule
+   bressay_ste   2%     1.72%     1.74%     Run bressay_ste_closure, Run on the closed
+                                            partitions
+   all levels    3%     2.675%    2.582%    IR drop across the levels, Run on the final
+                        u_tile2   u_tile1   data, top balanced to the partitions
+   ============  =====  ========  ========  ================================================
+
+The sum of the levels comes from the layouts that preceded the closure
+runs, the last with a record of it. No record gives the sum for the
+closure layouts.
+
+7. Timing models
+================
+
+The Liberty views of ste_tile and ste_xbar are written by OpenSTA from the
+routed level with its extracted parasitics and its functional constraints,
+one corner in each session, because a session with both corners loaded
+gives the fast model the slow clock-to-output. The input slew of each
+model is listed below.
+
+.. table:: Basis of the partitions' timing models
+
+   ======  ==========================  ====================================
+   Corner  Slew at every data input    Slew limit on every data input
+   ======  ==========================  ====================================
+   SS      100 ps                      100 ps (max_transition)
+   TT      100 ps                      100 ps (max_transition)
+   FF      Ideal edges                 100 ps (max_transition)
+   ======  ==========================  ====================================
+
+The fast model keeps ideal edges because they give the shortest paths
+behind each pin, and so the largest hold requirement. The slew limit makes
+the top's electrical check hold every net that drives a partition's data
+input to the slew at which the models were written. The models are written
+without input drivers, and they carry no on-chip variation of the
+partitions' insides, which the 5% derates cover when the design is timed
+flat. The kit's SRAMs have only a typical timing view, to which a 10%
+derate is applied at every corner, so every figure of a path through a
+macro, in the models and in this document, is an estimate.
+
+The models were compared with flat timing at every partition pin. The
+largest differences, view slack minus flat slack, are listed below.
+
+.. table:: Timing models against flat timing
+
+   ================================  =================  ==========  =====
+   Pins                              Setup at SS (ps)   Hold at FF  Bound
+                                                        (ps)        (ps)
+   ================================  =================  ==========  =====
+   Functional pins, both partitions  up to 20.9         up to 29.4  30
+   scan_in, func mode                up to 40.1                     30
+   scan_en, shift mode               up to 98.3, with               30
+                                     over 4 ns left
+   ================================  =================  ==========  =====
+
+The figures are those of the record Flat timing, section 7.
+
+8. Sign-off state
 =================
 
-The SRAM contents are undefined at power-up. Every entry word that a
-lookup can reach must be written before it is looked up, because a lookup
-decodes every way of its bucket and an unwritten word can hit or raise ECC
-flags. In practice software writes every entry word of every bank that
-holds a table, and the action word of every way before that way is made
-live.
+The sign-off state of each level and of the flat design is listed below.
 
-After power-up, software clears CORE_RESET by writing 1 to it and reading
-STATUS until the bit is 0. Writes of 1 have no effect while the clk domain
-is still in reset. RETIRE_CYCLES must cover the longest time that a packet
-stamped with the old version can still be looked up in any match stage.
-The first command after every reset of the clk domain waits a full
-RETIRE_CYCLES.
+.. table:: Sign-off state
 
-Table changes follow the versioning rules of the interface description
-(section 6.5). In outline, software reads ACTIVE_VERSION, adds entries
-with live set for the new version only, deletes by clearing the new
-version's live bit, pushes COMMIT, waits until COMMIT_BUSY is 0, and then
-normalizes the live bits. The action of a live entry is never rewritten.
-A change of action adds the key in a free way with the new action and
-deletes the old way under one COMMIT, so an atomic change needs one free
-way in the bucket.
+   ===========  ======  ===========  ==========  ===============================
+   Level        Result  Setup at SS  Hold at FF  Run
+                        (ps)         (ps)
+   ===========  ======  ===========  ==========  ===============================
+   ste_tile     OPEN    +24.9        +1.4        Run ste_tile_clock_repeaters
+   ste_xbar     PASS    +23.2        +4.6        Run ste_xbar_clock_rule
+   bressay_ste  OPEN    +15.5        +7.9        Run bressay_ste_closure,
+                                                 Run on the closed partitions
+   flat         met     +5.8         +2.9        Flat timing, section 7
+   ===========  ======  ===========  ==========  ===============================
 
-In the frozen design, an ACTION_WRITE or ACTION_READ must never follow an
-ACTION_WRITE to the same action word directly. Software puts another
-command between them, because otherwise the second command can read the
-word before the first write-back and the first write is lost. The ECO
-removes this rule.
+The ECO variant has not yet been laid out or signed off.
 
-Only one read can be outstanding. Software reads READ_DATA3 last, which
-ends the read-back state and allows the next read push.
+9. Hand-off
+===========
 
-7. Hand-off views
-=================
+``make handoff`` builds every level to GDS and copies its views into one
+folder of build/handoff for each deliverable. ``make handoff-frozen``
+delivers the frozen design alone, and ``make handoff-eco`` the ECO variant
+after the frozen design. The folders are listed below.
 
-The views below are delivered for each level. The placement-stage LEF
-abstract and Liberty models of the partitions are built by
-``make ste_tile.abstract`` and ``make ste_xbar.abstract``, and serve the
-top's own floorplan and placement only. The other views need routed
-layouts, which have not been made yet.
+.. table:: Hand-off folders
 
-.. table:: Hand-off views
+   ================  ===============================================  ==============
+   Folder            Files                                            Target
+   ================  ===============================================  ==============
+   ste_tile          ste_tile.gds, .lef, _ss.lib, _tt.lib, _ff.lib,   handoff-frozen
+                     .v, .spef, ste_tile.func.sdc, .shift.sdc
+   ste_xbar          ste_xbar.gds, .lef, _ss.lib, _tt.lib, _ff.lib,   handoff-frozen
+                     .v, .spef, ste_xbar.func.sdc, .shift.sdc
+   bressay_ste       bressay_ste.gds, .v, .spef,                      handoff-frozen
+                     bressay_ste.func.sdc, .shift.sdc
+   ste_tile_eco      The ECO tile's ste_tile.gds, .lef, _ss.lib,      handoff-eco
+                     _tt.lib, _ff.lib, .v, .spef, with
+                     ste_tile.func.sdc and .shift.sdc
+   bressay_ste_eco   The top assembled with the ECO tile,             handoff-eco
+                     bressay_ste.gds, .v, .spef, with
+                     bressay_ste.func.sdc and .shift.sdc
+   eco_database      The ECO tile's routed database, 9_final.odb      handoff-eco
+   ================  ===============================================  ==============
 
-   ==========================  ========  ========  ===========  ============================
-   View                        ste_tile  ste_xbar  bressay_ste  Status
-   ==========================  ========  ========  ===========  ============================
-   GDS                         yes       yes       yes          Not yet produced
-   LEF abstract                yes       yes       yes          Partitions, from placement
-   Liberty, slow and fast      yes       yes       yes          Partitions, from placement
-   Netlist                     yes       yes       yes          Synthesized netlists only
-   SPEF, slow and fast         yes       yes       yes          Not yet produced
-   SDC, func and shift         yes       yes       yes          constraints/, every level
-   Port budgets                yes       yes                    Specification, section 4.6
-   ECO database                yes                 yes          Not yet produced
-   ==========================  ========  ========  ===========  ============================
+The top's GDS holds the partitions' GDS merged into it. The kit's SRAMs
+have no layout and stay empty cells. The netlists leave out tap, filler
+and decap cells. Each SPEF is extracted once, with the kit's extraction
+rules, and holds only its own level's nets, so the top's SPEF is read
+together with a partition's SPEF on each partition instance. The
+partitions' constraints hold their port budgets (implementation
+specification, section 4.6).
 
-Every timing figure of the SRAM macros rests on a typical-only view with a
-10% derate, so the Liberty views of ste_tile and bressay_ste are
-estimates in that respect.
+A manifest (build/handoff/manifest.txt) lists every delivered file with
+its size and SHA-256. It is written only when every listed file is
+present and not empty, and otherwise the target fails and names each
+missing file.
+
+10. Open items
+==============
+
+The misses that stand at sign-off are listed below, with their figures.
+None of them changes a port or a budget.
+
+.. table:: Open items
+
+   ===================  ======================================================  ===============================
+   Item                 Miss                                                    Source
+   ===================  ======================================================  ===============================
+   ste_tile slew        One net inside the tile is over the library's 320 ps    Run ste_tile_clock_repeaters
+                        of slew at SS. The D pin of a bank 1 key register
+                        reads 348.5 ps at the end of a net from an input
+                        buffer of req_i. The tile's timing is met, and its
+                        sign-off is OPEN on this pin alone.
+   Top sign-off         The top's own checks all pass. Its sign-off is OPEN     Run bressay_ste_closure,
+                        only because it includes the tile's OPEN result.        Run on the closed partitions
+   Clock-pin slew       One clock buffer of the top, which drives the command   Clock-pin slew, Run on the
+                        queue SRAM's clock pin, has 84.3 ps of slew at SS       closure data
+                        against the constraints' 75 ps. Sign-off's 60 ps at
+                        TT at register clock pins passes at every level.
+   Action write loss    The frozen design loses the first of two                Interface description,
+                        ACTION_WRITEs to the two halves of one action word      section 8.1
+                        when they issue in consecutive idle cycles. Software
+                        on the frozen design puts another command between
+                        them. The ECO variant removes the loss.
+   Models at scan pins  The partitions' models read the slack of their scan     Flat timing, section 7
+                        pins better than flat timing by more than 30 ps.
+                        scan_in reads up to 40.1 ps better in func mode, and
+                        scan_en up to 98.3 ps in shift mode with over 4 ns
+                        left. Every functional pin is within the bound.
+   ===================  ======================================================  ===============================
