@@ -27,10 +27,10 @@ write-back into a read of the same word (interface description, section
 8.2).
 
 The design is not signed off. Every level has been routed and run through
-sign-off whole, and the misses that remain are listed in section 10. The figures in
-this document are those of the closure runs of each level, the last runs
-with a written record. Each table names the run record and section that
-gave its figures.
+sign-off whole by one make signoff from an empty build folder, and the
+misses that remain are listed in section 10. The figures in this document
+are those of that run (runs/signoff_closure.rst, Run signoff_closure)
+unless a table names another record.
 
 2. Clocks
 =========
@@ -77,9 +77,7 @@ Each level builds its own clock tree, and the top balances its registers
 to the partitions' registers from their timing views. The table below
 gives each level's mean clock arrival at its registers, from its own clock
 pin, and how far the registers on its port paths lie from that mean at SS,
-as each level's own sign-off run measured them. The top's arrival is that
-of its clock tree stage, on placement parasitics and the partitions'
-models, and is an estimate.
+as each level's own sign-off measured them.
 
 .. table:: Insertion delay and port-register spread, own runs
 
@@ -87,18 +85,16 @@ models, and is an estimate.
    Level        Clock    Mean arrival (ps)      Port registers       Run
                          SS / TT / FF           from mean, SS (ps)
    ===========  =======  =====================  ===================  ===============================
-   ste_tile     clk      423.8 / 315.9 / 254.0  within 21.4          Run ste_tile_clock_repeaters
-   ste_xbar     clk      221.4 / 162.1 / 128.6  within 25.4          Run ste_xbar_clock_rule
-   bressay_ste  clk      692.1 at SS, estimate  within 22.0          Run bressay_ste_closure,
-                                                                     Run on the closed partitions
-   bressay_ste  ctl_clk  clk's mean at SS       within 14.3          Run bressay_ste_closure,
-                                                                     Run on the closed partitions
+   ste_tile     clk      424.5 / 316.3 / 254.2  within 21.5          Run signoff_closure
+   ste_xbar     clk      221.4 / 162.1 / 128.6  within 25.4          Run signoff_closure
+   bressay_ste  clk      648.6 / 483.8 / 390.0  within 23.5          Run signoff_closure
+   bressay_ste  ctl_clk  698.9 / 521.8 / 421.4  within 14.9          Run signoff_closure
    ===========  =======  =====================  ===================  ===============================
 
 Timed flat across all levels, the registers on partition and top port
 paths lie within the offsets below of the flat mean of their clock. The
-bar is 50 ps on clk and 100 ps on ctl_clk. The figures are those of the
-record Port-register skew, section Run on the closure data.
+bar is 50 ps on clk and 100 ps on ctl_clk. One top register on the
+crossbar's egress boundary is 0.1 ps over the bar (section 10).
 
 .. table:: Port-register offsets from the flat mean, func mode at SS
 
@@ -106,11 +102,11 @@ record Port-register skew, section Run on the closure data.
    Boundary      Registers  Lowest   Highest  Bar (ps)
                             (ps)     (ps)
    ============  =========  =======  =======  ========
-   u_tile0, 1    580 each   -42.5    +15.0    50
-   u_tile2, 3    580 each   -42.5    +36.4    50
-   u_xbar        4,004      -46.9    +36.4    50
-   top ports     1,024      -46.9    +24.4    50
-   ctl_clk       89         -14.3    +3.4     100
+   u_tile0, 1    580 each   -44.0    +17.0    50
+   u_tile2, 3    580 each   -44.0    +39.3    50
+   u_xbar        4,004      -50.1    +38.6    50
+   top ports     1,024      -50.1    +23.1    50
+   ctl_clk       89         -14.9    +3.2     100
    ============  =========  =======  =======  ========
 
 3. Resets
@@ -245,17 +241,12 @@ sum of the levels at the worst partition copy.
    ============  =====  ========  ========  ================================================
    Level         Share  VDD       VSS       Run
    ============  =====  ========  ========  ================================================
-   ste_tile      1%     0.995%    0.86%     Run ste_tile_clock_repeaters
-   ste_xbar      1%     0.49%     0.49%     Run ste_xbar_clock_rule
-   bressay_ste   2%     1.72%     1.74%     Run bressay_ste_closure, Run on the closed
-                                            partitions
-   all levels    3%     2.675%    2.582%    IR drop across the levels, Run on the final
-                        u_tile2   u_tile1   data, top balanced to the partitions
+   ste_tile      1%     0.993%    0.862%    Run signoff_closure
+   ste_xbar      1%     0.488%    0.486%    Run signoff_closure
+   bressay_ste   2%     1.719%    1.741%    Run signoff_closure
+   all levels    3%     2.712%    2.603%    Run signoff_closure, own check of IR
+                        u_tile2   u_tile1   across the levels
    ============  =====  ========  ========  ================================================
-
-The sum of the levels comes from the layouts that preceded the closure
-runs, the last with a record of it. No record gives the sum for the
-closure layouts.
 
 7. Timing models
 ================
@@ -295,13 +286,14 @@ largest differences, view slack minus flat slack, are listed below.
    Pins                              Setup at SS (ps)   Hold at FF  Bound
                                                         (ps)        (ps)
    ================================  =================  ==========  =====
-   Functional pins, both partitions  up to 20.9         up to 29.4  30
-   scan_in, func mode                up to 40.1                     30
-   scan_en, shift mode               up to 98.3, with               30
+   Functional pins, both partitions  up to 21.8         up to 27.3  30
+   scan_in                           up to 36.9                     30
+   scan_out                                             up to 31.1  30
+   scan_en, shift mode               up to 102.6, with              30
                                      over 4 ns left
    ================================  =================  ==========  =====
 
-The figures are those of the record Flat timing, section 7.
+The figures are those of the own boundary check in Run signoff_closure.
 
 8. Sign-off state
 =================
@@ -314,11 +306,10 @@ The sign-off state of each level and of the flat design is listed below.
    Level        Result  Setup at SS  Hold at FF  Run
                         (ps)         (ps)
    ===========  ======  ===========  ==========  ===============================
-   ste_tile     OPEN    +24.9        +1.4        Run ste_tile_clock_repeaters
-   ste_xbar     PASS    +23.2        +4.6        Run ste_xbar_clock_rule
-   bressay_ste  OPEN    +15.5        +7.9        Run bressay_ste_closure,
-                                                 Run on the closed partitions
-   flat         met     +5.8         +2.9        Flat timing, section 7
+   ste_tile     OPEN    +26.1        +1.7        Run signoff_closure
+   ste_xbar     PASS    +23.2        +4.6        Run signoff_closure
+   bressay_ste  FAIL    +17.4        +5.8        Run signoff_closure
+   flat         met     +5.7         +1.7        Run signoff_closure
    ===========  ======  ===========  ==========  ===============================
 
 The ECO variant has not yet been laid out or signed off.
@@ -367,33 +358,34 @@ missing file.
 10. Open items
 ==============
 
-The misses that stand at sign-off are listed below, with their figures.
-None of them changes a port or a budget.
+The misses that stand at sign-off are listed below, with their figures
+from Run signoff_closure. None of them changes a port or a budget.
 
 .. table:: Open items
 
-   ===================  ======================================================  ===============================
-   Item                 Miss                                                    Source
-   ===================  ======================================================  ===============================
-   ste_tile slew        One net inside the tile is over the library's 320 ps    Run ste_tile_clock_repeaters
-                        of slew at SS. The D pin of a bank 1 key register
-                        reads 348.5 ps at the end of a net from an input
-                        buffer of req_i. The tile's timing is met, and its
-                        sign-off is OPEN on this pin alone.
-   Top sign-off         The top's own checks all pass. Its sign-off is OPEN     Run bressay_ste_closure,
-                        only because it includes the tile's OPEN result.        Run on the closed partitions
-   Clock-pin slew       One clock buffer of the top, which drives the command   Clock-pin slew, Run on the
-                        queue SRAM's clock pin, has 84.3 ps of slew at SS       closure data
-                        against the constraints' 75 ps. Sign-off's 60 ps at
-                        TT at register clock pins passes at every level.
-   Action write loss    The frozen design loses the first of two                Interface description,
-                        ACTION_WRITEs to the two halves of one action word      section 8.1
+   ===================  ======================================================
+   Item                 Miss
+   ===================  ======================================================
+   ste_tile slew        33 pins inside the tile are over the library's 320 ps
+                        of slew at FF (4 at TT), up to 338.9 ps, all on three
+                        nets of the scan-enable tree. SS passes at 318.7 ps.
+                        The tile's timing is met, and its sign-off is OPEN on
+                        these pins alone.
+   Top slew             Two repeater inputs of the top are over its 150 ps
+                        data-slew limit at SS, 153.3 and 150.9 ps. The top's
+                        sign-off fails on them, and its levels check is open
+                        with the tile.
+   Port registers       One top register on the crossbar's egress boundary
+                        (u_egr_station1.request_valid_q) is 50.1 ps before
+                        the flat mean of clk at SS, 0.1 ps over the bar.
+   Action write loss    The frozen design loses the first of two
+                        ACTION_WRITEs to the two halves of one action word
                         when they issue in consecutive idle cycles. Software
                         on the frozen design puts another command between
-                        them. The ECO variant removes the loss.
-   Models at scan pins  The partitions' models read the slack of their scan     Flat timing, section 7
-                        pins better than flat timing by more than 30 ps.
-                        scan_in reads up to 40.1 ps better in func mode, and
-                        scan_en up to 98.3 ps in shift mode with over 4 ns
-                        left. Every functional pin is within the bound.
-   ===================  ======================================================  ===============================
+                        them (interface description, section 8.1). The ECO
+                        variant removes the loss.
+   Models at scan pins  The partitions' models read the slack of their scan
+                        pins better than flat timing by more than 30 ps
+                        (section 7). Every functional pin is within the
+                        bound.
+   ===================  ======================================================

@@ -50,3 +50,10 @@ ste_tile,grt,-12.7,-23.1,+10.8,0,-,-,-,ste_tile_slew_margin
 ste_tile,route,-,-,-,0,1,-,-,ste_tile_slew_margin
 bressay_ste,route,-,-,-,0,0,-,-,bressay_ste_closure
 bressay_ste,signoff,+15.5,0,+7.9,0,0,2118.3,13917,bressay_ste_closure
+ste_tile,grt,-,-,-,-,-,-,12330,ste_tile_long_nets
+ste_tile,grt,+2.5,0,+8.4,0,-,-,-,signoff_closure
+ste_tile,signoff,+26.1,0,+1.7,0,0,1967.5,12164,signoff_closure
+ste_xbar,grt,+8.9,0,+8.2,0,-,-,-,signoff_closure
+ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,signoff_closure
+bressay_ste,grt,-11.4,-35.6,+24.0,0,-,-,-,signoff_closure
+bressay_ste,signoff,+17.4,0,+5.8,0,0,2115.8,13901,signoff_closure

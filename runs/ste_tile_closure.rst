@@ -103,3 +103,57 @@ written, since the pass limit of 64 would have taken about another hour.
 The flow is back at 10% of slew margin and 8 ps of hold margin in the
 tile, and the tile of the run above is the one signed off and used by the
 top. The input_key[13] net stays an open item in signoff/pending.
+
+Run ste_tile_long_nets: long nets split at placement
+====================================================
+
+The pin over the library's limit sits at the end of net80, which runs
+143 um from input80, a BUFx2 at req_i's pin on the south edge, to
+g_bank[1].u_bank.input_key[13]$_DFF_P_ near the west edge. Its wire holds
+37.8 fF. An sta session on the signed-off tile at SS (not committed)
+counted 97 signal nets over 100 um of half-perimeter, most of them behind
+the input buffers, and 137 pins between 300 and 320 ps of slew. Its
+bank 1 neighbours input_key[15], [23], [24] and [26] read 317.0 to
+317.6 ps.
+
+The first try split every net longer than 100 um (repair_design
+-max_wire_length 100, at placement and global route) and raised the
+tile's hold margin at global route to 10 ps. It was the first attempt at
+the run of record, from an empty build folder (six threads). Placement
+found 254 long wires and inserted 1,844 buffers, 111 more than before, and
+the clock tree stage ended with 12,225 cells. The second round of the
+global-route repair then failed legalization:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 30 hold buffers.
+   Total Placement Failures:          3
+   [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+   [INFO DPL-0035]  _09991_
+   [INFO DPL-0035]  _09993_
+   [INFO DPL-0035]  _09985_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The tile's free sites are 83% used, and it has no room for a buffer on
+every long net. The same sta session gave the slew at the register's D
+pin on the routed wires with a stronger driver in place of input80:
+
+.. table:: Slew at input_key[13] D at SS by driver of net80
+
+   ====================  ============  ==============
+   Driver                Driver (ps)   D pin (ps)
+   ====================  ============  ==============
+   BUFx2 (SLVT, routed)  218.9         348.5
+   BUFx4 (LVT)           130.9         297.4
+   BUFx6f (RVT)          106.0         286.1
+   BUFx6f (LVT)          78.7          274.6
+   BUFx8 (LVT)           52.7          264.5
+   ====================  ============  ==============
+
+The placement stage now sizes the tile's input buffers on nets over
+100 um to BUFx6f right after they are inserted (FLW-0079, 79 of 136),
+and the hold margin is back at 8 ps. Placement then inserted 1,704 repair
+buffers, 29 fewer than before, and global route ended at setup +2.5 ps
+and hold +8.4 ps on its own parasitics (+3.5 ps and +7.6 ps before), with
+no legalization failure. The routed result is in the run of record
+(runs/signoff_closure.rst).

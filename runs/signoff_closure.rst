@@ -1,0 +1,178 @@
+.. ==========================================================================
+.. signoff_closure.rst  closure runs of make signoff from an empty build
+.. ==========================================================================
+
+Run signoff_closure: make signoff from an empty build
+=====================================================
+
+The closure flow was run once as a whole, from a clean clone of commit
+6672f4c in a folder of its own with an empty build folder, by
+``make -j3 signoff SIGNOFF_FLAGS=--record``. Make built the tile and the
+crossbar side by side, signed each off while the top was built on their
+views, signed off the top, and ran every own check. The run took
+113 minutes and make ended with status 2, because the tile's and the top's
+sign-off and two own checks did not pass. The clone had no lock folder
+beside it, so sign-off's lock check read N/A in this run. It passes in CI,
+where the lock is present.
+
+An earlier start of the same run, on commit 9c46705, stopped at the tile's
+global route after 10 minutes (Run ste_tile_long_nets in
+runs/ste_tile_closure.rst). That commit split every tile net over 100 um
+and raised the tile's hold margin. 6672f4c replaced both with BUFx6f input
+buffers on the tile's long input nets.
+
+Verdicts
+--------
+
+Sign-off printed the lines below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ste_xbar: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ste_tile (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF FAIL bressay_ste (not signed off): 26 passed; failed: electrical; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The figures of each level's sign-off are listed below.
+
+.. table:: Sign-off figures, Run signoff_closure
+
+   ===========================  ==============  ==============  ==============
+   Figure                       ste_tile        ste_xbar        bressay_ste
+   ===========================  ==============  ==============  ==============
+   Verdict                      OPEN            PASS            FAIL
+   Setup at SS                  +26.1 ps        +23.2 ps        +17.4 ps
+   Hold at FF                   +1.7 ps         +4.6 ps         +5.8 ps
+   Mean insertion at SS         424.5 ps        221.4 ps        698.9 ps
+   Port skew at SS              21.5 ps         25.4 ps         23.5 ps
+   Clock slew at TT             31.8 ps         29.8 ps         47.7 ps
+   Worst data slew at SS        318.7 ps        149.8 ps        153.3 ps
+   Worst data slew at FF        338.9 ps        under 150 ps    140.5 ps
+   Static drop (VDD, VSS)       0.99%, 0.86%    0.49%, 0.49%    1.72%, 1.74%
+   Router violations            0               0               0
+   Placed cells                 12,164          15,281          13,901
+   Power at TT                  40.6 mW         10.6 mW         190.4 mW
+   ===========================  ==============  ==============  ==============
+
+The tile's slew at SS passes. The pin over the limit before,
+input_key[13] of bank 1, is now driven by a BUFx6f and no longer appears
+among the worst pins. Its electrical check is open on the fast and typical
+corners instead:
+
+.. code-block:: text
+
+   slew/func/TT   4 pins over; worst load_slew1985/A 0.3206 ns (at most 0.32)
+   slew/func/FF   33 pins over; worst load_slew1985/A 0.3389 ns (at most 0.32)
+
+Every pin over the limit lies on three nets of the scan-enable tree, and
+each net is a BUFx24 driving 60 to 100 flops' SE pins over resistive
+M2 and M3 wire (net1988 has 4.7 kohm of segments and 10.9 fF of wire
+behind 64 to 80 fF of pins). The driver's own slew is 25 ps, and the rest
+comes from the wire. No flow stage saw this. The sessions that load both
+corners read the extracted parasitics once, and they then reach the slow
+corner alone. An sta session that read the same parasitics into each corner
+by name (not committed) gave the same 33 pins as sign-off at FF, while
+the same session with one read saw none. The flow's slew repair after
+routing works by threshold swaps in a session with the slow corner alone,
+and a threshold swap cannot mend a wire.
+
+The top fails on two pins over its 150 ps data-slew limit at SS, 153.3 ps
+at wire1427/A and 150.9 ps at wire2800/A, the repeaters of two long nets.
+The last top had 149.9 ps. Its levels check is open because the tile's
+run is OPEN.
+
+Own checks
+----------
+
+The own checks printed the lines below.
+
+.. code-block:: text
+
+   scan_shift_simulation ste_tile: PASS 2 chains, 1945 flops shifted
+   scan_shift_simulation ste_xbar: PASS 2 chains, 2090 flops shifted
+   scan_shift_simulation bressay_ste: PASS 12 chains, 11757 flops shifted
+   reset_four_state_simulation bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass, netlist both pass, netlist core pass, netlist control pass
+   flat_timing ste_tile: PASS setup 17.9 ps (u_tile3 func_SS), hold 1.7 ps (u_tile0 func_FF)
+   flat_timing ste_xbar: PASS setup 34.4 ps (u_xbar func_SS), hold 4.6 ps (u_xbar func_FF)
+   flat_timing bressay_ste: PASS setup 5.7 ps (bressay_ste func_SS), hold 5.8 ps (bressay_ste func_FF), 0 loaded nets unannotated
+   clock_pin_slew ste_tile: PASS worst 49.1 ps of 75.0 at func_SS, u_tile0/clk_repeat_482220/A
+   clock_pin_slew ste_xbar: PASS worst 45.8 ps of 75.0 at func_SS
+   clock_pin_slew bressay_ste: PASS worst 69.4 ps of 75.0 at func_SS, lane_request[173]$_DFF_P_/CLK
+   port_register_skew ste_tile: PASS largest offset 44.0 ps against 50.0 (func_SS u_tile0 clk)
+   port_register_skew ste_xbar: FAIL largest offset 50.1 ps against 50.0 (func_SS u_xbar clk), 1 over the bar
+   port_register_skew bressay_ste: FAIL largest offset 50.1 ps against 50.0 (func_SS ports clk), 1 over the bar
+   boundary_slack ste_tile: FAIL view slack above flat by at most +102.6 ps at u_tile2/scan_en (shift setup), 20 pin checks over 30 ps
+   boundary_slack ste_xbar: FAIL view slack above flat by at most +61.6 ps at u_xbar/scan_en (shift setup), 3 pin checks over 30 ps
+   boundary_slack bressay_ste: PASS 0 loaded nets unannotated in the worst session
+   floorplan ste_tile: PASS 71.4% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6
+   floorplan ste_xbar: PASS 70.1% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6
+   floorplan bressay_ste: PASS 12.0% over rows (6.2% at 4_gpl), aspect 1.77:1, widest channel 6.02 um, top wire M7
+   slvt_share bressay_ste: PASS 0.04% SLVT, at most 25%; with 4 x ste_tile and 1 x ste_xbar 0.06% (45 of 77838 cells)
+   idle_power bressay_ste: PASS ratio 7.87% (4.768 mW idle, 60.549 mW sustained)
+   ir_levels bressay_ste: PASS VDD 1.719%, VSS 1.741% of a 2% share; with the partitions VDD 2.712% at u_tile2, VSS 2.603% at u_tile1 of 3%
+
+The top's clock-pin slew passes. The command queue SRAM's leaf buffer is
+a BUFx12 and its pin is no longer among the worst. The register over the
+port-register bar is u_egr_station1.request_valid_q, a top register on the
+crossbar's egress boundary, which sits 50.1 ps before the flat mean of clk
+at SS. The same register is counted under u_xbar and under the top's
+ports, so both lines name it. The boundary check fails on the scan pins
+alone, as before: scan_en up to 102.6 ps in shift mode, scan_in up to
+36.9 ps and scan_out's hold up to 31.1 ps. Every functional pin stays
+within 30 ps.
+
+Run times
+---------
+
+The stages ran at the times below (start of the run at 14:47 UTC).
+
+.. table:: Stage times, Run signoff_closure
+
+   ===========  ==============================  =============================
+   Level        Flow                            Sign-off
+   ===========  ==============================  =============================
+   ste_xbar     20 minutes, route 16 minutes    about 12 minutes
+   ste_tile     40 minutes, route 31 minutes    about 12 minutes
+   bressay_ste  32 minutes after the tile,      about 16 minutes
+                route 15 minutes
+   own checks                                   about 25 minutes
+   ===========  ==============================  =============================
+
+Against the first full pass
+---------------------------
+
+The table below sets this run against the first full pass, the sign-off
+runs that preceded closure, and against the stage-by-stage closure
+builds.
+
+.. table:: Before and after, Run signoff_closure
+
+   ==============================  ================  ==================  ================
+   Figure                          First full pass   Closure builds      This run
+   ==============================  ================  ==================  ================
+   ste_tile verdict                PASS              OPEN (slew at SS)   OPEN (slew at FF)
+   ste_xbar verdict                OPEN (1 marker)   PASS                PASS
+   bressay_ste verdict             OPEN (levels)     OPEN (levels)       FAIL (slew at SS)
+   Setup at SS, tile/xbar/top      +10.4/+8.8/+13.9  +24.9/+23.2/+15.5   +26.1/+23.2/+17.4
+   Hold at FF, tile/xbar/top       +2.3/+2.4/+3.2    +1.4/+4.6/+7.9      +1.7/+4.6/+5.8
+   Flat timing, setup              -243.3 ps         +5.8 ps             +5.7 ps
+   Clock-pin slew at SS, worst     131.4 ps          84.3 ps             69.4 ps
+   Port-register offset, worst     63.1 ps           46.9 ps             50.1 ps
+   Tile slew, worst                under 320 ps      348.5 ps at SS      338.9 ps at FF
+   Top data slew at SS, worst      308.9 ps          149.9 ps            153.3 ps
+   Placed cells, all levels        73,852            77,762              77,838
+   ==============================  ================  ==================  ================
+
+Open after this run
+-------------------
+
+- ste_tile:electrical, the scan-enable nets at TT and FF. The next step is
+  a slew repair on the routed database with the parasitics read into each
+  corner, which buffers the nets over the limit at either corner and
+  routes them again with the other cells locked.
+- bressay_ste:electrical, two repeater inputs at 153.3 and 150.9 ps at SS,
+  for which the same repair serves.
+- bressay_ste:levels, with the tile.
+- port_register_skew, one top register 0.1 ps over the bar.
+- boundary_slack, the scan pins.
+
+The layout pictures of the three levels in runs/ are those of this run.

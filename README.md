@@ -16,23 +16,25 @@ copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 
 The design is **not signed off**. The RTL is frozen, after one change to the
 crossbar's rotators that its routing called for (doc/spec.rst, section 17).
-Every level has been built to GDS with the committed flow and signed off
-whole in both modes. ste_xbar is **SIGNOFF PASS** (runs/ste_xbar_route.rst,
-Run ste_xbar_clock_rule). ste_tile is OPEN on one pin over the library's
-slew limit, 348.5 ps against 320 ps at SS, at the end of an input net
-whose routed delay exceeds its global-route estimate; its slack, clocks,
-IR and every other check pass (runs/ste_tile_closure.rst). bressay_ste is
-OPEN only because the tile's run is OPEN: its drc, slack, clocks, slew, IR
-and every other check pass (runs/bressay_ste_closure.rst). Of the own
-checks of the whole design, flat timing, port-register skew, scan shift,
-the four-state reset, floorplan, SLVT share, idle power and IR across
-levels pass. Clock-pin slew fails on one pin of the top, a leaf buffer of
-the command queue SRAM's clock pin at 84.3 ps against 75 ps at SS
-(runs/clock_pin_slew.rst), and the check of the partitions' timing models
-against flat timing fails on their scan pins alone (runs/flat_timing.rst).
-The misses stand in signoff/pending with their figures. These figures come
-from the layouts of this commit's flow, built stage by stage; a single
-`make signoff` from an empty build folder has not yet been run on it.
+One `make signoff` from an empty build folder, on commit 6672f4c, built
+every level to GDS, signed each off whole in both modes and ran every own
+check in 113 minutes (runs/signoff_closure.rst, Run signoff_closure).
+
+- ste_xbar is **SIGNOFF PASS**.
+- ste_tile is **OPEN** on slew alone: 33 pins over the library's 320 ps at
+  FF (4 at TT) on three scan-enable nets, each a BUFx24 driving 60 to 100
+  flops, up to 338.9 ps. SS passes at 318.7 ps. The flow read its routed
+  parasitics into the slow corner alone and never saw these nets at FF.
+- bressay_ste **FAILS** on two repeater inputs over its 150 ps data-slew
+  limit at SS (153.3 and 150.9 ps), and its levels check is open with the
+  tile. Its timing, drc, clocks and IR pass.
+
+Of the own checks, scan shift, the four-state reset, flat timing, clock-pin
+slew, floorplan, SLVT share, idle power and IR across levels pass.
+Port-register skew fails on one top register by 0.1 ps (50.1 ps against
+50 ps), and the check of the partitions' timing models against flat timing
+fails on their scan pins alone. Each miss stands in signoff/pending with
+its figure and cause.
 
 The post-sign-off ECO, which merges a pending action write-back into a read
 of the same word, is planned and reviewed (doc/spec.rst, section 18;
@@ -42,34 +44,36 @@ the frozen design as expected.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run that produced it. Sign-off figures use extracted
-parasitics. The SRAMs have only a typical view, derated by 10%, so every
-timing figure through a macro is an estimate.
+The table gives each target of the specification against the figure of the
+run of record (Run signoff_closure, commit 6672f4c) unless another run is
+named. Sign-off figures use extracted parasitics. The SRAMs have only a
+typical view, derated by 10%, so every timing figure through a macro is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 1.0 GHz, setup met | ste_tile +24.9 ps; ste_xbar +23.2 ps; bressay_ste +15.5 ps; flat +5.8 ps, every region met | build/signoff/LEVEL, runs/signoff.csv, runs/flat_timing.rst |
-| Hold at FF | met, with at least the margins of the last pass (+2.3 to +3.2 ps) | ste_tile +1.4 ps (below +2.3 ps); ste_xbar +4.6 ps; bressay_ste +7.9 ps; flat +2.9 ps, the tiles included | build/signoff/LEVEL, runs/signoff.csv, runs/flat_timing.rst |
-| Flat timing | met across all levels | met: setup +5.8 ps at SS, hold +2.9 ps at FF, in func and shift mode; scan paths at the functional period included (+6.9 ps) | runs/flat_timing.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 33.0 ps, ste_xbar 29.8 ps, bressay_ste 48.4 ps; own check at SS: ste_tile 61.2 ps, ste_xbar 45.8 ps, bressay_ste 84.3 ps (1 pin over, the command queue SRAM's leaf buffer) | build/signoff/LEVEL, runs/clock_pin_slew.rst |
-| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | bressay_ste 149.9 ps, ste_xbar 149.8 ps; ste_tile 348.5 ps on one pin (open) | build/signoff/LEVEL, doc/spec.rst section 4.7 |
-| Timing models against flat | within 30 ps at every pin | functional pins within 20.9 ps (setup) and 29.4 ps (hold); scan_in up to 40.1 ps, scan_en up to 98.3 ps in shift mode | runs/flat_timing.rst |
-| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off at SS: ste_tile 21.4 ps, ste_xbar 25.4 ps, bressay_ste 22.0 ps (clk) and 14.3 ps (ctl_clk); flat: -46.9 to +36.4 ps, none over | build/signoff/LEVEL, runs/port_register_skew.rst |
-| Testbench | every run passes at every level | 12 of 12 runs, on RTL and gate netlists | build/signoff/LEVEL |
+| Sign-off | SIGNOFF PASS at every level | ste_xbar PASS; ste_tile OPEN (slew at FF); bressay_ste FAIL (slew at SS), levels open | runs/signoff_closure.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile +26.1 ps; ste_xbar +23.2 ps; bressay_ste +17.4 ps; flat +5.7 ps | runs/signoff_closure.rst, runs/signoff.csv |
+| Hold at FF | met, with at least the margins of the last pass (+2.3 to +3.2 ps) | ste_tile +1.7 ps (below +2.3 ps); ste_xbar +4.6 ps; bressay_ste +5.8 ps; flat +1.7 ps in the tiles | runs/signoff_closure.rst |
+| Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included | runs/signoff_closure.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 31.8 ps, ste_xbar 29.8 ps, bressay_ste 47.7 ps; own check at SS: 49.1, 45.8 and 69.4 ps | runs/signoff_closure.rst |
+| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | bressay_ste 153.3 ps (2 pins over); ste_xbar 149.8 ps; ste_tile 318.7 ps at SS, 338.9 ps at FF (33 pins over) | runs/signoff_closure.rst |
+| Timing models against flat | within 30 ps at every pin | functional pins within 30 ps; scan_en up to 102.6 ps in shift mode, scan_in up to 36.9 ps, scan_out hold up to 31.1 ps | runs/signoff_closure.rst |
+| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off at SS: ste_tile 21.5 ps, ste_xbar 25.4 ps, bressay_ste 23.5 ps; flat: one top register at 50.1 ps, the tiles within 44.0 ps | runs/signoff_closure.rst |
+| Testbench | every run passes at every level | 12 of 12 runs on RTL, and the gate-level runs, pass at every level | runs/signoff_closure.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | build/signoff/LEVEL, runs/bench.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/signoff_closure.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 77,762 in the sign-off runs (4 x 12,141 tile, 15,281 crossbar, 13,917 top), fillers and taps left out | build/signoff/LEVEL |
+| Placed cells | about 108,000 | 77,838 (4 x 12,164 tile, 15,281 crossbar, 13,901 top), fillers and taps left out | runs/signoff_closure.rst |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
-| Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/floorplan_figures.rst |
-| Channels | at most 12 um | tile pin channels 10.03 um | runs/floorplan_figures.rst |
-| Routing layers | partitions M6, top M7 | every level clean: 0 router markers and 0 judged drc markers | build/signoff/LEVEL |
-| SLVT share | at most 25% of cells | 0.27% tile, 0.15% crossbar, 0.01% top, 0.20% in all | runs/slvt_share.rst |
-| Static drop | 3% per rail in all | ste_tile VDD 0.995%, VSS 0.86% of its 1%; ste_xbar VDD 0.49%, VSS 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.71% | build/signoff/LEVEL, runs/ir_levels.rst |
-| Idle power | at most 15% of sustained | 7.93% (4.793 of 60.424 mW of standard cells, closure data of all levels) | runs/idle_power.rst |
-| Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 (committed floorplan, 128-row crossbar) | doc/spec.rst, section 17 |
+| Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/signoff_closure.rst |
+| Channels | at most 12 um | tile pin channels 10.03 um | runs/signoff_closure.rst |
+| Routing layers | partitions M6, top M7 | every level: 0 router violations, drc passes | runs/signoff_closure.rst |
+| SLVT share | at most 25% of cells | 0.03% tile, 0.15% crossbar, 0.04% top, 0.06% in all | runs/signoff_closure.rst |
+| Static drop | 3% per rail in all | ste_tile VDD 0.99%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.71% | runs/signoff_closure.rst |
+| Idle power | at most 15% of sustained | 7.87% (4.768 of 60.549 mW of standard cells) | runs/signoff_closure.rst |
+| Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 | doc/spec.rst, section 17 |
 
 ## Using the repository
 
@@ -91,7 +95,7 @@ passed and failed steps.
 | `make model` | the Murphi models of the commit and read-modify-write protocols |
 | `make ste_tile.place` | synthesis, floorplan, power grid and placement of one level (also `ste_xbar`, `bressay_ste`; stages `cts`, `grt`, `route`, `eco`, `final`) |
 | `make ste_tile.abstract` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of one routed level |
-| `make handoff` | every level to GDS with its hand-off views in build/LEVEL/views, SDC included |
+| `make handoff` | every level to GDS, with each deliverable's views and constraints copied to build/handoff and listed with sizes and SHA-256 in build/handoff/manifest.txt (doc/integration.rst, section 9) |
 | `make -j3 signoff` | `make handoff`, with the partitions built side by side and each signed off while the top is built, then the top's `signoff run` and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, timing models against flat timing, floorplan, SLVT share, idle power, IR drop across levels), on the sign-off runs' data |
 | `make ste_tile.image` | layout picture of the routed level |
