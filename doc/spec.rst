@@ -881,8 +881,20 @@ with 14 ps. The top's routed nets came out slower than their global-route
 estimate, up to 164.5 ps against 150 ps after repair with 10% of margin,
 so it repairs slew with 25%. The tile's did too, up to 348.5 ps against
 320 ps on one net, but with 25% of margin its repair crowded its middle
-channel and its router stalled, so it keeps 10%, and that net is an open
-item.
+channel and its router stalled, so it keeps 10%. That net ran 143 um from
+an input buffer (BUFx2) at the south edge to a register of the far bank,
+and 137 pins of the tile ended between 300 and 320 ps. The tile's input
+buffers on nets longer than 100 um (79 of 136) are therefore BUFx6f, which
+read 286.1 ps on that net's routed wires. A repair that split every net
+over 100 um, with 10 ps of hold margin, added 111 buffers at placement and
+failed legalization at global route, since the tile's free sites are
+83% used.
+
+The flow's sessions with both corners loaded read the routed parasitics
+into the slow corner alone, so the routed slew at FF is seen only in
+sign-off. There the tile's scan-enable nets, each a BUFx24 driving 60 to
+100 flops over M2 and M3, read up to 338.9 ps against 320 ps, while SS
+read under 319 ps (runs/signoff_closure.rst). This is an open item.
 
 12. Floorplan
 =============
