@@ -162,15 +162,45 @@ builds.
    Placed cells, all levels        73,852            77,762              77,838
    ==============================  ================  ==================  ================
 
+Trial of a slew repair on the routed tile
+-----------------------------------------
+
+A slew repair for the final stage was tried on a copy of this run's tile
+(its 8_route.odb and threshold swaps), in a scratch clone at eight
+threads; the script is not committed. It read the extracted parasitics
+into each corner by name, which showed the same 33 pins as sign-off at FF,
+and repair_design with 5% of margin inserted 24 buffers in 24 nets. The
+other cells were locked while the new ones were legalized, and the 20
+changed nets lost their wires.
+
+- Routed incrementally, the router stopped twice at its third pass on a
+  flop whose net the repair had not touched:
+  ``[ERROR DRT-1231] Pin g_slot_data\[0\].data\[18\]$_DFF_P_/D does not
+  have access point``. Removing that net's wires did not help.
+- With every signal net routed again on the kept guides, the router ended
+  clean (6,313 violations at the first pass, 0 at the last), and the
+  filler step needed the SLVT fillers, which the flow's list leaves out.
+  Sign-off of that tile (lock, slack, routing, drc, lvs, clocks, IR and
+  the rest pass) kept electrical OPEN: other nets of the same scan-enable
+  tree now crossed the limit at every corner, rbus_data_o[3]'s SE pin at
+  336.7 ps at SS and 354.5 ps at FF, 83 pins at FF in all. Setup read
+  +18.5 ps and hold +0.3 ps.
+
+A reroute moves the scan-enable tree's slew by tens of picoseconds, so
+buffering the nets that are over the limit after one route does not hold
+after the next. The tree itself is marginal: 26 BUFx24 nets with 51 to 101
+SE pins each, routed on M2 and M3.
+
 Open after this run
 -------------------
 
 - ste_tile:electrical, the scan-enable nets at TT and FF. The next step is
-  a slew repair on the routed database with the parasitics read into each
-  corner, which buffers the nets over the limit at either corner and
-  routes them again with the other cells locked.
-- bressay_ste:electrical, two repeater inputs at 153.3 and 150.9 ps at SS,
-  for which the same repair serves.
+  a scan-enable tree built before the clock tree with a fan-out of about
+  30 flops a buffer, so that no net depends on the route to stay under
+  320 ps, followed by a rebuild of the tile and the top.
+- bressay_ste:electrical, two repeater inputs at 153.3 and 150.9 ps at SS.
+  A repair on the routed top with the parasitics read into each corner
+  would serve, since only two nets are involved, but it was not run.
 - bressay_ste:levels, with the tile.
 - port_register_skew, one top register 0.1 ps over the bar.
 - boundary_slack, the scan pins.
