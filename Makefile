@@ -109,7 +109,9 @@ endef
 
 .PHONY: handoff handoff-frozen handoff-eco
 
-handoff: handoff-frozen $(if $(HANDOFF_ECO),handoff-eco)
+# The ECO's stage does not yet close timing at global route
+# (doc/spec.rst, section 18.9), so the ECO is delivered by its own target.
+handoff: handoff-frozen
 
 # Partitions first, since the top is placed on their views
 handoff-frozen: ste_tile.abstract ste_xbar.abstract bressay_ste.abstract

@@ -312,15 +312,17 @@ The sign-off state of each level and of the flat design is listed below.
    flat         met     +5.7         +1.7        Run signoff_closure
    ===========  ======  ===========  ==========  ===============================
 
-The ECO variant has not yet been laid out or signed off.
+The ECO tile's stage reaches global route at -320.9 ps of setup at SS (implementation specification, section 18.9). It has not been routed or signed off.
 
 9. Hand-off
 ===========
 
-``make handoff`` builds every level to GDS and copies its views into one
-folder of build/handoff for each deliverable. ``make handoff-frozen``
-delivers the frozen design alone, and ``make handoff-eco`` the ECO variant
-after the frozen design. The folders are listed below.
+``make handoff`` builds every level of the frozen design to GDS and copies
+its views into one folder of build/handoff for each deliverable.
+``make handoff-eco`` adds the ECO variant after the frozen design. The ECO
+tile's stage does not yet close timing (implementation specification,
+section 18.9), so its folders are not delivered yet. The folders are
+listed below.
 
 .. table:: Hand-off folders
 

@@ -1563,7 +1563,7 @@ hold cells, so its own count is known only after the ECO script has run.
 The ECO adds 11.0% to the cells of the synthesized tile. Against the
 signed-off tile it adds, by estimate, about 7.7% of the cells and 5.8% of
 the cell area, which the ECO script places in the free sites of the routed
-tile next to the slot registers.
+tile (section 18.9).
 
 An ACTION_READ could instead pass through merged into the write-back slot
 of its idle cycle, which is free after that cycle's write-back, and be read
@@ -1691,24 +1691,24 @@ The checks are listed below.
 The frozen design's RTL, testbench and scripts stay as they are, and make
 still rebuilds and signs off the frozen database. The ECO is kept in eco/
 as patches of the ste_tile RTL (eco/rtl.patch) and of the testbench
-(eco/tb.patch), and as a script that adds the new cells to the signed-off
-ste_tile database with the unchanged cells locked, then routes the changed
-nets. ``make eco-rtl`` (eco/eco.mk) copies rtl/ to build/eco/rtl/ and tb/
-to build/eco/tb/, applies the patches with their exact context, and fails
-if one does not apply. It runs again only when the content of an input
-changes.
+(eco/tb.patch), and as scripts that add the new cells to the signed-off
+ste_tile database with the unchanged cells locked, then route the nets
+that changed (section 18.9). ``make eco-rtl`` (eco/eco.mk) copies rtl/ to
+build/eco/rtl/ and tb/ to build/eco/tb/, applies the patches with their
+exact context, and fails if one does not apply. It runs again only when
+the content of an input changes.
 
 The new flops are swapped to scan flops like the frozen ones and join the
 tile's two chains. match_command_keep_word[63:0] and match_command_keep[0]
 (65 flops) go to chain 0. match_command_keep_word[127:64],
 match_command_keep[1] and both g_slot[s].half (67 flops) go to chain 1,
 which also loses match_command_way[0] (placed at x = 109.2 um, in the east
-half). Each group is inserted in location order between the last flop of
-its chain and the chain's scan_out buffer, and the two neighbours of the
-removed flop are linked to each other. The chains of 973
-and 972 flops in the signed-off tile then hold 1,038 flops each. The scan
-shift simulation traces both lengths and their parity from the ECO
-netlist.
+half). Each group is inserted between the last flop of its chain and the
+chain's scan_out buffer, in an order that ends at the flop nearest the
+buffer, and the two neighbours of the removed flop are linked to each
+other. The chains of 973 and 972 flops in the signed-off tile then hold
+1,038 flops each. The scan shift simulation traces both lengths and their
+parity from the ECO netlist.
 
 The ECO tile keeps the frozen outline, pins and macro placement. Its LEF
 abstract is unchanged, and the top is assembled again with the ECO tile's
@@ -1716,3 +1716,129 @@ GDS, netlist and timing views. The ECO has separate sign-off
 configurations for ste_tile and the top, with the same locked limits and a
 [frozen] table that holds the outline, pins and macro placement to the
 frozen database, and it signs off at every level, flat timing included.
+
+18.9 ECO stages
+---------------
+
+The ECO tile is built by make in build/ste_tile_eco from the frozen tile's
+final database (build/ste_tile/9_final.odb, with its threshold swaps
+applied), which the merge step copies before it reads it. The stages and
+the steps of the route stage are listed below. Each step saves its
+database, and a step runs again only when the content of one of its inputs
+changes, the frozen database and netlist included. The frozen flow's
+scripts run unchanged where a stage is the same, with the ECO folder as
+their level folder.
+
+.. table:: ECO stages of ste_tile
+
+   ========  =================  ================================================
+   Stage     Database           Work
+   ========  =================  ================================================
+   synth     synth.v            flow/synth.tcl on the patched RTL
+   merge     8_merge.odb        Netlists compared, cones copied, dead cells
+                                swept, new cells placed, new flops clocked and
+                                stitched, wires of the changed nets removed
+                                (flow/eco_netlist.tcl, flow/eco_compare.tcl,
+                                flow/eco_merge.tcl)
+   repair    8_repair.odb       Global route of the nets without wires, repair
+                                of the new logic, legalization
+                                (flow/eco_repair.tcl)
+   route     8_route.odb        Detailed route of the nets without wires,
+                                filler cells (flow/eco_route.tcl)
+   eco       8_eco.swaps        flow/eco_hold.tcl and flow/eco.tcl
+   final     9_final.odb        flow/final.tcl and flow/gds.py
+   abstract  views/             flow/abstract.tcl at SS, TT and FF
+   ========  =================  ================================================
+
+No tool computes a functional patch, so the merge compares the frozen and
+the ECO netlists endpoint by endpoint: the inputs of every flop, SRAM and
+clock gate, by instance name, and the output ports. Each net gets a number
+from the cells, whatever their drive, that combine registers and ports
+into it. Endpoints whose numbers differ are proved equal or different by
+Yosys (equiv_simple, then a SAT proof on the whole cones where the first
+leaves one open and random patterns agree). Of the 575 endpoints whose
+cells differ, 384 change function: the data inputs of the 256 write-back
+slot flops, the 112 read-back shift flops and the 16 read-back output
+flops. The 132 new flops are added under their register names, and
+match_command_way[0] is removed. Each changed or new endpoint's fan-in
+cone is copied from the ECO netlist, except where the same cells, or
+logic proved equal, already drive a net of the frozen netlist, and the
+cells that nothing reads any more are swept. Frozen logic behind a hold
+cell is copied rather than reused, because the hold cells after
+entry_command_target[0] added 267 ps to the keep word paths. The merge
+copies 1,799 cells and sweeps 1,040.
+
+The new flops take the scan enable of the nearest frozen flop and join
+the chains as section 18.8 states. The keep flops take the match command
+gate's clock through a tree of their own under the gate's first buffer,
+with one branch buffer for each channel or part of the strip that holds
+new flops, and leaf buffers for at most 12 flops. The two slot halves join
+the leaf nets of their slots' flops.
+
+The new cells are placed by the global placer in incremental mode, with
+every frozen cell locked. Each new flop's exclusive fan-in gates are then
+moved to the flop, and the new cells are legalized beside it. The
+channels beside the slots are nearly full, so the new cells spread over
+all four channels and the strip. Placed one by one at the mean of their
+connections instead, the new cells were legalized up to 79 um from it,
+and the keep word paths crossed the tile several times.
+
+Only the nets whose connections change lose their wires, and every other
+net keeps the frozen tile's routing. The global router routes the nets
+without wires and counts the other wires as used tracks. The routed nets
+are extracted, and the nets without wires are estimated from the global
+route. The repair may buffer the nets without wires and size their
+cells. Routed nets keep their cells, a frozen cell on a changed net may
+change only its threshold, because it cannot move, and a frozen cell
+whose nets are all routed is not touched. The nets into frozen input
+paths that lose hold slack, because the new flops move the mean clock
+arrival that the port budgets count from, are released to the hold
+repair, which keeps 40 ps of setup slack. The keep flops are clocked
+after the entry stage, so their short paths need hold delay, and those
+paths share gates with the keep word paths. The repair runs once, because
+a second round found its buffers no free site near the slots.
+
+Outline, pins, macros, the power grid and the place of every frozen cell
+stay as they are, and the [frozen] table of the ECO's sign-off
+configuration holds them to the frozen database.
+
+The ECO tile's figures at global route, from the merge and repair
+steps on the frozen tile of the closure flow, are listed below. Setup is
+taken at SS and hold at FF, on extracted routed nets and global-route
+estimates for the rest.
+
+.. table:: ECO tile at global route
+
+   ==========================================  ============================================
+   Quantity                                    Value
+   ==========================================  ============================================
+   Cells copied and swept by the merge         1,799 and 1,040 (one flop)
+   New flops and their clock buffers           132 and 19
+   Buffers added by the repair                 681, of which 6 hold cells
+   Nets whose wires were removed               1,333, with 4,280 nets routed again
+   Gcells over capacity                        59, each by one track
+   Setup, worst endpoint                       -320.9 ps (match_command_keep[1], from
+                                               writeback_parity)
+   Setup, total                                -920.8 ps
+   Setup, slot data endpoints                  -49.8 ps (g_slot_data[0].data[40])
+   Hold, worst endpoint                        -11.9 ps (readback_shift[117])
+   ==========================================  ============================================
+
+The keep paths take writeback_parity through a hold cell at its output
+and a chain of five buffers of the pending word's fan-out, about 560 ps
+in all, and four gates of the new compare drive 12 to 17 fF each, because
+they sit far apart in the channels' remaining sites. Detailed route, the
+threshold swaps, the final views and the ECO's layout sign-off have not
+run on this database, since setup misses by 320.9 ps.
+
+The top's ECO database is the frozen top's routed database with its
+threshold swaps, taken through the final stage again in
+build/bressay_ste_eco with the ECO tile's views (make bressay_ste_eco.final).
+The tile's abstract and pins are unchanged, and its Liberty and GDS are
+the ECO's.
+
+The testbench allows twelve runs in one configuration. The ECO's
+configurations run +test=rmw_merge +case=orders, which holds every other
+case of section 18.7, in place of +test=updates +case=queue. That run tests
+the update engine's queue and register map, which the ECO does not
+change, and the frozen configurations keep it.

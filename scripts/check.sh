@@ -41,6 +41,14 @@ step model_tests python3 -m pytest -q model &
 for level in $levels; do
   signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j 3 --out "build/signoff/$level.bench" &
 done
+# The ECO's benches run on the patched copies
+(
+  step eco_rtl make eco-rtl
+  for level in ste_tile bressay_ste; do
+    signoff_step "bench_${level}_eco" "signoff/${level}_eco.toml" --only lock,design,bench -j 2 --out "build/signoff/${level}_eco.bench" &
+  done
+  wait
+) &
 # The two flow steps share the kit views that the first one makes
 (
   step flow_ste_tile make flow-ci

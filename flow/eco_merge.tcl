@@ -1,0 +1,702 @@
+# ==========================================================================
+# eco_merge.tcl  action word merge cells added to the routed tile
+# ==========================================================================
+
+source flow/setup.tcl
+source flow/eco_tables.tcl
+source flow/eco_steps.tcl
+read_db $out/frozen.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+read_table frozen $out/frozen.netlist
+read_table eco $out/eco.netlist
+set changes {added {} removed {} changed {}}
+set channel [open $out/eco_changes.txt]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] word first second
+    if {$word eq "same"} {
+        set same($first) $second
+    } else {
+        dict lappend changes $word [list $first $second]
+    }
+}
+close $channel
+
+set start [signatures]
+set frozen_cells {}
+set frozen_list [open $out/frozen.cells w]
+foreach inst [$block getInsts] {
+    dict set frozen_cells [$inst getName] [[$inst getMaster] getName]
+    puts $frozen_list [join [list [$inst getName] [[$inst getMaster] getName]] \t]
+}
+close $frozen_list
+
+# ==========================================================================
+# Fillers
+# ==========================================================================
+
+# Filler and decap cells go, so that the new cells find free sites. The
+# route stage places them again.
+set removed_fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fillers} {
+        odb::dbInst_destroy $inst
+        incr removed_fillers
+    }
+}
+utl::info FLW 81 "$removed_fillers filler and decap cells removed."
+
+# ==========================================================================
+# New registers
+# ==========================================================================
+
+# Cells and nets that the ECO adds take the ECO netlist's names with the
+# prefix eco_, and new flops the names of the registers that they hold.
+proc eco_name {name} {
+    regsub {^_?} $name eco_ name
+    return $name
+}
+
+# New flops are scan flops from the start, swapped as scan.tcl swaps the
+# frozen ones, and keep the names of the registers that they hold.
+set scan_enable [$block findNet scan_en]
+set new_flops {}
+foreach endpoint [dict get $changes added] {
+    lassign $endpoint name pin
+    if {$name eq "" || [dict exists $new_flops $name]} {
+        continue
+    }
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $eco_master($name) -> drive vt]} {
+        utl::error FLW 82 "New register $name is a $eco_master($name), not a flop."
+    }
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    foreach output $eco_outputs($name) {
+        lassign $output pin net
+        [$inst findITerm $pin] connect [odb::dbNet_create $block [eco_name $net]]
+    }
+    dict set new_flops $name $inst
+}
+utl::info FLW 83 "[dict size $new_flops] new flops."
+
+# ==========================================================================
+# Cones of the new and changed endpoints
+# ==========================================================================
+
+# A net of the ECO netlist maps to a net of the database when the same
+# cells, or logic proved equal by eco_compare.tcl, drive a net of the
+# frozen netlist whose driver is still in the database. Only logic that
+# the frozen netlist lacks is copied.
+foreach net [array names frozen_driver] {
+    lassign $frozen_driver($net) inst pin
+    if {$inst eq "" || [cell_kind $frozen_master($inst)] ne "logic"} {
+        continue
+    }
+    set id [net_id frozen $net]
+    if {![info exists reuse($id)] && [$block findInst $inst] ne "NULL"} {
+        set reuse($id) [list $inst $pin]
+    }
+}
+
+# Frozen logic behind a hold cell is not reused, and its function is
+# copied from the registers instead. The keep word cones that reused the
+# frozen gates after entry_command_target[0] took the 267 ps of its two
+# delay cells, which hold command_bank's scan input.
+proc behind_hold_cell {inst} {
+    global behind
+    set name [$inst getName]
+    if {[info exists behind($name)]} {
+        return $behind($name)
+    }
+    set behind($name) 0
+    set master [$inst getMaster]
+    if {[string match HB* [$master getName]] || [string match hold* $name]} {
+        set behind($name) 1
+    } elseif {[cell_kind [$master getName]] ne "register" && ![$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal] && [behind_hold_cell [$source getInst]]} {
+                    set behind($name) 1
+                }
+            }
+        }
+    }
+    return $behind($name)
+}
+
+# The net behind a port's input buffer or hold cell
+proc port_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
+}
+
+set copied {}
+proc database_net {net} {
+    global block db reuse same resolved copied eco_driver eco_master eco_inputs eco_outputs frozen_driver
+    if {[info exists resolved($net)]} {
+        return $resolved($net)
+    }
+    if {![info exists eco_driver($net)]} {
+        utl::error FLW 84 "Net $net of the ECO netlist has no driver."
+    }
+    lassign $eco_driver($net) inst pin
+    set id [net_id eco $net]
+    if {$inst eq ""} {
+        set result [port_net $pin]
+    } elseif {[cell_kind $eco_master($inst)] eq "register"} {
+        set result [[[$block findInst $inst] findITerm $pin] getNet]
+    } elseif {[cell_kind $eco_master($inst)] eq "buffer"} {
+        set result [database_net [lindex $eco_inputs($inst) 0 1]]
+    } elseif {[info exists reuse($id)] && ![behind_hold_cell [$block findInst [lindex $reuse($id) 0]]]} {
+        lassign $reuse($id) driver driver_pin
+        set result [[[$block findInst $driver] findITerm $driver_pin] getNet]
+    } elseif {[info exists same($net)] && [$block findInst [lindex $frozen_driver($same($net)) 0]] ne "NULL"
+              && ![behind_hold_cell [$block findInst [lindex $frozen_driver($same($net)) 0]]]} {
+        lassign $frozen_driver($same($net)) driver driver_pin
+        set result [[[$block findInst $driver] findITerm $driver_pin] getNet]
+    } else {
+        set cell [odb::dbInst_create $block [$db findMaster $eco_master($inst)] [eco_name $inst]]
+        lappend copied $cell
+        foreach output $eco_outputs($inst) {
+            lassign $output output_pin output_net
+            set created [odb::dbNet_create $block [eco_name $output_net]]
+            [$cell findITerm $output_pin] connect $created
+            set resolved($output_net) $created
+        }
+        foreach input $eco_inputs($inst) {
+            [$cell findITerm [lindex $input 0]] connect [database_net [lindex $input 1]]
+        }
+        set result $resolved($net)
+    }
+    if {$result eq "NULL"} {
+        utl::error FLW 85 "Net $net of the ECO netlist maps to no net of the database."
+    }
+    set resolved($net) $result
+    return $result
+}
+
+# Each endpoint is moved to its new cone, and the net that it leaves is
+# kept for the sweep.
+set left_nets {}
+set endpoint_count 0
+foreach endpoint [concat [dict get $changes changed] [dict get $changes added]] {
+    lassign $endpoint name pin
+    if {$name eq ""} {
+        utl::error FLW 86 "Output port $pin changes, which the ECO does not allow."
+    }
+    if {$pin eq "CLK"} {
+        continue
+    }
+    set net [lindex [lsearch -index 0 -inline $eco_inputs($name) $pin] 1]
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend left_nets [$old getName]
+        $iterm disconnect
+    }
+    $iterm connect [database_net $net]
+    incr endpoint_count
+}
+utl::info FLW 87 "$endpoint_count endpoints joined to their cones, [llength $copied] cells copied."
+
+# ==========================================================================
+# Sweep
+# ==========================================================================
+
+# Cells whose outputs nothing reads any more go, and the nets before them
+# are looked at in turn. Only logic, buffers and delay cells are swept.
+set swept {}
+proc sweep {names} {
+    global block swept
+    while {[llength $names]} {
+        set name [lindex $names end]
+        set names [lrange $names 0 end-1]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {$loads > 0} {
+            continue
+        }
+        foreach inst $drivers {
+            if {[cell_kind [[$inst getMaster] getName]] eq "register" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set read 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    set read 1
+                }
+            }
+            if {$read} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend names [[$iterm getNet] getName]
+                }
+            }
+            lappend swept [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+sweep $left_nets
+
+# ==========================================================================
+# Removed registers
+# ==========================================================================
+
+# A removed flop leaves its scan chain once the logic that it fed is
+# swept: the pins that its output fed through the chain, directly or
+# through hold buffers, take its scan input instead.
+proc chain_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [string match SDFH* $master]) || [string match scan_out_buffer_* [$inst getName]]} {
+            lappend found $iterm
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set inputs 0
+            foreach other [$output getITerms] {
+                incr inputs [$other isInputSignal]
+            }
+            if {$inputs > 0 && [llength [chain_loads $output]] == $inputs} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+set removed_flops {}
+foreach endpoint [dict get $changes removed] {
+    set name [lindex $endpoint 0]
+    if {$name eq "" || $name in $removed_flops} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set scan_in [[$inst findITerm SI] getNet]
+    foreach iterm [chain_loads [[$inst findITerm QN] getNet]] {
+        $iterm disconnect
+        $iterm connect $scan_in
+    }
+    lappend removed_flops $name
+}
+
+foreach name $removed_flops {
+    set inst [$block findInst $name]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1} {
+                set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]}]
+                utl::error FLW 88 "Removed register $name still has loads on [$net getName]: $loads"
+            }
+            set output $net
+        } else {
+            lappend inputs [$net getName]
+        }
+    }
+    lappend swept $name
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    sweep $inputs
+}
+utl::info FLW 89 "[llength $swept] cells swept, [llength $removed_flops] of them removed registers."
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+# The new cells are placed by the global placer in incremental mode and
+# then legalized, with every frozen cell locked. Placed one by one at the
+# mean of their connections and legalized in passes, the new cells found
+# no free site near the slots, whose channels are nearly full, and were
+# moved up to 79 um. The keep word paths then crossed the tile up to five
+# times and read -562.3 ps at global route, against -194.7 ps from the
+# global placer.
+set new_cells [concat [dict values $new_flops] $copied]
+set statuses {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]]} {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach inst $new_cells {
+    $inst setPlacementStatus NONE
+}
+global_placement -incremental -density 0.8 -routability_driven
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+
+# A new flop and the new gates that feed it alone are moved to the flop's
+# spot before legalization, so that the legalizer keeps them together. From
+# the global placer alone, the last two gates of a keep word bit sat 85 um
+# apart.
+set movable {}
+foreach inst $new_cells {
+    dict set movable [$inst getName] 1
+}
+set grouped 0
+dict for {name flop} $new_flops {
+    lassign [$flop getLocation] fx fy
+    set nets [list [[$flop findITerm D] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set loads [llength [$net getBTerms]]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || $loads != 1 || ![dict exists $movable [$driver getName]] || [dict exists $new_flops [$driver getName]]} {
+            continue
+        }
+        $driver setLocation $fx $fy
+        incr grouped
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+}
+utl::info FLW 98 "$grouped gates moved to the flops that they alone feed."
+legalize $frozen_cells
+
+# Where the new cells went: in the channel of a pair of macros, or in the
+# strip below them
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[regexp {g_bank\\?\[([01])\\?\]\.u_bank\.g_(action|entry)_macro} [$inst getName] -> bank kind]} {
+        dict lappend pairs "bank $bank $kind" [$inst getBBox]
+    }
+}
+set placed_in {}
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    set where "elsewhere"
+    dict for {pair boxes} $pairs {
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        if {$x >= $x0 && $x < $x1} {
+            set where [expr {$y >= $y0 ? "$pair channel" : "strip below the $pair macros"}]
+        }
+    }
+    dict incr placed_in $where
+}
+dict for {where count} $placed_in {
+    utl::info FLW 96 "$count new cells in the $where."
+}
+
+# A new flop takes the scan enable of the nearest frozen flop, from the
+# tree that the flow buffered from scan_en. On the port's own net, the
+# new flops' enable pins missed hold by up to 69 ps.
+set enables {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend enables [list {*}[$inst getLocation] [[$inst findITerm SE] getNet]]
+    }
+}
+dict for {name inst} $new_flops {
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach enable $enables {
+        lassign $enable ex ey net
+        set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $net]
+        }
+    }
+    [$inst findITerm SE] connect [lindex $nearest 1]
+}
+
+# ==========================================================================
+# Clocks of the new flops
+# ==========================================================================
+
+# A new flop takes the gated clock of the frozen flops that the ECO
+# netlist clocks from the same gate. One or two new flops join the leaf
+# net of the nearest such flop. Larger groups get a tree of their own
+# under the gate's first buffer, one branch for each channel or part of
+# the strip that holds new flops, and leaves for at most 12 flops along
+# it. Groups split by size and spread alone hung some twenty buffers on
+# the gate's first buffer. With the new flops spread over the four
+# channels and the strip, the branches still give that buffer 13 loads
+# and 81.6 fF at SS, and the keep flops are clocked about 150 ps after
+# the entry stage.
+set strip_top [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : 1e12}}]]
+set macro_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set macro_spans [lsort -integer -index 0 $macro_spans]
+
+proc clock_region {iterm} {
+    global strip_top macro_spans units
+    lassign [$iterm getAvgXY] found x y
+    if {$y < $strip_top} {
+        return "strip [expr {$x / (25 * $units)}]"
+    }
+    set region 0
+    foreach span $macro_spans {
+        if {$x >= [lindex $span 0]} {
+            set region [lindex $span 1]
+        }
+    }
+    return "channel $region"
+}
+
+# One buffer of the given master for a group of loads, fed from the feed
+# net and placed at the centre of its group
+proc clock_buffer {master feed group} {
+    global block clock_buffers
+    set index [llength $clock_buffers]
+    set buffer [odb::dbInst_create $block $master eco_clock_buffer_$index]
+    set net [odb::dbNet_create $block eco_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2)}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    return $buffer
+}
+
+proc clock_tree {master feed loads} {
+    set regions {}
+    foreach iterm $loads {
+        dict lappend regions [clock_region $iterm] $iterm
+    }
+    dict for {region members} $regions {
+        set axis [expr {[lindex $region 0] eq "strip" ? 1 : 2}]
+        set keyed [lmap iterm $members {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+        set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+        set count [expr {([llength $sorted] + 11) / 12}]
+        set size [expr {([llength $sorted] + $count - 1) / $count}]
+        set groups {}
+        for {set i 0} {$i < [llength $sorted]} {incr i $size} {
+            lappend groups [lrange $sorted $i [expr {$i + $size - 1}]]
+        }
+        if {[llength $groups] == 1} {
+            clock_buffer $master $feed [lindex $groups 0]
+            continue
+        }
+        set leaves [lmap group $groups {clock_buffer $master $feed $group}]
+        clock_buffer $master $feed [lmap leaf $leaves {$leaf findITerm A}]
+    }
+}
+
+set by_clock {}
+dict for {name inst} $new_flops {
+    dict lappend by_clock [net_id eco [lindex [lsearch -index 0 -inline $eco_inputs($name) CLK] 1]] $inst
+}
+set siblings {}
+foreach name [array names eco_master] {
+    if {[dict exists $new_flops $name] || ![string match DFFHQN* $eco_master($name)] || [$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set id [net_id eco [lindex [lsearch -index 0 -inline $eco_inputs($name) CLK] 1]]
+    if {[dict exists $by_clock $id]} {
+        dict lappend siblings $id [$block findInst $name]
+    }
+}
+
+set clock_buffers {}
+dict for {id flops} $by_clock {
+    if {![dict exists $siblings $id]} {
+        utl::error FLW 90 "No frozen flop shares the clock of [[lindex $flops 0] getName]."
+    }
+    if {[llength $flops] <= 2} {
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set nearest {}
+            foreach other [dict get $siblings $id] {
+                lassign [$other getLocation] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $other]
+                }
+            }
+            [$inst findITerm CLK] connect [[[lindex $nearest 1] findITerm CLK] getNet]
+        }
+        continue
+    }
+    set leaf [[[lindex [dict get $siblings $id] 0] findITerm CLK] getNet]
+    set leaf_driver {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set feed [[$leaf_driver findITerm A] getNet]
+        set master [$leaf_driver getMaster]
+    } else {
+        set feed $leaf
+        set master [$db findMaster BUFx4_ASAP7_75t_L]
+    }
+    foreach inst $flops {
+        [$inst findITerm CLK] connect $feed
+    }
+    clock_tree $master $feed [lmap inst $flops {$inst findITerm CLK}]
+}
+legalize $frozen_cells
+utl::info FLW 91 "[llength $clock_buffers] clock buffers for the new flops."
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+
+# keep_word[63:0] and keep[0] join chain 0, and keep_word[127:64],
+# keep[1] and both slot halves join chain 1. Each group follows the last
+# flop of its chain, ahead of the chain's scan_out buffer.
+set groups {0 {} 1 {}}
+dict for {name inst} $new_flops {
+    set plain [string map {\\ ""} $name]
+    if {[regexp {^match_command_keep_word\[([0-9]+)\]} $plain -> bit] && $bit < 64} {
+        dict lappend groups 0 $inst
+    } elseif {[regexp {^match_command_keep\[0\]} $plain]} {
+        dict lappend groups 0 $inst
+    } else {
+        dict lappend groups 1 $inst
+    }
+}
+set chain_report [open $out/reports/eco_scan_chains.txt w]
+dict for {index members} $groups {
+    set buffer [$block findInst scan_out_buffer_$index]
+    set tail [[$buffer findITerm A] getNet]
+    set last $tail
+    while {1} {
+        set driver {}
+        foreach iterm [$last getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            break
+        }
+        set last [[$driver findITerm A] getNet]
+    }
+    # The group is ordered from the scan_out buffer backwards, each flop
+    # followed by the nearest one left, so that the chain ends beside the
+    # buffer, whose path to the port is timed at 400 ps in the functional
+    # mode. Ended at the far end of the group in location order, that path
+    # read -170.9 ps at global route.
+    set previous $last
+    lassign [$buffer getLocation] x y
+    set left $members
+    set ordered {}
+    while {[llength $left]} {
+        set nearest 0
+        set best {}
+        for {set i 0} {$i < [llength $left]} {incr i} {
+            lassign [[lindex $left $i] getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        set inst [lindex $left $nearest]
+        set ordered [linsert $ordered 0 $inst]
+        set left [lreplace $left $nearest $nearest]
+        lassign [$inst getLocation] x y
+    }
+    foreach inst $ordered {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
+    if {$tail ne $last} {
+        sweep [list [$tail getName]]
+    }
+    puts $chain_report "chain $index after [$driver getName]: [llength $ordered] flops"
+    foreach inst $ordered {
+        puts $chain_report "  [$inst getName]"
+    }
+}
+close $chain_report
+
+# ==========================================================================
+# Changed nets
+# ==========================================================================
+
+# Only the nets whose connections changed lose their wires. The others
+# keep the frozen tile's routing.
+utl::info FLW 92 "Wires of [destroy_changed_wires $start] changed nets removed."
+
+# The removed cells as the sign-off configuration lists them under
+# [frozen] except, by their names without escapes
+set names [lmap name [lsort $swept] {format {"%s"} [string map {\\ ""} $name]}]
+set report [open $out/reports/eco_removed.toml w]
+puts $report "except = \["
+for {set i 0} {$i < [llength $names]} {incr i 4} {
+    puts $report "    [join [lrange $names $i [expr {$i + 3}]] {, }],"
+}
+puts $report "\]"
+close $report
+
+save_stage 8_merge

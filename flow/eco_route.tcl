@@ -1,0 +1,96 @@
+# ==========================================================================
+# eco_route.tcl  detailed route of the changed nets and filler cells
+# ==========================================================================
+
+source flow/setup.tcl
+source flow/late.tcl
+source flow/eco_steps.tcl
+load_routed_stage 8_repair
+set_flow_routing_layers
+
+set block [ord::get_db_block]
+set frozen_cells [read_frozen_cells]
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+utl::info FLW 102 "$unrouted nets to route, the others keep their wires."
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+# The router can stop on a pin without an access point (DRT-1231), also
+# on a net that the ECO did not touch. The net named loses its wires, and
+# the route runs again.
+proc destroy_wires {names} {
+    global block
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        detailed_route \
+            -output_drc $out/reports/eco_route_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    } message]
+    if {!$failed} {
+        break
+    }
+    set nets {}
+    foreach {match inst pin} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+        set found [$block findInst $inst]
+        if {$found ne "NULL" && [$found findITerm $pin] ne "NULL" && [[$found findITerm $pin] getNet] ne "NULL"} {
+            lappend nets [[[$found findITerm $pin] getNet] getName]
+        }
+    }
+    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
+        lappend nets [string trimright $name .]
+    }
+    if {$attempt == 3 || [llength $nets] == 0} {
+        utl::error FLW 93 "Detailed route failed: $message"
+    }
+    utl::warn FLW 94 "Detailed route attempt $attempt stopped, [destroy_wires [lsort -unique $nets]] nets unrouted: $message"
+}
+
+# ==========================================================================
+# Filler cells
+# ==========================================================================
+
+filler_placement $fillers
+global_connect
+check_placement
+
+# ==========================================================================
+# Cells added
+# ==========================================================================
+
+set units [$block getDbUnitsPerMicron]
+set report [open $out/reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_cells [$inst getName]] && [[$inst getMaster] getName] ni $fillers} {
+        lassign [$inst getLocation] x y
+        puts $report [format "added %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+            [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+}
+dict for {name master} $frozen_cells {
+    if {$master ni $fillers && [$block findInst $name] eq "NULL"} {
+        puts $report "removed $name"
+    }
+}
+close $report
+
+save_stage 8_route
