@@ -38,9 +38,12 @@ its figure and cause.
 
 The post-sign-off ECO, which merges a pending action write-back into a read
 of the same word, is planned and reviewed (doc/spec.rst, section 18;
-doc/design_review.rst), and its RTL and testbench patches are in eco/. Its
-layout and sign-off are not done yet, so +test=rmw_merge still fails on
-the frozen design as expected.
+doc/design_review.rst), and its RTL and testbench patches are in eco/.
++test=rmw_merge fails on the frozen RTL and passes on the patched RTL. The
+ECO's stages on the routed tile (`make ste_tile_eco.repair`) copy the
+changed cones into the frozen database and reach global route with setup
+320.9 ps short at SS (runs/eco.rst), so the ECO is not yet routed, has no
+views and is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -100,6 +103,7 @@ passed and failed steps.
 | `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, timing models against flat timing, floorplan, SLVT share, idle power, IR drop across levels), on the sign-off runs' data |
 | `make ste_tile.image` | layout picture of the routed level |
 | `make eco-rtl` | the ECO's patched copies of the RTL and testbench in build/eco |
+| `make ste_tile_eco.repair` | the ECO's merge and repair steps on the frozen tile's routed database (doc/spec.rst, section 18.9) |
 
 `make signoff` runs for hours. Its partitions come first, because the top is
 placed on their views.
