@@ -19,6 +19,8 @@ crossbar's rotators that its routing called for (doc/spec.rst, section 17).
 One `make signoff` from an empty build folder, on commit 6672f4c, built
 every level to GDS, signed each off whole in both modes and ran every own
 check in 113 minutes (runs/signoff_closure.rst, Run signoff_closure).
+Later commits change no script of the frozen flow or its sign-off, only
+the ECO's stages, the hand-off target, CI and the documents.
 
 - ste_xbar is **SIGNOFF PASS**.
 - ste_tile is **OPEN** on slew alone: 33 pins over the library's 320 ps at
