@@ -194,10 +194,10 @@ SE pins each, routed on M2 and M3.
 Open after this run
 -------------------
 
-- ste_tile:electrical, the scan-enable nets at TT and FF. The next step is
-  a scan-enable tree built before the clock tree with a fan-out of about
-  30 flops a buffer, so that no net depends on the route to stay under
-  320 ps, followed by a rebuild of the tile and the top.
+- ste_tile:electrical, the scan-enable nets at TT and FF. A tile-only
+  trial with a fan-out limit of 32 at placement met slew at every corner
+  but missed hold by 5.2 ps on three paths (runs/ste_tile_closure.rst,
+  Run ste_tile_enable_fanout). It is not committed.
 - bressay_ste:electrical, two repeater inputs at 153.3 and 150.9 ps at SS.
   A repair on the routed top with the parasitics read into each corner
   would serve, since only two nets are involved, but it was not run.

@@ -157,3 +157,39 @@ buffers, 29 fewer than before, and global route ended at setup +2.5 ps
 and hold +8.4 ps on its own parasitics (+3.5 ps and +7.6 ps before), with
 no legalization failure. The routed result is in the run of record
 (runs/signoff_closure.rst).
+
+Run ste_tile_enable_fanout: scan-enable tree of at most 32 loads a driver
+=========================================================================
+
+The tile of the run of record missed the library's slew at FF on three
+scan-enable nets, each a BUFx24 driving 60 to 100 SE pins
+(runs/signoff_closure.rst). In a scratch clone, from that run's placed
+database (4_gpl.odb) and at six threads, the placement stage set a
+maximum fan-out of 32 on the tile before its repair. This change is not
+committed.
+
+- Placement found 27 fan-out violations and inserted 2,039 repair buffers,
+  335 more than the run of record, with no legalization failure there or
+  at global route (setup +5.5 ps, hold +8.5 ps on global-route parasitics).
+- The router took 15 passes and 41 minutes to reach 0 violations
+  (6,804 at the first pass, 270 at the eighth), against 10 passes and
+  31 minutes in the run of record.
+- In sign-off, electrical passed: slew at every corner, with the worst
+  pins at 319.8 ps at SS, 267.6 ps at TT and 258.3 ps at FF. Setup read
+  +24.0 ps at SS. The tile had 12,469 placed cells.
+- Hold failed on three endpoints in each session. At SS the worst was
+  wbus_data_i[11] to bus_data[11] at -5.2 ps, and at FF writeback_parity
+  to an action SRAM's addr_in[4] at -1.0 ps. The verdict was SIGNOFF FAIL
+  on slack.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ste_tile (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels
+
+The electrical failure there is sign-off asking for the pending row
+ste_tile:electrical to be removed, since nothing failed under it, and
+record fails because the run was not recorded. The scan-enable tree at
+32 loads a driver mends the slew. The extra buffers slow the routing and
+leave the write bus's input registers and one SRAM address short of
+hold, paths that needed a second, buffer-only hold round at global route
+before (flow/grt.tcl).
