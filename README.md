@@ -27,6 +27,9 @@ the ECO's stages, the hand-off target, CI and the documents.
   FF (4 at TT) on three scan-enable nets, each a BUFx24 driving 60 to 100
   flops, up to 338.9 ps. SS passes at 318.7 ps. The flow read its routed
   parasitics into the slow corner alone and never saw these nets at FF.
+  A tile-only trial with a fan-out limit of 32 met slew at every corner
+  but missed hold by 5.2 ps on three write-bus input paths
+  (runs/ste_tile_closure.rst); it is not committed.
 - bressay_ste **FAILS** on two repeater inputs over its 150 ps data-slew
   limit at SS (153.3 and 150.9 ps), and its levels check is open with the
   tile. Its timing, drc, clocks and IR pass.
