@@ -294,16 +294,19 @@ requirement. Before this, nets at the top reached up to 1.1 ns at the
 tiles' scan_in and write-bus pins, which no check saw, and the models'
 ideal edges hid the delay that this added behind those pins.
 
-Flat timing is the reference for the boundary. The partitions' models
-carry no on-chip variation of their own insides, which the top's 5%
-derates cover when the design is timed flat, so a model reads a pin's
-slack better than flat timing by up to 5% of the delays behind the pin.
-At every functional pin of both partitions the models may read setup at
-most 30 ps and hold at most 30 ps better than flat timing, and the own
-check of the boundary holds them to that. The scan pins, behind which
-the scan enable's and the chains' first buffers lie, read up to 40 ps
-better in functional mode and 98 ps better for scan_en in shift mode,
-where more than 3 ns is left.
+Flat timing is the reference for the boundary. The timing model writer
+leaves out the constraints' derates, and the top derates a model's delay
+arcs but not its setup and hold arcs. Each input's setup and hold arcs
+therefore take the difference that the 5% derates and the SRAMs' 10% make
+to the worst path from that pin, computed in the model's own session. The
+FF model's output arcs take the earliest arrival of each edge rather than
+the latest, since that model serves hold. At every pin of both partitions,
+scan pins included, the models may read setup and hold at most 30 ps
+better than flat timing, and the own check of the boundary holds them to
+that. On the run of record's databases the corrected models read at most
+21.8 ps better than flat (scan_out hold at FF) and at most 34.2 ps worse
+(runs/flat_timing.rst, Run boundary_views). Before the correction scan_en
+read 102.6 ps better in shift mode and scan_in 36.9 ps better.
 
 Scan paths are timed at the functional period in functional mode, with no
 exception. The flow needs them timed there, because it repairs their hold
@@ -362,12 +365,15 @@ The top is then balanced to the partitions' registers from their timing
 views. A partition's registers arrive at its clock pin's arrival plus the
 midpoint of the view's earliest and latest clock-tree paths at SS. The
 tiles are first brought to within 11 ps of the latest tile by buffers at
-their own clock pins. The tiles then set the target: buffers go into the
-root of the top's tree until the top's registers' mean at SS is within
-11 ps of the tiles' registers, or into the partitions' branch where the
-top is the later, and the balance stops when it would turn back. The
-crossbar's clock pin then gets buffers until its registers reach the
-tiles'. The ctl_clk port is on the south edge beside the control port,
+their own clock pins. The tiles then set the target, their registers'
+arrival plus 8 ps: buffers go into the root of the top's tree until the
+top's registers' mean at SS is within 11 ps of the target, or into the
+partitions' branch where the top is the later, and the balance stops when
+it would turn back. The 8 ps is there because, flat, the mean of all
+registers sat 7.2 ps after the tiles' figure from their views, and the
+top's earliest register 50.1 ps before that mean against the bar of
+50 ps. The crossbar's clock pin then gets buffers until its registers
+reach the target. The ctl_clk port is on the south edge beside the control port,
 and its tree serves only the west column. A chain of buffers at its root
 delays it to clk's mean arrival at SS, because the two clocks are timed
 as one.
@@ -861,14 +867,17 @@ ones. The margins that each stage keeps are listed below.
    ===========  ===============  ===============  ==========================
    Stage        Setup            Hold at FF       Slew and capacitance
    ===========  ===============  ===============  ==========================
-   place        10 ps            none             10%
+   place        10 ps            none             10%, 32 loads a driver
+                                                  in the tile, nets over
+                                                  80 um split at the top
    cts          10 ps            12 ps            10%
-   grt          5 ps             8 ps tile and    25% top, 10% tile and
-                                 crossbar, 24 ps  crossbar
-                                 top
+   grt          5 ps             10 ps tile, 8    25% top, 10% tile and
+                                 ps crossbar, 24  crossbar, nets over
+                                 ps top           80 um split at the top
    eco          25 ps, by        cells with less  drivers of nets over
-                threshold swap   than 10 ps left  their limit, by
-                                 unswapped        threshold swap
+                threshold swap   than 25 ps       their limit, by
+                                 (tile) or 10 ps  threshold swap
+                                 left unswapped
    ===========  ===============  ===============  ==========================
 
 The ECO stage works on the extracted parasitics and reads them before the
@@ -877,24 +886,41 @@ with sign-off's. Its 25 ps keeps every level's setup at sign-off above
 the difference between the partitions' timing models and flat timing
 (section 4.7). The hold margins at global route are those that left hold
 met after routing: the top missed hold by 6.3 ps with 8 ps and by 5.2 ps
-with 14 ps. The top's routed nets came out slower than their global-route
-estimate, up to 164.5 ps against 150 ps after repair with 10% of margin,
-so it repairs slew with 25%. The tile's did too, up to 348.5 ps against
-320 ps on one net, but with 25% of margin its repair crowded its middle
-channel and its router stalled, so it keeps 10%. That net ran 143 um from
-an input buffer (BUFx2) at the south edge to a register of the far bank,
-and 137 pins of the tile ended between 300 and 320 ps. The tile's input
-buffers on nets longer than 100 um (79 of 136) are therefore BUFx6f, which
-read 286.1 ps on that net's routed wires. A repair that split every net
-over 100 um, with 10 ps of hold margin, added 111 buffers at placement and
-failed legalization at global route, since the tile's free sites are
-83% used.
+with 14 ps, and the tile kept only 1.7 ps with 8 ps. In the tile the flow
+also raises the hold uncertainty by 15 ps, to 23 ps, at the clock pins of
+the registers that its data inputs reach and at the SRAMs' clock pins.
+Sign-off picks the budgets' reference register with one corner loaded,
+and the write bus's registers behind their clock gate sit 44 ps after it,
+so those paths missed hold by 5.2 ps at SS in sign-off after meeting it
+with 8 ps at global route. The threshold swaps took four cells in a row
+on one path to an action SRAM's address to LVT and its hold at FF from
++18.4 ps to -1.0 ps, so the tile keeps every cell with less than 25 ps of
+hold slack out of the swaps. Sign-off and the timing models keep the
+constraints' uncertainty.
+
+The top's routed nets came out slower than their global-route estimate,
+up to 164.5 ps against 150 ps after repair with 10% of margin, so it
+repairs slew with 25%. With that, two repeaters 87 and 153 um from their
+drivers still read 153.3 and 150.9 ps at SS once routed, so the top's
+repair also splits every net longer than 80 um. The tile's routed nets
+came out slower too, up to 348.5 ps against 320 ps on one net, but with
+25% of margin its repair crowded its middle channel and its router
+stalled, so it keeps 10%. That net ran 143 um from an input buffer
+(BUFx2) at the south edge to a register of the far bank, and 137 pins of
+the tile ended between 300 and 320 ps. The tile's input buffers on nets
+longer than 100 um (79 of 136) are therefore BUFx6f, which read 286.1 ps
+on that net's routed wires. A repair that split every net over 100 um,
+with 10 ps of hold margin, added 111 buffers at placement and failed
+legalization at global route, since the tile's free sites are 83% used.
 
 The flow's sessions with both corners loaded read the routed parasitics
 into the slow corner alone, so the routed slew at FF is seen only in
 sign-off. There the tile's scan-enable nets, each a BUFx24 driving 60 to
 100 flops over M2 and M3, read up to 338.9 ps against 320 ps, while SS
-read under 319 ps (runs/signoff_closure.rst). This is an open item.
+read under 319 ps (runs/signoff_closure.rst). The tile's repair at
+placement therefore gives a driver at most 32 loads, and a trial with
+that limit met the library's slew at every corner (319.8, 267.6 and
+258.3 ps at SS, TT and FF; runs/ste_tile_closure.rst).
 
 12. Floorplan
 =============

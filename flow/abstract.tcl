@@ -46,21 +46,118 @@ foreach net {VDD VSS} {
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 
-# Input slew limit on each data pin
+# ==========================================================================
+# On-chip variation inside the model
+# ==========================================================================
+
+# write_timing_model leaves out the constraints' derates, and the top
+# derates the model's delay arcs but not its setup and hold arcs. Timed
+# flat, scan_en's setup in shift mode came out 102.6 ps and scan_in's
+# 36.9 ps worse than through the models, and the fast model's output
+# arcs, which take the latest arrival, put scan_out's hold 31.1 ps above
+# flat (runs/flat_timing.rst). Each input's setup and hold arcs take the
+# difference that the derates make to the worst path from the pin, found
+# as slack plus the pin's arrival, so that the input delay's own
+# reference latency cancels. The fast model's output arcs take the
+# earliest arrival of each edge.
+proc input_keys {side} {
+    set keys {}
+    foreach port [all_inputs -no_clocks] {
+        set path [lindex [find_timing_paths -from $port -path_delay $side \
+                              -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set arrival [get_property [lindex [get_property $path points] 0] arrival]
+        set slack [get_property $path slack]
+        dict set keys [get_full_name $port] \
+            [expr {$side eq "max" ? $slack + $arrival : $arrival - $slack}]
+    }
+    return $keys
+}
+
+proc output_arrivals {side edge} {
+    set arrivals {}
+    foreach port [all_outputs] {
+        set path [lindex [find_timing_paths -${edge}_to $port -path_delay $side \
+                              -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path ne ""} {
+            dict set arrivals [get_full_name $port] \
+                [get_property [lindex [get_property $path points] end] arrival]
+        }
+    }
+    return $arrivals
+}
+
+set derated_setup [input_keys max]
+set derated_hold [input_keys min]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
+set raw_setup [input_keys max]
+set raw_hold [input_keys min]
+
+set shifts {}
+dict for {pin key} $raw_setup {
+    if {[dict exists $derated_setup $pin]} {
+        dict set shifts $pin setup_rising [expr {$key - [dict get $derated_setup $pin]}]
+    }
+}
+dict for {pin key} $raw_hold {
+    if {[dict exists $derated_hold $pin]} {
+        dict set shifts $pin hold_rising [expr {[dict get $derated_hold $pin] - $key}]
+    }
+}
+if {$corner eq "ff"} {
+    foreach edge {rise fall} {
+        set latest [output_arrivals max $edge]
+        dict for {pin earliest} [output_arrivals min $edge] {
+            if {[dict exists $latest $pin]} {
+                dict set shifts $pin cell_$edge [expr {$earliest - [dict get $latest $pin]}]
+            }
+        }
+    }
+}
+
+# ==========================================================================
+# Model post-processing
+# ==========================================================================
+
+# Each data input gets the slew limit, and the tables above their shifts.
+proc shift_values {line shift} {
+    regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail
+    set shifted [lmap number [split $numbers ,] {format %.5f [expr {[string trim $number] + $shift}]}]
+    return "$head[join $shifted ,]$tail"
+}
+
 set model $out/views/${level}_$corner.lib
 set channel [open $model]
 set lines [split [read $channel] "\n"]
 close $channel
 set limited 0
+set shifted 0
 set current ""
+set type ""
+set table ""
 set channel [open $model w]
 foreach line $lines {
-    puts $channel $line
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
         set current $pin_name
+        set type ""
     } elseif {[regexp {^\s*bus\(} $line]} {
         set current ""
-    } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $current in $data_inputs} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
+    } elseif {[regexp {^\s*values\(} $line] && $current ne "" && [dict exists $shifts $current]} {
+        set key [expr {[string match cell_* $table] ? $table : $type}]
+        if {[dict exists $shifts $current $key] && ($type ne "rising_edge" || [string match cell_* $table])} {
+            set line [shift_values $line [dict get $shifts $current $key]]
+            incr shifted
+        }
+    }
+    puts $channel $line
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && $current in $data_inputs} {
         puts $channel "${indent}max_transition : $input_slew;"
         incr limited
     }
@@ -69,6 +166,10 @@ close $channel
 if {$limited != [llength $data_inputs]} {
     utl::error FLW 76 "$model: $limited of [llength $data_inputs] data inputs given a slew limit."
 }
+set setup_shifts [lmap {pin kinds} $shifts {expr {[dict exists $kinds setup_rising] ? [dict get $kinds setup_rising] : 0}}]
+set hold_shifts [lmap {pin kinds} $shifts {expr {[dict exists $kinds hold_rising] ? [dict get $kinds hold_rising] : 0}}]
+utl::info FLW 80 [format "%s: %d tables shifted, setup arcs by up to %.1f ps, hold arcs by up to %.1f ps." \
+    $model $shifted [tcl::mathfunc::max {*}$setup_shifts] [tcl::mathfunc::max {*}$hold_shifts]]
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }

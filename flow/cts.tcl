@@ -621,11 +621,17 @@ if {$level eq "bressay_ste"} {
     # A buffer moves either side by about twice that, so the balance stops
     # once it has to turn back: from a gap of 11.0 ps it delayed the top and
     # the partitions in turn for four rounds (trial of runs/bressay_ste_closure.rst).
+    #
+    # Flat, the registers' mean at SS sat 7.2 ps after the tiles' figure
+    # from their views, and the top's earliest register 50.1 ps before it,
+    # against the 50 ps bar (runs/signoff_closure.rst). The top's registers
+    # are balanced against the tiles' figure plus 8 ps.
+    set flat_offset 8.0
     set top_net $trunk
     set last ""
     for {set round 0} {$round < 24} {incr round} {
         set arrivals [partition_arrivals]
-        set target [tile_target $arrivals]
+        set target [expr {[tile_target $arrivals] + $flat_offset}]
         set mean [mean_clock_arrival clk ss]
         utl::info FLW 65 [format "Round %d: tiles' registers at %.1f ps, top's at %.1f ps at SS." \
             $round $target $mean]

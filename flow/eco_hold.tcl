@@ -7,8 +7,12 @@ source flow/late.tcl
 load_routed_stage 8_route {ff} extract
 
 # A cell whose output has less than 10 ps of hold slack at FF is not
-# swapped to a faster threshold.
-set hold_floor 10
+# swapped to a faster threshold. In the tile, the swaps took four cells in
+# a row on writeback_parity's path to an action SRAM's address to LVT, and
+# its hold at FF fell from +18.4 ps on the routed database to -1.0 ps
+# (runs/ste_tile_closure.rst, Run ste_tile_enable_fanout), so the tile
+# keeps a cell whose output has less than 25 ps.
+set hold_floor [dict get {ste_tile 25 ste_xbar 10 bressay_ste 10} $level]
 set held [open $out/8_eco.hold w]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]

@@ -31,10 +31,13 @@ estimate_parasitics -global_routing
 # with 25%. The tile's own trial with 25% and a hold margin of 12 ps
 # crowded the top end of its middle channel, and its router then stalled
 # at one violation (runs/ste_tile_closure.rst), so the tile keeps 10%.
-set hold_margin [dict get {ste_tile 8 ste_xbar 8 bressay_ste 24} $level]
+#
+# The tile's routed hold came out 1.7 ps in the run of record, below the
+# 2.3 ps asked, so its margin is 10 ps.
+set hold_margin [dict get {ste_tile 10 ste_xbar 8 bressay_ste 24} $level]
 set slew_margin [dict get {ste_tile 10 ste_xbar 10 bressay_ste 25} $level]
 foreach round {1 2} {
-    repair_design -slew_margin $slew_margin -cap_margin 10
+    repair_design -slew_margin $slew_margin -cap_margin 10 {*}[long_wire_limit]
     repair_timing -setup -setup_margin 5 -repair_tns 100
     allow_delay_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
@@ -59,7 +62,7 @@ foreach round {1 2} {
 # routed top still had 12 pins over it, up to 164.5 ps, so the top repairs
 # with 25% of margin in every round.
 if {$level eq "bressay_ste"} {
-    repair_design -slew_margin $slew_margin -cap_margin 10
+    repair_design -slew_margin $slew_margin -cap_margin 10 {*}[long_wire_limit]
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_3.rpt

@@ -68,7 +68,15 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 77 "$moved drivers of constant outputs moved to their ports."
 
-repair_design -slew_margin 10 -cap_margin 10
+# The tile's scan-enable tree came out as 26 BUFx24 nets of 51 to 101 SE
+# pins each on M2 and M3, and routed they reached 338.9 ps at FF against
+# the library's 320 ps (runs/signoff_closure.rst). With at most 32 loads a
+# driver, a trial met the slew at every corner (runs/ste_tile_closure.rst,
+# Run ste_tile_enable_fanout).
+if {$level eq "ste_tile"} {
+    set_max_fanout 32 [current_design]
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}[long_wire_limit]
 detailed_placement
 estimate_parasitics -placement
 

@@ -79,11 +79,76 @@ proc read_flow_constraints {} {
     # hold as usual.
     set_multicycle_path -setup 10 -end -from [get_ports scan_en]
     set_multicycle_path -hold 9 -end -from [get_ports scan_en]
+
+    if {$level eq "ste_tile" && ![info exists ::timing_model]} {
+        set_flow_hold_margins
+    }
+}
+
+# The flow judges hold at both corners on global-route parasitics, and
+# sign-off one corner at a time on the routed ones. A tile that met hold
+# with 8 ps of margin at global route missed it in sign-off by 5.2 ps at
+# SS on the write bus's input registers, whose clock comes from a gate
+# 44 ps after the budgets' reference register, and by 1.0 ps at FF at an
+# action SRAM's address (runs/ste_tile_closure.rst, Run
+# ste_tile_enable_fanout). The flow asks 15 ps more hold at the clock pins
+# of the registers that the tile's data inputs reach and at the SRAMs'
+# clock pins. Sign-off and the timing models keep the constraints'
+# uncertainty.
+proc set_flow_hold_margins {} {
+    set data_inputs [lsearch -all -inline -not -exact \
+        [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
+    set pins {}
+    foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay min \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint direction] ne "input"} {
+            continue
+        }
+        set cell [get_cells -of_objects $endpoint]
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            lappend pins $pin
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock"] {
+                lappend pins $pin
+            }
+        }
+    }
+    set pins [lsort -unique $pins]
+
+    # A pin's own uncertainty replaces the clock's for setup as well, so
+    # the constraints' setup figure is given again.
+    global level
+    set channel [open constraints/$level.func.sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_clock_uncertainty -setup\s+([0-9.]+)\s+\[get_clocks clk\]} $text -> setup]} {
+        utl::error FLW 130 "constraints/$level.func.sdc: no setup uncertainty on clk."
+    }
+    set_clock_uncertainty -setup $setup $pins
+    set_clock_uncertainty -hold 23 $pins
+    return [llength $pins]
 }
 
 # ==========================================================================
 # Cells and wires
 # ==========================================================================
+
+# The top's repeaters on long nets: routed, two nets of 87 and 153 um
+# from one repeater to the next came out 35% slower than their
+# global-route estimate and reached 153.3 ps against the 150 ps data-slew
+# limit at SS (runs/signoff_closure.rst). The top's repair splits every
+# net over 80 um.
+proc long_wire_limit {} {
+    global level
+    if {$level eq "bressay_ste"} {
+        return {-max_wire_length 80}
+    }
+    return {}
+}
 
 proc set_flow_cells {} {
     global platform

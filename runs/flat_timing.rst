@@ -568,3 +568,43 @@ listed below.
    u_tile3    scan_en  shift  setup  +4066.9  +3970.9  +96.0
    u_xbar     scan_en  shift  setup  +5005.3  +4946.9  +58.4
    =========  =======  =====  =====  =======  =======  ==========
+
+8. Run boundary_views: models with their inner derate
+======================================================
+
+The models of the run of record missed the boundary bound on the scan
+pins alone (runs/signoff_closure.rst). A session of the model writer with
+the derates set and unset showed that write_timing_model gives the same
+arcs either way (scan_en's setup arc at SS read 1,575.6 ps both times),
+and the top derates the models' delay arcs but not their setup and hold
+arcs. The abstract stage (flow/abstract.tcl) now shifts each input's setup
+and hold arcs by the difference that the derates make to the worst path
+from the pin, and gives the FF model's output arcs the earliest arrival of
+each edge (FLW-0080). The models of the run of record's tile and crossbar
+were written again from their final databases with this stage, and
+``make own-boundary_slack`` ran with TIMING_VIEWS pointing at them and the
+run of record's sign-off data otherwise.
+
+.. code-block:: text
+
+   boundary_slack ste_tile: PASS view slack above flat by at most +21.8 ps at u_tile1/scan_out[1] (func hold), 0 pin checks over 30 ps, 0 slacks not read, 0 loaded nets unannotated in the worst session
+   boundary_slack ste_xbar: PASS view slack above flat by at most +21.5 ps at u_xbar/scan_out[0] (func hold), 0 pin checks over 30 ps, 0 slacks not read, 0 loaded nets unannotated in the worst session
+   boundary_slack bressay_ste: PASS 0 loaded nets unannotated in the worst session
+
+.. table:: Largest view-minus-flat difference by pin kind, Run boundary_views (ps)
+
+   ===========================  ================  ===============
+   Pin and check                Run of record     boundary_views
+   ===========================  ================  ===============
+   scan_en, shift setup         +102.6            +1.8
+   scan_in, setup               +36.9             +7.2
+   scan_out, hold at FF         +31.1             +21.8
+   Functional pins, setup       +21.8             +4.2
+   Functional pins, hold        +27.3             +1.7
+   Most pessimistic pin         -23.7             -34.2
+   ===========================  ================  ===============
+
+The models now read some pins up to 34.2 ps worse than flat
+(u_tile3/scan_in[1] hold in func mode), which costs the top margin but
+not correctness. The top of this run was not routed on these models; the
+run of record that follows builds every level with them.
