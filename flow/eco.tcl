@@ -2,6 +2,7 @@
 # eco.tcl  threshold swaps on the routed database
 # ==========================================================================
 
+set ::constraints_alone 1
 source flow/setup.tcl
 source flow/late.tcl
 

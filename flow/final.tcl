@@ -2,6 +2,7 @@
 # final.tcl  routed checks, parasitics and hand-off views
 # ==========================================================================
 
+set ::constraints_alone 1
 source flow/setup.tcl
 source flow/late.tcl
 load_routed_stage 8_route

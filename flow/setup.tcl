@@ -80,7 +80,7 @@ proc read_flow_constraints {} {
     set_multicycle_path -setup 10 -end -from [get_ports scan_en]
     set_multicycle_path -hold 9 -end -from [get_ports scan_en]
 
-    if {$level eq "ste_tile" && ![info exists ::timing_model]} {
+    if {$level eq "ste_tile" && ![info exists ::timing_model] && ![info exists ::constraints_alone]} {
         set_flow_hold_margins
     }
 }
@@ -93,8 +93,12 @@ proc read_flow_constraints {} {
 # action SRAM's address (runs/ste_tile_closure.rst, Run
 # ste_tile_enable_fanout). The flow asks 15 ps more hold at the clock pins
 # of the registers that the tile's data inputs reach and at the SRAMs'
-# clock pins. Sign-off and the timing models keep the constraints'
-# uncertainty.
+# clock pins. A pin's own uncertainty replaces the clock's for setup too,
+# so these pins carry no setup uncertainty up to routing. Given the setup
+# figure as well, the tile's tree stage failed legalization on five slot
+# registers (DPL-0036, runs/signoff_closure.rst). The threshold-swap and
+# final stages, sign-off and the timing models time every pin with the
+# constraints' uncertainty alone.
 proc set_flow_hold_margins {} {
     set data_inputs [lsearch -all -inline -not -exact \
         [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
@@ -118,17 +122,6 @@ proc set_flow_hold_margins {} {
         }
     }
     set pins [lsort -unique $pins]
-
-    # A pin's own uncertainty replaces the clock's for setup as well, so
-    # the constraints' setup figure is given again.
-    global level
-    set channel [open constraints/$level.func.sdc]
-    set text [read $channel]
-    close $channel
-    if {![regexp {set_clock_uncertainty -setup\s+([0-9.]+)\s+\[get_clocks clk\]} $text -> setup]} {
-        utl::error FLW 130 "constraints/$level.func.sdc: no setup uncertainty on clk."
-    }
-    set_clock_uncertainty -setup $setup $pins
     set_clock_uncertainty -hold 23 $pins
     return [llength $pins]
 }

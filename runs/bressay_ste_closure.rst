@@ -117,3 +117,34 @@ open alone because ste_tile's own run is OPEN (signoff/pending).
    Power                       188.6 mW              190.3 mW
    Placed cells                11,583                13,917
    ==========================  ====================  ====================
+
+Run bressay_ste_long_wires: nets over 80 um split, models with derates
+======================================================================
+
+The top of the run of record missed its 150 ps data-slew limit at SS on
+two repeater inputs, wire1427/A at 153.3 ps and wire2800/A at 150.9 ps,
+although the threshold-swap stage had taken both drivers to SLVT. A
+session on that run's routed top showed the nets: a BUFx3 driving 87 um
+of wire (24.7 fF) and a BUFx10 driving 153 um (38.2 fF), each to one
+repeater. In a scratch clone, from that run's placed top (4_gpl.odb), at
+four threads, the top's repair split every net over 80 um, at placement
+and in each global-route round, and the top was balanced 8 ps after the
+tiles' figure from their views. The partitions' views were those of the
+run of record rewritten with their inner derates (runs/flat_timing.rst,
+Run boundary_views).
+
+- Placement inserted 5,280 repair buffers (5,257 before). The global-route
+  rounds found 678, 167 and 41 long wires and inserted 1,040 buffers
+  (318 before). Global route ended at setup -40.0 ps (-11.4 ps before), on
+  scan_in[3] to u_tile1 in func mode, whose tile setup arc is now 31.6 ps
+  larger with the derates folded in.
+- The threshold-swap stage found no net over its slew limit and brought
+  setup to +1.2 ps.
+- Sign-off's parasitics, slack and electrical checks (``--only``) passed
+  on this top: setup +1.2 ps at SS, hold +7.5 ps at FF, and no pin over
+  its slew limit. The electrical check failed only to ask that the
+  pending row of the top's slew be removed.
+
+The top's setup margin is now set by the func-mode scan_in paths to the
+tiles, which flat timing had already put at +5.8 ps. The run of record
+(runs/signoff_closure.rst) builds the top with these settings.

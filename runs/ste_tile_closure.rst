@@ -193,3 +193,38 @@ record fails because the run was not recorded. The scan-enable tree at
 leave the write bus's input registers and one SRAM address short of
 hold, paths that needed a second, buffer-only hold round at global route
 before (flow/grt.tcl).
+
+Run ste_tile_hold_margins: fan-out limit with the flow's hold margins
+=====================================================================
+
+In a scratch clone, from an empty tile folder at six threads, the tile
+was built to its views with the fan-out limit of 32 and three changes for
+hold. The flow asked 15 ps more hold, 23 ps in all, at the clock pins of
+the 145 registers and SRAMs that the tile's data inputs reach or that
+are SRAMs, its global-route hold margin was 10 ps, and the threshold
+swaps kept every cell with less than 25 ps of hold slack at FF. The
+write-bus paths had met hold with 8 ps at global route and missed it by
+5.2 ps at SS in sign-off, because sign-off's reference register for the
+port budgets sits 44 ps before the bus registers' gated clock. The swaps
+had taken four cells in a row on writeback_parity's path to an action
+SRAM to LVT, which moved its hold at FF from +18.4 ps to -1.0 ps.
+
+- Placement inserted 2,039 repair buffers, global route 27 more and 14
+  hold buffers, with no legalization failure. Global route ended at setup
+  +5.1 ps and hold +8.6 ps on its own parasitics.
+- The router took 17 passes to reach 0 violations (7,008 at the first,
+  71 at the tenth).
+- In sign-off, hold and slew passed at every corner: hold +20.5 ps at SS,
+  +17.2 ps at TT and +6.0 ps at FF; slew 319.6 ps at SS, 252.6 ps at TT and
+  243.9 ps at FF against 320 ps.
+- Setup missed by 9.6 ps at SS, from entry_key[8] to an action SRAM's
+  ce_in, where the flow's last stage had read +7.5 ps.
+
+The setup miss came from the change itself. A pin's own clock uncertainty
+replaces the clock's for setup as well as hold, so the flow timed the 145
+pins with no setup uncertainty; a session on this run's final database
+read the same path at +20.4 ps with the hold figure alone set on the
+pins, and at -9.6 ps, as sign-off does, with the setup figure set again.
+The committed flow gives those pins the constraints' setup uncertainty
+beside the raised hold figure (flow/setup.tcl). The run of record
+(runs/signoff_closure.rst) is the first build with that correction.
