@@ -80,7 +80,7 @@ proc slew_drivers {} {
 # Paths within 25 ps of their limit have their cells swapped to LVT, and
 # those already LVT to SLVT in the later rounds, unless held for hold.
 set setup_margin 25
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
     # The path objects go stale at the next timing update, so the drivers
     # are collected by name before any slack is asked for or cell swapped.
     set drivers {}

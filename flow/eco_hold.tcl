@@ -2,6 +2,7 @@
 # eco_hold.tcl  cells kept out of the threshold swaps
 # ==========================================================================
 
+set ::constraints_alone 1
 source flow/setup.tcl
 source flow/late.tcl
 load_routed_stage 8_route {ff} extract
