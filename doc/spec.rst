@@ -394,15 +394,18 @@ its gates' root nets leave two small knots near its middle.
 The partitions' insertion delays, which their timing views carry to the
 top, and the spread of their port registers are listed below; the figures
 are the registers' mean clock arrival and the port-register skew of each
-partition's own whole sign-off run (runs/signoff.csv) and the midpoint
-that the top's balance reads from the SS view.
+partition's own whole sign-off run (runs/signoff_closure.rst, Run
+signoff_closed) and the midpoint that the top's balance reads from the SS
+view. Flat, with the top's offsets, the tiles' response registers reach
+58.0 ps after the mean of clk, over the 50 ps bar; this is an open item
+(section 15.3).
 
 .. table:: Partition insertion delays and port-register spread
 
    ==========  =========  =========  =========  ==================  =====================
    Partition   SS (ps)    TT (ps)    FF (ps)    View midpoint, SS   Port registers, SS
    ==========  =========  =========  =========  ==================  =====================
-   ste_tile    423.8      315.9      254.0      397.5               within 21.4 ps of mean
+   ste_tile    429.2      320.1      257.7      387.4               within 41.1 ps of mean
    ste_xbar    221.4      162.1      128.6      209.5               within 25.4 ps of mean
    ==========  =========  =========  =========  ==================  =====================
 
@@ -917,10 +920,26 @@ The flow's sessions with both corners loaded read the routed parasitics
 into the slow corner alone, so the routed slew at FF is seen only in
 sign-off. There the tile's scan-enable nets, each a BUFx24 driving 60 to
 100 flops over M2 and M3, read up to 338.9 ps against 320 ps, while SS
-read under 319 ps (runs/signoff_closure.rst). The tile's repair at
-placement therefore gives a driver at most 32 loads, and a trial with
-that limit met the library's slew at every corner (319.8, 267.6 and
-258.3 ps at SS, TT and FF; runs/ste_tile_closure.rst).
+read under 319 ps (runs/signoff_closure.rst, Run signoff_closure). The
+tile's repair at placement therefore gives a driver at most 32 loads, and
+the run of record met the library's slew at every corner (319.6, 252.6
+and 243.9 ps at SS, TT and FF; Run signoff_closed).
+
+The margins that sign-off found in the run of record are listed below.
+The tile keeps the least hold margin, on paths to its action SRAMs, whose
+view is typical only, and the top the least setup margin flat, on the
+func-mode scan_in paths to the tiles.
+
+.. table:: Margins left at sign-off, Run signoff_closed
+
+   ===========  ===========  ===========  ===========
+   Level        Setup at SS  Hold at FF   Hold at SS
+   ===========  ===========  ===========  ===========
+   ste_tile     +21.3 ps     +6.0 ps      +20.5 ps
+   ste_xbar     +23.2 ps     +4.6 ps      +32.1 ps
+   bressay_ste  +23.6 ps     +7.7 ps      +33.6 ps
+   Flat         +3.9 ps      +4.6 ps      not judged
+   ===========  ===========  ===========  ===========
 
 12. Floorplan
 =============

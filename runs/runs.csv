@@ -57,3 +57,13 @@ ste_xbar,grt,+8.9,0,+8.2,0,-,-,-,signoff_closure
 ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,signoff_closure
 bressay_ste,grt,-11.4,-35.6,+24.0,0,-,-,-,signoff_closure
 bressay_ste,signoff,+17.4,0,+5.8,0,0,2115.8,13901,signoff_closure
+ste_tile,signoff,-9.6,-9.6,+6.0,0,0,-,-,ste_tile_hold_margins
+bressay_ste,grt,-40.0,-159.9,+24.0,0,-,-,-,bressay_ste_long_wires
+bressay_ste,signoff,+1.2,0,+7.5,0,-,-,-,bressay_ste_long_wires
+ste_tile,cts,-,-,-,-,-,-,12604,signoff_closed_first_start
+ste_tile,grt,+5.1,0,+8.6,0,-,-,-,signoff_closed
+ste_tile,signoff,+21.3,0,+6.0,0,0,2003.8,12537,signoff_closed
+ste_xbar,grt,+8.9,0,+8.2,0,-,-,-,signoff_closed
+ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,signoff_closed
+bressay_ste,grt,-46.2,-240.4,+24.0,0,-,-,-,signoff_closed
+bressay_ste,signoff,+23.6,0,+7.7,0,0,2218.2,14646,signoff_closed

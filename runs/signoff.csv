@@ -6,19 +6,19 @@ bressay_ste,bench_latency_cycles,12
 bressay_ste,bench_lookups_per_kcycle,7500
 bressay_ste,bench_traffic_end_ns,6957
 bressay_ste,bench_traffic_start_ns,4909
-bressay_ste,cell_area_um2,2115.84
+bressay_ste,cell_area_um2,2218.23
 bressay_ste,core_area_um2,91888.6
 bressay_ste,die_area_um2,92325.1
 bressay_ste,excepted_endpoints,8
 bressay_ste,exceptions,9
-bressay_ste,hold_slack_ns,0.005841
+bressay_ste,hold_slack_ns,0.007675
 bressay_ste,max_delays_ns,3
 bressay_ste,period_ns,1
-bressay_ste,power_mw,190.415
-bressay_ste,setup_slack_ns,0.01737
+bressay_ste,power_mw,190.749
+bressay_ste,setup_slack_ns,0.023582
 bressay_ste,synth_cells,5119
 bressay_ste,timed_endpoints,14170
-bressay_ste,wire_length_um,305304
+bressay_ste,wire_length_um,305810
 ste_tile,bench_cycles,8034
 ste_tile,bench_idle_end_ns,8011
 ste_tile,bench_idle_start_ns,6987
@@ -26,18 +26,18 @@ ste_tile,bench_latency_cycles,12
 ste_tile,bench_lookups_per_kcycle,7500
 ste_tile,bench_traffic_end_ns,6957
 ste_tile,bench_traffic_start_ns,4909
-ste_tile,cell_area_um2,1967.5
+ste_tile,cell_area_um2,2003.82
 ste_tile,core_area_um2,15774.4
 ste_tile,die_area_um2,15962.2
 ste_tile,excepted_endpoints,0
 ste_tile,exceptions,1
-ste_tile,hold_slack_ns,0.001651
+ste_tile,hold_slack_ns,0.006012
 ste_tile,period_ns,1
-ste_tile,power_mw,40.6197
-ste_tile,setup_slack_ns,0.026119
+ste_tile,power_mw,40.639
+ste_tile,setup_slack_ns,0.021323
 ste_tile,synth_cells,8450
 ste_tile,timed_endpoints,12334
-ste_tile,wire_length_um,201375
+ste_tile,wire_length_um,209543
 ste_xbar,bench_cycles,8034
 ste_xbar,bench_idle_end_ns,8011
 ste_xbar,bench_idle_start_ns,6987

@@ -2,6 +2,181 @@
 .. signoff_closure.rst  closure runs of make signoff from an empty build
 .. ==========================================================================
 
+Run signoff_closed: make signoff on the closure fixes
+=====================================================
+
+The closure fixes (runs/ste_tile_closure.rst, Run
+ste_tile_hold_margins; runs/bressay_ste_closure.rst, Run
+bressay_ste_long_wires; runs/flat_timing.rst, Run boundary_views) were run
+as a whole from a clean clone of commit 08efd33 with an empty build folder
+and the lock folder beside the clone, by
+``make -j3 signoff SIGNOFF_FLAGS=--record``. The run started at 21:25 UTC
+and took 140 minutes. Every level is SIGNOFF PASS, and every own check
+passes but port-register skew. Make ended with status 2 for that check.
+
+Two earlier starts of the same run were stopped. On commit 2c9e796, which
+also gave the 145 pins with the raised hold figure the constraints' setup
+uncertainty, the tile's tree stage failed legalization:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   [INFO DPL-0034] Detailed placement failed on the following 5 instances:
+   [INFO DPL-0035]  g_slot\[0\].bucket\[5\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Commit 58075cf kept the tile trial's timing up to routing and gave the
+threshold-swap and final stages the constraints alone. Its start was
+stopped at the tile's global route, because a check of its swap stage on
+the trial's routed tile still left -9.6 ps: the hold list, read with the
+raised hold figure, held every cell of that SRAM path. Commit 08efd33
+reads the hold list with the constraints alone and allows 20 swap rounds.
+
+Verdicts
+--------
+
+Sign-off printed the lines below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ste_xbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ste_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS bressay_ste: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of each level's sign-off are listed below.
+
+.. table:: Sign-off figures, Run signoff_closed
+
+   ===========================  ==============  ==============  ==============
+   Figure                       ste_tile        ste_xbar        bressay_ste
+   ===========================  ==============  ==============  ==============
+   Verdict                      PASS            PASS            PASS
+   Setup at SS                  +21.3 ps        +23.2 ps        +23.6 ps
+   Hold at FF                   +6.0 ps         +4.6 ps         +7.7 ps
+   Hold at SS                   +20.5 ps        +32.1 ps        +33.6 ps
+   Mean insertion at SS         429.2 ps        221.4 ps        649.4 ps
+   Clock slew at TT             36.6 ps         29.8 ps         46.5 ps
+   Worst data slew at SS        319.6 ps        149.8 ps        84.2 ps of 100
+   Worst data slew at FF        243.9 ps        88.7 ps         55.9 ps of 100
+   Static drop (VDD, VSS)       0.98%, 0.86%    0.49%, 0.49%    1.72%, 1.74%
+   Router violations            0               0               0
+   Placed cells                 12,537          15,281          14,646
+   Power at TT                  40.6 mW         10.6 mW         190.7 mW
+   ===========================  ==============  ==============  ==============
+
+The worst data slew is given as sign-off reports it, the pin with the
+least slack against its own limit, which at the top is a tile input held
+to 100 ps by the tile's model. The tile's scan-enable tree, at most 32
+loads a driver, meets the library's 320 ps at every corner. The top's
+repair split every net over 80 um, and no pin is over its limit.
+
+Own checks
+----------
+
+The own checks printed the lines below.
+
+.. code-block:: text
+
+   ir_levels ste_tile: PASS VDD 0.983%, VSS 0.861% of a 1% share
+   ir_levels ste_xbar: PASS VDD 0.488%, VSS 0.486% of a 1% share
+   ir_levels bressay_ste: PASS VDD 1.720%, VSS 1.742% of a 2% share; with the partitions VDD 2.703% at u_tile2, VSS 2.603% at u_tile1 of 3%; bound with the top's worst drop 2.703%
+   slvt_share ste_tile: PASS 0.22% SLVT, at most 25% (27 of 12537 cells, RVT 10177, LVT 2333, 9_final)
+   slvt_share ste_xbar: PASS 0.15% SLVT, at most 25% (23 of 15281 cells, RVT 13652, LVT 1606, 9_final)
+   slvt_share bressay_ste: PASS 0.16% SLVT, at most 25% (23 of 14646 cells, RVT 9696, LVT 4927, 9_final); with 4 x ste_tile and 1 x ste_xbar 0.19% (154 of 80075 cells)
+   floorplan ste_tile: PASS 72.7% over rows (54.2% at 4_gpl, plan 52%), aspect 1.89:1, widest channel 10.03 um, top wire M6 (9_final)
+   floorplan ste_xbar: PASS 70.1% over rows (50.2% at 4_gpl, plan 50%), aspect 2.43:1, top wire M6 (9_final)
+   floorplan bressay_ste: PASS 12.5% over rows (6.2% at 4_gpl), aspect 1.77:1, widest channel 6.02 um, top wire M7 (9_final)
+   idle_power bressay_ste: PASS ratio 7.68% (4.696 mW idle, 61.145 mW sustained)
+   scan_shift_simulation ste_tile: PASS 2 chains, 1945 flops shifted (build/ste_tile/views/ste_tile.v)
+   scan_shift_simulation ste_xbar: PASS 2 chains, 2090 flops shifted (build/ste_xbar/views/ste_xbar.v)
+   reset_four_state_simulation bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass, netlist both pass, netlist core pass, netlist control pass (build/bressay_ste/views/bressay_ste.v, build/ste_tile/views/ste_tile.v, build/ste_xbar/views/ste_xbar.v)
+   flat_timing ste_tile: PASS setup 25.4 ps (u_tile0 func_SS), hold 6.0 ps (u_tile0 func_FF)
+   flat_timing ste_xbar: PASS setup 34.4 ps (u_xbar func_SS), hold 4.6 ps (u_xbar func_FF)
+   flat_timing bressay_ste: PASS setup 3.9 ps (bressay_ste func_SS), hold 7.7 ps (bressay_ste func_FF), 0 loaded nets unannotated
+   clock_pin_slew ste_tile: PASS worst 66.0 ps of 75.0 at func_SS, u_tile0/clk_leaf_1672501/A, 0 pins over in the worst session
+   clock_pin_slew ste_xbar: PASS worst 45.8 ps of 75.0 at func_SS, u_xbar/clkbuf_3_0__f_g_station[3].station_clk/A, 0 pins over in the worst session
+   clock_pin_slew bressay_ste: PASS worst 67.6 ps of 75.0 at func_SS, lane_request[173]$_DFF_P_/CLK, 0 pins over in the worst session
+   port_register_skew ste_tile: FAIL largest offset 58.0 ps against 50.0 (func_SS u_tile3 clk), 22 over the bar in all sessions
+   port_register_skew ste_xbar: FAIL largest offset 58.0 ps against 50.0 (func_SS u_xbar clk), 23 over the bar in all sessions
+   port_register_skew bressay_ste: FAIL largest offset 51.7 ps against 50.0 (func_SS ports clk), 2 over the bar in all sessions
+   scan_shift_simulation bressay_ste: PASS 12 chains, 11757 flops shifted (build/bressay_ste/views/bressay_ste.v)
+   boundary_slack ste_tile: PASS view slack above flat by at most +23.2 ps at u_tile1/scan_out[1] (func hold), 0 pin checks over 30 ps, 0 slacks not read, 0 loaded nets unannotated in the worst session
+   boundary_slack ste_xbar: PASS view slack above flat by at most +22.8 ps at u_xbar/scan_out[0] (func hold), 0 pin checks over 30 ps, 0 slacks not read, 0 loaded nets unannotated in the worst session
+   boundary_slack bressay_ste: PASS 0 loaded nets unannotated in the worst session
+
+Run times
+---------
+
+The stages ended at the times below (start at 21:25 UTC). The tile's
+route ran beside the crossbar's sign-off and another run of four threads.
+
+.. table:: Stage times, Run signoff_closed
+
+   ==============================  ==========
+   Step                            Ended
+   ==============================  ==========
+   ste_xbar views                  21:47
+   ste_tile detailed route         22:26
+   ste_tile views                  22:28
+   ste_xbar sign-off               22:17
+   bressay_ste global route        22:41
+   bressay_ste detailed route      22:57
+   ste_tile sign-off               22:47
+   bressay_ste sign-off            23:36
+   Own checks                      23:45
+   ==============================  ==========
+
+Against the run before
+----------------------
+
+The figures of this run are listed beside those of the run before
+(Run signoff_closure, below) and of the first full pass.
+
+.. table:: Run signoff_closed against the runs before
+
+   ==============================  ================  ==================  ==================
+   Figure                          First full pass   signoff_closure     signoff_closed
+   ==============================  ================  ==================  ==================
+   Verdicts, tile/xbar/top         PASS/OPEN/OPEN    OPEN/PASS/FAIL      PASS/PASS/PASS
+   Setup at SS, tile/xbar/top      +10.4/+8.8/+13.9  +26.1/+23.2/+17.4   +21.3/+23.2/+23.6
+   Hold at FF, tile/xbar/top       +2.3/+2.4/+3.2    +1.7/+4.6/+5.8      +6.0/+4.6/+7.7
+   Flat timing, setup              -243.3 ps         +5.7 ps             +3.9 ps
+   Flat timing, hold               not recorded      +1.7 ps             +4.6 ps
+   Clock-pin slew at SS, worst     131.4 ps          69.4 ps             67.6 ps
+   Port-register offset, worst     63.1 ps           50.1 ps             58.0 ps
+   Models against flat, worst      not measured      +102.6 ps           +23.2 ps
+   Tile slew, worst                under 320 ps      338.9 ps at FF      319.6 ps at SS
+   Top data slew at SS, worst      308.9 ps          153.3 ps            under 150 ps
+   Placed cells, all levels        73,852            77,838              80,075
+   ==============================  ================  ==================  ==================
+
+Port-register skew
+------------------
+
+The own check of port-register skew fails on 22 tile registers and 2 top
+registers. Flat at SS, the response registers (rsp_o) of u_tile2 and
+u_tile3 sit up to 58.0 ps after the mean arrival of clk, and two top
+registers on the crossbar's egress boundary (u_egr_station1.request_valid_q
+and u_egr_station0.valid_delay_q[11]) 51.7 ps before it, against 50 ps.
+
+.. code-block:: text
+
+     func_SS   u_tile0 clk       580 registers, offsets   -47.3 to   34.8 ps, spread   82.1, bar  50.0, 0 over, 33 over 30 ps
+     func_SS   u_tile2 clk       580 registers, offsets   -47.3 to   57.8 ps, spread  105.1, bar  50.0, 11 over, 53 over 30 ps
+     func_SS   ports   clk      1024 registers, offsets   -51.7 to   23.4 ps, spread   75.1, bar  50.0, 2 over, 255 over 30 ps
+
+Two causes add up. The tile's response registers sit behind their clock
+gate about 35 ps after the tile's own mean, although the tree stage fed
+that gate from one buffer further up (FLW-0073, -4.1 to 36.8 ps). At the
+top, u_tile2 and u_tile3 are clocked 22 ps after u_tile0 and u_tile1,
+one delay buffer, which the balance left within its half-buffer step at
+placement and routing widened. The top's earliest registers moved from
+50.1 to 51.7 ps before the mean, although the top was aimed 8 ps later,
+because the later tiles moved the mean too. This is the third attempt on
+this class that missed (a balance of the tile's port registers in its
+own tree, the top balanced to the tiles' views, the top aimed 8 ps after
+them), and it stays in signoff/pending with this figure.
+
 Run signoff_closure: make signoff from an empty build
 =====================================================
 

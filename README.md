@@ -14,32 +14,25 @@ copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 
 ![bressay_ste routed with its partitions on the committed flow](runs/bressay_ste_final.png)
 
-The design is **not signed off**. The RTL is frozen, after one change to the
-crossbar's rotators that its routing called for (doc/spec.rst, section 17).
-One `make signoff` from an empty build folder, on commit 6672f4c, built
+One `make signoff` from an empty build folder, on commit 08efd33, built
 every level to GDS, signed each off whole in both modes and ran every own
-check in 113 minutes (runs/signoff_closure.rst, Run signoff_closure).
-Later commits change no script of the frozen flow or its sign-off, only
-the ECO's stages, the hand-off target, CI and the documents.
+check in 140 minutes (runs/signoff_closure.rst, Run signoff_closed). The RTL
+is frozen, after one change to the crossbar's rotators that its routing
+called for (doc/spec.rst, section 17).
 
+- ste_tile is **SIGNOFF PASS**.
 - ste_xbar is **SIGNOFF PASS**.
-- ste_tile is **OPEN** on slew alone: 33 pins over the library's 320 ps at
-  FF (4 at TT) on three scan-enable nets, each a BUFx24 driving 60 to 100
-  flops, up to 338.9 ps. SS passes at 318.7 ps. The flow read its routed
-  parasitics into the slow corner alone and never saw these nets at FF.
-  A tile-only trial with a fan-out limit of 32 met slew at every corner
-  but missed hold by 5.2 ps on three write-bus input paths
-  (runs/ste_tile_closure.rst); it is not committed.
-- bressay_ste **FAILS** on two repeater inputs over its 150 ps data-slew
-  limit at SS (153.3 and 150.9 ps), and its levels check is open with the
-  tile. Its timing, drc, clocks and IR pass.
+- bressay_ste is **SIGNOFF PASS**, its levels check included.
 
-Of the own checks, scan shift, the four-state reset, flat timing, clock-pin
-slew, floorplan, SLVT share, idle power and IR across levels pass.
-Port-register skew fails on one top register by 0.1 ps (50.1 ps against
-50 ps), and the check of the partitions' timing models against flat timing
-fails on their scan pins alone. Each miss stands in signoff/pending with
-its figure and cause.
+Of the own checks, scan shift through every chain, the four-state reset,
+flat timing, clock-pin slew, the timing models against flat timing,
+floorplan, SLVT share, idle power and IR across levels pass. Port-register
+skew **fails**: flat at SS, the response registers of u_tile2 and u_tile3
+sit up to 58.0 ps after the mean clock arrival and two top registers
+51.7 ps before it, against 50 ps. Three attempts have missed this class,
+and it stands in signoff/pending with its figure and cause. The design is
+therefore **not signed off** as a whole, although every level is SIGNOFF
+PASS.
 
 The post-sign-off ECO, which merges a pending action write-back into a read
 of the same word, is planned and reviewed (doc/spec.rst, section 18;
@@ -47,40 +40,40 @@ doc/design_review.rst), and its RTL and testbench patches are in eco/.
 +test=rmw_merge fails on the frozen RTL and passes on the patched RTL. The
 ECO's stages on the routed tile (`make ste_tile_eco.repair`) copy the
 changed cones into the frozen database and reach global route with setup
-320.9 ps short at SS (runs/eco.rst), so the ECO is not yet routed, has no
+still short at SS (runs/eco.rst), so the ECO is not yet routed, has no
 views and is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-run of record (Run signoff_closure, commit 6672f4c) unless another run is
+run of record (Run signoff_closed, commit 08efd33) unless another run is
 named. Sign-off figures use extracted parasitics. The SRAMs have only a
 typical view, derated by 10%, so every timing figure through a macro is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | ste_xbar PASS; ste_tile OPEN (slew at FF); bressay_ste FAIL (slew at SS), levels open | runs/signoff_closure.rst |
-| Clock at SS | 1.0 GHz, setup met | ste_tile +26.1 ps; ste_xbar +23.2 ps; bressay_ste +17.4 ps; flat +5.7 ps | runs/signoff_closure.rst, runs/signoff.csv |
-| Hold at FF | met, with at least the margins of the last pass (+2.3 to +3.2 ps) | ste_tile +1.7 ps (below +2.3 ps); ste_xbar +4.6 ps; bressay_ste +5.8 ps; flat +1.7 ps in the tiles | runs/signoff_closure.rst |
+| Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS | runs/signoff_closure.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.6 ps; flat +3.9 ps | runs/signoff_closure.rst, runs/signoff.csv |
+| Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +7.7 ps; flat +4.6 ps | runs/signoff_closure.rst |
 | Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included | runs/signoff_closure.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 31.8 ps, ste_xbar 29.8 ps, bressay_ste 47.7 ps; own check at SS: 49.1, 45.8 and 69.4 ps | runs/signoff_closure.rst |
-| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | bressay_ste 153.3 ps (2 pins over); ste_xbar 149.8 ps; ste_tile 318.7 ps at SS, 338.9 ps at FF (33 pins over) | runs/signoff_closure.rst |
-| Timing models against flat | within 30 ps at every pin | functional pins within 30 ps; scan_en up to 102.6 ps in shift mode, scan_in up to 36.9 ps, scan_out hold up to 31.1 ps | runs/signoff_closure.rst |
-| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off at SS: ste_tile 21.5 ps, ste_xbar 25.4 ps, bressay_ste 23.5 ps; flat: one top register at 50.1 ps, the tiles within 44.0 ps | runs/signoff_closure.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 46.5 ps; own check at SS: 66.0, 45.8 and 67.6 ps | runs/signoff_closure.rst |
+| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | no pin over its limit at any level or corner; ste_tile 319.6 ps at SS, 243.9 ps at FF; ste_xbar 149.8 ps | runs/signoff_closure.rst |
+| Timing models against flat | within 30 ps at every pin | at most +23.2 ps (scan_out hold), every pin within the bound | runs/signoff_closure.rst, runs/flat_timing.rst |
+| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off's clocks check passes at every level; flat: u_tile2 and u_tile3 response registers 58.0 ps late, two top registers 51.7 ps early (fails) | runs/signoff_closure.rst |
 | Testbench | every run passes at every level | 12 of 12 runs on RTL, and the gate-level runs, pass at every level | runs/signoff_closure.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/signoff_closure.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 77,838 (4 x 12,164 tile, 15,281 crossbar, 13,901 top), fillers and taps left out | runs/signoff_closure.rst |
+| Placed cells | about 108,000 | 80,075 (4 x 12,537 tile, 15,281 crossbar, 14,646 top), fillers and taps left out | runs/signoff_closure.rst |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
 | Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/signoff_closure.rst |
 | Channels | at most 12 um | tile pin channels 10.03 um | runs/signoff_closure.rst |
 | Routing layers | partitions M6, top M7 | every level: 0 router violations, drc passes | runs/signoff_closure.rst |
-| SLVT share | at most 25% of cells | 0.03% tile, 0.15% crossbar, 0.04% top, 0.06% in all | runs/signoff_closure.rst |
-| Static drop | 3% per rail in all | ste_tile VDD 0.99%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.71% | runs/signoff_closure.rst |
-| Idle power | at most 15% of sustained | 7.87% (4.768 of 60.549 mW of standard cells) | runs/signoff_closure.rst |
+| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.16% top, 0.19% in all | runs/signoff_closure.rst |
+| Static drop | 3% per rail in all | ste_tile VDD 0.98%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.70% | runs/signoff_closure.rst |
+| Idle power | at most 15% of sustained | 7.68% (4.696 of 61.145 mW of standard cells) | runs/signoff_closure.rst |
 | Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 | doc/spec.rst, section 17 |
 
 ## Using the repository
