@@ -317,7 +317,10 @@ The sign-off state of each level and of the flat design is listed below.
    flat         met     +3.9         +4.6        Run signoff_closed
    ===========  ======  ===========  ==========  ===============================
 
-The ECO tile's stage reaches global route at -320.9 ps of setup at SS (implementation specification, section 18.9). It has not been routed or signed off.
+The ECO tile's stages reach global route on the frozen tile of Run
+signoff_closed at -68.0 ps of setup at SS and -30.2 ps of hold at FF
+(implementation specification, section 18.9). The ECO tile has not been
+routed or signed off.
 
 9. Hand-off
 ===========

@@ -1874,7 +1874,12 @@ and a chain of five buffers of the pending word's fan-out, about 560 ps
 in all, and four gates of the new compare drive 12 to 17 fF each, because
 they sit far apart in the channels' remaining sites. Detailed route, the
 threshold swaps, the final views and the ECO's layout sign-off have not
-run on this database, since setup misses by 320.9 ps.
+run on this database, since setup misses by 320.9 ps. On the frozen tile
+of Run signoff_closed the same steps copy 1,801 cells, sweep 1,102 and
+end at -68.0 ps of setup and -30.2 ps of hold, again on the keep paths
+from writeback_parity (runs/eco.rst, Run eco_closed_tile). The [frozen]
+except list of the ECO's configuration still names the 1,040 cells swept
+from the earlier frozen tile.
 
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in

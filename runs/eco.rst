@@ -72,3 +72,62 @@ patched RTL, run from the bench binaries of the ECO's configuration. The
 ECO configuration's lock, design and bench checks pass, and its size,
 coverage and mutants pass. The gate-level run of rmw_merge needs the ECO's
 final netlist and was not run.
+
+Run eco_closed_tile: the ECO on the frozen tile of the run of record
+====================================================================
+
+The run of record (runs/signoff_closure.rst, Run signoff_closed) rebuilt
+the frozen tile with the closure fixes, so the ECO's merge and repair
+steps were run again on its final database, in a scratch clone at eight
+threads with ``make ste_tile_eco.repair``. The committed scripts copied
+1,801 cells, swept 1,102 (one of them the removed flop), added 132 flops
+with 17 clock buffers, and the repair inserted 438 buffers in 199 nets.
+Global route ended at setup -68.0 ps at SS (TNS -279.9 ps) and hold
+-30.2 ps at FF (TNS -142.5 ps). The worst setup path is again
+writeback_parity to match_command_keep[1], and the worst hold path runs
+from g_slot[0].bucket[7] to match_command_keep[0].
+
+A reworked merge and repair was tried on both frozen tiles in scratch
+clones and is not committed. It places each new cell at the median of the
+registers and pins of its own cones, leaving the word-wide selects out,
+copies writeback_parity once for each channel that holds its new loads
+(3 copies) and match_command_keep[0] and [1] once for each channel (4
+copies), hangs the new flops' tree from one trunk buffer (the match
+command gate's first buffer then drives 3 loads and 6.7 fF instead of 13
+and 81.6 fF), legalizes in six passes by criticality, and repairs in two
+rounds with the merge's cells held. Its figures at global route are
+listed below with the committed scripts'.
+
+.. table:: ECO at global route by script and frozen tile (ps)
+
+   ==========================  ======================  ======================
+   Scripts                     Tile of Run             Tile of Run
+                               signoff_closure         signoff_closed
+   ==========================  ======================  ======================
+   Committed                   -227.4 / -11.8          -68.0 / -30.2
+   Reworked, best of 9 runs    -98.6 / -1.9            -164.8 / +0.5
+   ==========================  ======================  ======================
+
+Each entry is setup at SS and hold at FF. The committed scripts gave
+-320.9 ps on the first tile in Run eco_merge. The -227.4 ps above comes
+from four threads and the frozen flow's hold margins of the tile trial
+(runs/ste_tile_closure.rst, Run ste_tile_hold_margins), which left the
+SRAM clock pins without setup uncertainty. The figures move by 100 to 300 ps with changes that do
+not touch the failing paths, because the new cells are legalized into
+the few gaps left beside the slots (bank 1's entry channel has 60.7 um2
+in gaps of 11 sites or more, and a scan flop is 25 sites wide), and the
+repair's buffers are moved up to 64 um from their nets. In the reworked
+runs the last misses come from frozen drivers that now carry new loads
+and may not be resized (entry_command_way[0] and its inverter, about
+20 fF each). On the first tile the reworked scripts ran with those same margins, so
+their figures on SRAM paths there read up to 30 ps too well.
+
+Three well-founded attempts now stand (incremental placement with each
+flop's gates moved to it, placement by cone medians with register copies,
+and both on the rebuilt frozen tile), and none meets setup at global
+route. Detailed route, the views and the ECO's sign-off were not run, and
+the except list of the ECO configuration's [frozen] table still names the
+1,040 cells swept from the first frozen tile, against 1,102 on the
+current one. The next step is a merge that builds the word-wide select
+trees from buffers placed in known wide gaps and gives the keep compare
+its own copies of entry_command_way and entry_command_target.

@@ -67,3 +67,4 @@ ste_xbar,grt,+8.9,0,+8.2,0,-,-,-,signoff_closed
 ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,signoff_closed
 bressay_ste,grt,-46.2,-240.4,+24.0,0,-,-,-,signoff_closed
 bressay_ste,signoff,+23.6,0,+7.7,0,0,2218.2,14646,signoff_closed
+ste_tile_eco,grt,-68.0,-279.9,-30.2,-,-,-,-,eco_closed_tile
