@@ -4,6 +4,7 @@
 
 SHELL        := /bin/bash
 LEVELS       := ste_tile ste_xbar bressay_ste
+ECO_LEVELS   := ste_tile_eco bressay_ste_eco
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -47,20 +48,33 @@ mutants:
 # both partitions, since its levels check reads their results. Every level
 # and every own script runs, and the target fails at the end if any of
 # them failed.
-.PHONY: $(addprefix signoff-,$(LEVELS))
+#
+# The ECO stages read the frozen databases without naming them as
+# prerequisites, so the ECO is built, handed off and signed off by nested
+# runs of make once the frozen part is complete. The options -o keep these
+# runs from repeating the frozen hand-off and the crossbar's sign-off. A
+# failed ECO build leaves its sign-off out and fails the target.
+.PHONY: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
 signoff-ste_tile: ste_tile.abstract
 signoff-ste_xbar: ste_xbar.abstract
 signoff-bressay_ste: bressay_ste.abstract signoff-ste_tile signoff-ste_xbar
-$(addprefix signoff-,$(LEVELS)):
+signoff-ste_tile_eco: ste_tile_eco.abstract
+signoff-bressay_ste_eco: bressay_ste_eco.final signoff-ste_tile_eco signoff-ste_xbar
+$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)):
 	@mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(@:signoff-%=%).status
 
-signoff: handoff signoff-bressay_ste
+signoff: handoff-frozen signoff-bressay_ste
 	@status=0; \
 	for level in $(LEVELS); do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -o handoff-frozen handoff-eco && $(MAKE) -o signoff-ste_xbar signoff-bressay_ste_eco || status=1; \
+	for level in $(ECO_LEVELS); do \
+	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
+	done; \
+	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
 -include flow/flow.mk
@@ -109,9 +123,7 @@ endef
 
 .PHONY: handoff handoff-frozen handoff-eco
 
-# The ECO's stage does not yet close timing at global route
-# (doc/spec.rst, section 18.9), so the ECO is delivered by its own target.
-handoff: handoff-frozen
+handoff: handoff-frozen handoff-eco
 
 # Partitions first, since the top is placed on their views
 handoff-frozen: ste_tile.abstract ste_xbar.abstract bressay_ste.abstract
@@ -144,5 +156,43 @@ pin-map:
 OWN_CHECKS :=
 -include $(wildcard scripts/*.mk)
 
-.PHONY: own-checks
+# Verdict lines carry OWN_SUFFIX after the name of the check.
+OWN_SUFFIX ?=
+export OWN_SUFFIX
+
+.PHONY: own-checks own-checks-eco
 own-checks: $(OWN_CHECKS)
+
+# The same checks on the ECO tile and the top with four ECO tiles, beside
+# the frozen crossbar. The timing and layout scripts find each level under
+# its own name in a folder of sign-off runs or of build folders, so they
+# are given folders of links to the ECO's.
+OWN_ECO          := build/own_eco
+OWN_ECO_RUNS     := $(OWN_ECO)/runs
+OWN_ECO_LEVELS   := $(OWN_ECO)/levels
+OWN_ECO_SETTINGS := OWN_SUFFIX=_eco \
+                    SIM_OUT=$(OWN_ECO) \
+                    SIM_RTL=$(ECO_RTL_DIR) \
+                    SIM_NETLIST_ste_tile=$(ECO_TILE_VIEWS)/ste_tile.v \
+                    SIM_NETLIST_bressay_ste=$(ECO_TOP_DIR)/views/bressay_ste.v \
+                    TIMING_DATA=$(OWN_ECO_RUNS) \
+                    TIMING_VIEWS=$(OWN_ECO_LEVELS) \
+                    TIMING_OUT=$(OWN_ECO) \
+                    LAYOUT_OWN=$(OWN_ECO) \
+                    LAYOUT_BUILD=$(OWN_ECO_LEVELS) \
+                    LAYOUT_START=$(BUILD_ROOT) \
+                    IR_RUNS=$(OWN_ECO_RUNS) \
+                    IDLE_POWER_OUT=$(OWN_ECO) \
+                    IDLE_POWER_BENCH=$(ECO_TB_DIR)/bressay_ste_tb.sv \
+                    RUN_ste_tile=build/signoff/ste_tile_eco \
+                    RUN_bressay_ste=build/signoff/bressay_ste_eco
+
+own-checks-eco: eco-rtl
+	@mkdir -p $(OWN_ECO_RUNS) $(OWN_ECO_LEVELS)
+	@ln -sfn $(abspath build/signoff/ste_tile_eco) $(OWN_ECO_RUNS)/ste_tile
+	@ln -sfn $(abspath build/signoff/ste_xbar) $(OWN_ECO_RUNS)/ste_xbar
+	@ln -sfn $(abspath build/signoff/bressay_ste_eco) $(OWN_ECO_RUNS)/bressay_ste
+	@ln -sfn $(abspath $(ECO_TILE_DIR)) $(OWN_ECO_LEVELS)/ste_tile
+	@ln -sfn $(abspath $(BUILD_ROOT)/ste_xbar) $(OWN_ECO_LEVELS)/ste_xbar
+	@ln -sfn $(abspath $(ECO_TOP_DIR)) $(OWN_ECO_LEVELS)/bressay_ste
+	@$(MAKE) --no-print-directory own-checks $(OWN_ECO_SETTINGS)

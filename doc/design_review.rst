@@ -10,10 +10,10 @@ bressay-ste design review
 The plan was reviewed against the requirements before design work, and
 again after its first fixes, by reviewers who had no part in it. The plan
 of the action word merge ECO (implementation specification, section 18)
-was reviewed in the same way, and its rows are E1 to E11. Each row below
+was reviewed in the same way, and its rows are E1 to E13. Each row below
 is a case that a reviewer worked through to a fault, with its severity,
 the fix now in the plan and the test or run that covers it. Every
-testbench run named here passes on the RTL, and for rows E1 to E11 on the
+testbench run named here passes on the RTL, and for rows E1 to E13 on the
 RTL and testbench with the ECO's patches applied, where +test=rmw_merge
 fails on the frozen RTL. A cover marked planned has not run yet.
 
@@ -78,12 +78,13 @@ fails on the frozen RTL. A cover marked planned has not run yet.
    S6    A second read push can overwrite READ_DATA      medium    A read push is refused with SLVERR while a      +test=second_review
          while software is still reading the first                 read is queued, in flight or unread.
          result.
-   E1    In the merge of the plan, the owed word passes  medium    The owed half and the new action are combined   +test=rmw_merge +case=orders on the ECO
-         a slot select and a keep select ahead of the              in the entry stage and registered on edge t +   RTL; ECO tile sign-off timing and flat
-         half mux, so the selects from                             6 (match_command_keep_word,                     timing (planned)
-         match_command_slot and match_command_pending              match_command_keep). The half mux keeps its
-         reach the write-back register about 60 ps and             frozen depth with a registered select
-         0.4 ps late (estimates at 60 ps per level).               (specification, section 18.6).
+   E1    In the merge of the plan, the owed word passes  medium    The owed half and the new action were combined  +test=rmw_merge +case=orders on the ECO
+         a slot select and a keep select ahead of the              in the entry stage and registered on edge t +   RTL; runs/eco.rst (Runs eco_merge and
+         half mux, so the selects from                             6 (match_command_keep_word). That fix added     eco_closed_tile)
+         match_command_slot and match_command_pending              132 flops and about 1,800 cells beside the
+         reach the write-back register about 60 ps and             full slot channels and missed setup at global
+         0.4 ps late (estimates at 60 ps per level).               route by 68 to 321 ps, so it was replaced as
+                                                                   row E12 states.
    E2    rst_n alone while W0 p still owes its           medium    The interface description (section 7.2) states  +test=rmw_merge +case=reset
          write-back drops it. W1 q after the reset                 that each word holds the first n writes pushed
          reads (a, b), so the word ends (a, q), where              before the reset, and its section 8.2 holds
@@ -114,13 +115,12 @@ fails on the frozen RTL. A cover marked planned has not run yet.
          the interface description.                                of the specification keeps the spacing that
                                                                    decides them.
    E8    The ECO's share of about 2.5% of the tile's     low       Section 18.6 of the specification gives the     Synthesis of the frozen and ECO RTL; ECO
-         cells matched neither tile count in the plan.             synthesized cell counts of both RTLs (8,458     tile placement count (planned)
-                                                                   and 9,390) and the share of the signed-off
-                                                                   tile's 12,058 cells as an estimate.
-   E9    The chain and position of each new flop were    low       Section 18.8 of the specification puts 65       Scan shift simulation of the ECO tile
-         not given, so the scan shift simulation could             flops at the end of chain 0 and 67 at the end   (planned)
-         not know the new chain lengths.                           of chain 1, which loses match_command_way[0].
-                                                                   Both chains hold 1,038 flops.
+         cells matched neither tile count in the plan.             synthesized cell counts of both RTLs (8,458     merge (runs/eco.rst)
+                                                                   and 9,438), and section 18.9 the cells that
+                                                                   the merge copies (963).
+   E9    The chain and position of each new flop were    low       Section 18.8 of the specification puts the      Scan shift simulation of the ECO tile
+         not given, so the scan shift simulation could             four new flops at the end of chain 1, which
+         not know the new chain lengths.                           then holds 976 flops, while chain 0 keeps 973.
    E10   The plan gave the RETIRE_CYCLES hold as the     low       The reason is the cleared writeback_valid,      +test=resets +case=core, +test=rmw_merge
          reason why the first command after rst_n reads            which the compare requires (specification,      +case=reset
          the macro alone, but RETIRE_CYCLES can be 0.              section 18.4).
@@ -128,4 +128,18 @@ fails on the frozen RTL. A cover marked planned has not run yet.
          bank at a time and miss a read in one bank                interleaved case: W0 p to bank 0 in k, W0 r to  across banks); planned: the interleaved
          while the slot of the other bank's write is               bank 1 in k + 1, and R of bank 1 in k + 2,      case in +case=banks
          owed and its write-back lands.                            which returns r.
+   E12   With the owed word read from the other slot in  high      The table of section 18.6 gives the added       ECO tile at global route and sign-off
+         the match stage and merged by a mux after the             level on every path. Entering the owed half at  (runs/eco.rst, Run eco_owed_select);
+         frozen half mux, the fold select path (+40.6              the frozen mux's level keeps those paths at     signoff/pending
+         ps frozen), the half select (+59.6 ps) and the            their frozen depth, but its synthesis copies
+         entry read select into the read-back shift                the frozen bank mux's cone (1,393 cells) and
+         register (+57.5 ps) each gain a 2:1 level,                read -268.6 ps at global route, so the ECO
+         about -19, 0 and -2.5 ps at 60 ps per level,              keeps the mux after the frozen logic and its
+         while the plan's table said no level was                  setup miss stays listed.
+         added.
+   E13   Sections 18.8 and 18.9 still described the      medium    Sections 18.8 and 18.9 describe the four new    Scan shift simulation of the ECO tile;
+         keep word ECO (132 flops, 1,038 flops per                 flops, their chain and clocks, and the merge    ECO merge (runs/eco.rst)
+         chain, match_command_way[0] removed, the keep             of this ECO. match_command_way[0] is kept.
+         flops' clock tree), so the scan shift
+         simulation would trace wrong chain lengths.
    ====  ==============================================  ========  ==============================================  ========================================

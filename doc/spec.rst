@@ -1304,11 +1304,11 @@ port station's idle register is loaded for the idle cycle of W0.
    t + 6   The macro reads (a, b) for W0. Write-back     As frozen
            slot s takes the address and is owed
    t + 7   Slot s holds (p, b)                           As frozen
-   t + 22  The macro reads (a, b) for W1                 As frozen. The keep registers loaded on
-                                                         this edge hold p in the low half, taken
-                                                         from slot s in the entry stage, and q in
-                                                         the high half
-   t + 23  Slot s' holds (a, q)                          Slot s' holds (p, q)
+   t + 22  The macro reads (a, b) for W1                 As frozen. match_command_owed[0], loaded
+                                                         on this edge, marks the low half as owed
+                                                         by slot s
+   t + 23  Slot s' holds (a, q)                          Slot s' holds (p, q), with p taken from
+                                                         slot s
    t + 32  The engine holds any action command to        As frozen
            the macro
    t + 38  Slot s is written and the word becomes        As frozen
@@ -1405,16 +1405,18 @@ t + 6 to edge u + 6, which is 32 cycles at one idle cycle in 16 and 2
 cycles with idle cycles in a row. A long frame keeps it owed until the
 frame ends. The owed word is registered on edge t + 7. The next command to
 the same tile issues in an idle cycle at least 8 cycles later (section
-9.3), so its entry stage starts on edge t + 13 at the earliest and finds
-the owed word in place. The merge needs no bypass around the slot register
-at any frame length.
+9.3), so its match stage starts on edge t + 14 at the earliest and finds
+the owed word in place. The slot is written again only in the match stage
+of a later ACTION_WRITE that the slot takes, at least two commands later,
+so the owed word is also in place for the read-back stage that follows.
+The merge needs no bypass around the slot register at any frame length.
 
 18.4 Interactions
 -----------------
 
 A reset of rst_n alone clears writeback_valid, the parity and the tile's
-command valid bits as in the frozen design, and the ECO's keep select
-(match_command_keep) is cleared with them. The compare requires
+command valid bits as in the frozen design, and the ECO's owed-half
+register (match_command_owed) is cleared with them. The compare requires
 writeback_valid, so a write-back dropped by the reset is never merged, and
 the first command after the release reads the macro alone, whatever
 RETIRE_CYCLES holds. An ACTION_WRITE whose write-back is owed when the
@@ -1536,126 +1538,116 @@ to take that result.
 ---------------
 
 The ECO changes ste_tile only. ste_bank, the tile's ports, the update
-engine and the clock gates are unchanged. The owed half is selected, and
-combined with the new action, in the entry stage, and the result is
-registered on edge t + 6 beside the match stage command registers, a whole
-cycle ahead of the merge. The half mux ahead of the write-back register
-(merged) then keeps its frozen depth. It still chooses per half between
-the macro's word and one register, under a select from a register. The
-read-back mux takes the owed half from the same register. The registers
-and signals that the ECO adds are listed below.
+engine and the clock gates are unchanged. The compare with the owed slot
+runs in the entry stage, and its result, one bit per half, is registered
+on edge t + 6 beside the match stage command registers. The owed word is
+not copied. The match stage reads it from the other slot, which holds it
+until a later ACTION_WRITE takes that slot (section 18.3). The owed half
+is merged after the frozen logic: the frozen half mux (frozen_merged) is
+kept as it is, and a 2:1 mux per bit after it takes the owed half where
+the command does not write that half. The read-back shift register takes
+the owed half the same way, after its frozen load mux. Both frozen muxes
+are kept as nets (the Verilog keep attribute), so that synthesis of the
+patched RTL keeps them as they are in the frozen netlist and the ECO adds
+only the new muxes. The registers and signals that the ECO adds are
+listed below.
 
 .. table:: Additions to ste_tile
 
-   =======================  ========  =====  =====================================================
-   Name                     Kind      Width  Function
-   =======================  ========  =====  =====================================================
-   g_slot[s].half           Register  1      Half written by the slot's ACTION_WRITE
-                                             (entry_command_way[0]), on the slot's gated clock at
-                                             edge t + 6, without reset like the slot's address
-   pending_valid,           Wire      13     The slot that the previous idle cycle filled, chosen
-   pending_bank,                             by the inverse of writeback_parity in the entry
-   pending_bucket,                           stage
+   ====================  ========  =====  =====================================================
+   Name                  Kind      Width  Function
+   ====================  ========  =====  =====================================================
+   g_slot[s].half        Register  1      Half written by the slot's ACTION_WRITE
+                                          (entry_command_way[0]), on the slot's gated clock at
+                                          edge t + 6, without reset like the slot's address
+   pending_valid,        Wire      13     The slot that the previous idle cycle filled, chosen
+   pending_bank,                          by the inverse of writeback_parity in the entry
+   pending_bucket,                        stage
    pending_macro,
    pending_half
-   pending_word             2:1 mux   128    slot_data of that slot
-   pending_match            Wire      1      The slot is owed and has the command's bank, macro
-                                             and bucket, compared in about five cell levels
-   written_half             Wire      2      Half that the command writes, from action_write and
-                                             entry_command_way[0]. Zero for an ACTION_READ
-   owed_half                Wire      2      Half that the slot owes to the command's word
-   keep                     Wire      2      written_half or owed_half
-   keep_word                2:1 mux   128    Per half, the new action (write_buffer[127:64])
-                                             where the command writes it, else pending_word
-   match_command_keep       Register  2      keep, on the match command clock at edge t + 6, with
-                                             reset like match_command_opcode
-   match_command_keep_word  Register  128    keep_word, on the match command clock at edge t + 6
-   merged                   2:1 mux   128    Per half, match_command_keep_word where
-                                             match_command_keep is set, else the macro's word.
-                                             The frozen cells with their select and one data
-                                             input moved to the new registers
-   readback_action_word     2:1 mux   128    Per half, match_command_keep_word where
-                                             match_command_keep is set, else the bank's captured
-                                             action word. Feeds readback_word on its action side
-   =======================  ========  =====  =====================================================
+   pending_match         Wire      1      The slot is owed and has the command's bank, macro
+                                          and bucket
+   owed_half             Wire      2      Half that the slot owes to the command's word
+   match_command_owed    Register  2      owed_half, on the match command clock at edge t + 6,
+                                          with reset like match_command_opcode
+   owed_word             2:1 mux   128    The slot that match_command_slot does not name
+   frozen_merged         Wire      128    The frozen half mux, kept
+   owed_merge            Wire      2      match_command_owed for the half that the command
+                                          does not write (match_command_way[0])
+   merged                2:1 mux   128    Per half, owed_word where owed_merge is set, else
+                                          frozen_merged
+   frozen_readback_next  Wire      128    The frozen load mux of the read-back shift register,
+                                          kept
+   owed_read             Wire      2      match_command_owed where readback_action is set
+   readback_next         2:1 mux   128    Per half, owed_word where owed_read is set, else
+                                          frozen_readback_next
+   ====================  ========  =====  =====================================================
 
-For an ACTION_READ, written_half is zero, so match_command_keep names only
-the owed half, and one keep register serves both merges. The match stage
-command registers change again on edge t + 14 at the earliest, after the
-read-back shift register has loaded on edge t + 8. match_command_way[0] was
-the frozen half select and is no longer read, so the ECO removes that
-flop. The ECO adds 131 flops (132 new, one removed), all scan flops on the
+An ACTION_READ loads the read-back shift register on edge t + 8, and the
+match stage command registers change again on edge t + 14 at the earliest,
+so match_command_owed and match_command_slot still name the read's owed
+half and slot there. The ECO adds four flops, all scan flops on the
 existing slot and match command clock gates, and it adds no clock gate.
 
 The flow's synthesis script (flow/synth.tcl), run on the frozen and on the
-patched RTL of ste_tile, gives the figures below. Synthesis maps the three
-128-bit muxes to about two cells per bit, so the ECO adds more cells than
-its flops and muxes alone suggest. The placed ECO tile will add buffers and
-hold cells, so its own count is known only after the ECO script has run.
+patched RTL of ste_tile, gives the figures below. Synthesis maps the
+patched RTL to more cells than the muxes alone need, because it
+restructures unchanged logic as well. The merge takes only the cells that
+the frozen netlist lacks (section 18.9).
 
 .. table:: Cells of ste_tile
 
    ========================================  ===========  ===========  ==========
    Quantity                                  Frozen       ECO          Added
    ========================================  ===========  ===========  ==========
-   Cells after synthesis                     8,458        9,390        932
-   Flops after synthesis                     1,945        2,076        131
-   Standard-cell area after synthesis (um2)  1,333.7      1,447.6      113.8
-   Cells of the signed-off tile              12,058
-   Cell area of the signed-off tile (um2)    1,952.5
+   Cells after synthesis                     8,458        9,438        980
+   Flops after synthesis                     1,945        1,949        4
+   Standard-cell area after synthesis (um2)  1,333.7      1,415.5      81.8
    ========================================  ===========  ===========  ==========
 
-The ECO adds 11.0% to the cells of the synthesized tile. Against the
-signed-off tile it adds, by estimate, about 7.7% of the cells and 5.8% of
-the cell area, which the ECO script places in the free sites of the routed
-tile (section 18.9).
-
-An ACTION_READ could instead pass through merged into the write-back slot
-of its idle cycle, which is free after that cycle's write-back, and be read
-back from there. Synthesis of that variant gives 9,158 cells, 232 fewer,
-and it adds no level to the read-back path. It makes a write-back slot
-carry read data and leaves the bank's action word capture unused, so the
-ECO keeps the separate read-back mux, whose paths have the margin shown
-below.
-
-Timing reports on the signed-off ste_tile database at SS, with extracted
-parasitics and the 10% macro derate, give the frozen slacks below. The ECO
-figures are estimates at about 60 ps for each added 2:1 level, the delay
-of the AND-OR cells on the same paths, and the ECO's own sign-off replaces
-them. Figures through a macro rest on its typical-only view and are
-estimates too.
+The muxes after the frozen logic cost one cell level on every path into
+the slots and into the read-back shift register, the late ones included.
+The frozen slacks at SS on the signed-off tile, with extracted parasitics
+and the 10% macro derate, are listed below with that level. Figures
+through a macro rest on its typical-only view and are estimates. The
+level is estimated at about 60 ps, the delay of the AND-OR cells on the
+same paths, and the ECO tile's own timing replaces these estimates
+(section 18.9).
 
 .. table:: Action read paths at SS
 
    ================================================  ==========  =========================================
    Path                                              Frozen      ECO (estimate)
    ================================================  ==========  =========================================
-   Action macro read data to write-back register     +288.5 ps   No added level
-   (macro access 239.8 ps, then 4 cell levels)
-   Fold select from match_command_valid to           +40.6 ps    No added level
+   Fold select from match_command_valid to           +40.6 ps    One level added, about -19 ps
    write-back register (worst endpoint)
-   Half select to write-back register, from          +59.6 ps    Same depth from match_command_keep,
-   match_command_way                                             each bit of which drives 128 selects
-                                                                 as match_command_way[0] did, about
-                                                                 +60 ps
-   Write buffer to write-back register               +334.0 ps   Replaced by match_command_keep_word,
-                                                                 same depth, about +334 ps
-   Entry stage registers and slots to the keep       New         About seven cell levels in a whole
-   registers                                                     cycle, about +450 ps
-   writeback_parity to action macro write data       +172.5 ps   Same depth, with 128 more select loads
-   (worst endpoint)                                              behind a buffer, about +150 ps
-   Action macro read data to the bank's action       +359.1 ps   Unchanged, because lookups are not
-   word register (1 cell level)                                  merged
+   Half select to write-back register, from          +59.6 ps    One level added, about 0 ps
+   match_command_way
+   Action macro read data to write-back register     +288.5 ps   One level added, about +228 ps
+   (macro access 239.8 ps, then 4 cell levels)
+   Entry read select (entry_command_bank) to         +57.5 ps    One level added, about -2.5 ps
+   read-back shift register (worst endpoint)
    Bank's action word register to read-back shift    +425.1 ps   One level added, about +365 ps
    register
-   Read-back bank select (readback_bank) to          +150.2 ps   One level added, about +90 ps
-   read-back shift register (worst endpoint)
-   Keep select (match_command_keep) to read-back     New         Three levels, one fewer than the entry
-   shift register                                                read select, about +117 ps
-   Entry read select (entry_command_bank) to         +57.5 ps    Unchanged
-   read-back shift register (worst endpoint)
+   Entry stage registers and slots to                New         About six cell levels in a whole cycle
+   match_command_owed
+   match_command_slot and match_command_owed to      New         Three levels and a 128-load select
+   the slots and the read-back shift register
+   Action macro read data to the bank's action       +359.1 ps   Unchanged, because lookups are not
+   word register (1 cell level)                                  merged
    Write-back register to action macro write data    +337.0 ps   Unchanged
    ================================================  ==========  =========================================
+
+The fold select path therefore misses by estimate, and the ECO tile's
+timing confirms it (section 18.9). A merge that enters the owed half at
+the frozen mux's level instead, with a registered select per half that
+takes the macro's word only where neither the command nor a slot writes
+that half, keeps the fold select and macro paths at their frozen depth
+and puts the added level on the arms that come from registers. Its
+synthesis does not keep the frozen bank mux (merge_word), whose function
+the frozen netlist has only inside larger cells, so the merge copies
+1,393 cells and sweeps 434, and that trial read -268.6 ps at global route
+(runs/eco.rst, Run eco_owed_select, trial 12).
 
 18.7 Verification
 -----------------
@@ -1744,16 +1736,12 @@ exact context, and fails if one does not apply. It runs again only when
 the content of an input changes.
 
 The new flops are swapped to scan flops like the frozen ones and join the
-tile's two chains. match_command_keep_word[63:0] and match_command_keep[0]
-(65 flops) go to chain 0. match_command_keep_word[127:64],
-match_command_keep[1] and both g_slot[s].half (67 flops) go to chain 1,
-which also loses match_command_way[0] (placed at x = 109.2 um, in the east
-half). Each group is inserted between the last flop of its chain and the
-chain's scan_out buffer, in an order that ends at the flop nearest the
-buffer, and the two neighbours of the removed flop are linked to each
-other. The chains of 973 and 972 flops in the signed-off tile then hold
-1,038 flops each. The scan shift simulation traces both lengths and their
-parity from the ECO netlist.
+tile's scan chains. The merge puts the four new flops on the chain whose
+last flop lies nearest to them, chain 1, between its last flop and its
+scan_out buffer, in an order that ends at the flop nearest the buffer.
+The chains of 973 and 972 flops in the signed-off tile then hold 973 and
+976 flops. The scan shift simulation traces both lengths and their parity
+from the ECO netlist.
 
 The ECO tile keeps the frozen outline, pins and macro placement. Its LEF
 abstract is unchanged, and the top is assembled again with the ECO tile's
@@ -1788,8 +1776,8 @@ their level folder.
    repair    8_repair.odb       Global route of the nets without wires, repair
                                 of the new logic, legalization
                                 (flow/eco_repair.tcl)
-   route     8_route.odb        Detailed route of the nets without wires,
-                                filler cells (flow/eco_route.tcl)
+   route     8_route.odb        New global and detailed route of every signal
+                                net, filler cells (flow/eco_route.tcl)
    eco       8_eco.swaps        flow/eco_hold.tcl and flow/eco.tcl
    final     9_final.odb        flow/final.tcl and flow/gds.py
    abstract  views/             flow/abstract.tcl at SS, TT and FF
@@ -1797,89 +1785,85 @@ their level folder.
 
 No tool computes a functional patch, so the merge compares the frozen and
 the ECO netlists endpoint by endpoint: the inputs of every flop, SRAM and
-clock gate, by instance name, and the output ports. Each net gets a number
-from the cells, whatever their drive, that combine registers and ports
-into it. Endpoints whose numbers differ are proved equal or different by
-Yosys (equiv_simple, then a SAT proof on the whole cones where the first
-leaves one open and random patterns agree). Of the 575 endpoints whose
-cells differ, 384 change function: the data inputs of the 256 write-back
-slot flops, the 112 read-back shift flops and the 16 read-back output
-flops. The 132 new flops are added under their register names, and
-match_command_way[0] is removed. Each changed or new endpoint's fan-in
-cone is copied from the ECO netlist, except where the same cells, or
-logic proved equal, already drive a net of the frozen netlist, and the
-cells that nothing reads any more are swept. Frozen logic behind a hold
-cell is copied rather than reused, because the hold cells after
-entry_command_target[0] added 267 ps to the keep word paths. The merge
-copies 1,799 cells and sweeps 1,040.
+clock gate, by instance name, and the output ports. A register that
+synthesis maps to another flop type (readback_shift[127:112], whose
+frozen load mux became a sync reset) differs only in its type suffix and
+keeps its frozen name. Each net gets a number from the cells, whatever
+their drive, that combine registers and ports into it. Endpoints whose
+numbers differ are proved equal or different by Yosys (equiv_simple,
+then a SAT proof on the whole cones where the first leaves one open and
+random patterns agree). Of the 1,345 endpoints whose cells differ, 384
+change function: the data inputs of the 256 write-back slot flops and of
+the 128 read-back shift flops. The four new flops are added under their
+register names. Each changed or new endpoint's fan-in cone is copied from
+the ECO netlist, except where the same cells, or logic proved equal,
+already drive a net of the frozen netlist. The two kept frozen muxes are
+found this way, so each slot and read-back bit takes only its new mux.
+Frozen logic behind a hold cell is copied rather than reused, because
+the hold cells after entry_command_target[0] added 267 ps to new paths,
+except for a net that fed a register's data input, whose paths were
+closed with those cells. Inverters are always copied, because the frozen
+ones sit at the ends of the registers' fan-out trees, where the compare
+read entry_command_macro[1] 340 ps after its flop. The merge copies 963
+cells and sweeps none.
 
 The new flops take the scan enable of the nearest frozen flop and join
-the chains as section 18.8 states. The keep flops take the match command
-gate's clock through a tree of their own under the gate's first buffer,
-with one branch buffer for each channel or part of the strip that holds
-new flops, and leaf buffers for at most 12 flops. The two slot halves join
-the leaf nets of their slots' flops.
+the chains as section 18.8 states. Each joins the leaf net of the nearest
+frozen flop on its clock gate: the slot halves their slots' gates, and
+match_command_owed the match command gate, so the ECO adds no clock
+buffer.
 
-The new cells are placed by the global placer in incremental mode, with
-every frozen cell locked. Each new flop's exclusive fan-in gates are then
-moved to the flop, and the new cells are legalized beside it. The
-channels beside the slots are nearly full, so the new cells spread over
-all four channels and the strip. Placed one by one at the mean of their
-connections instead, the new cells were legalized up to 79 um from it,
-and the keep word paths crossed the tile several times.
+Each new cell is placed at the point that gives it the least wire on its
+nets of at most ten pins, in each axis the median of the other pins'
+spans, swept until the spots settle. Wider nets (the selects of a word)
+are left out. A new mux that takes over a frozen register's data net
+goes beside that net's driver instead. The new cells are then legalized
+with every frozen cell locked. The global placer in incremental mode
+diverged (GPL-0305) on these few hundred cells. The channels beside the
+slots are full, so the legalizer moves some of the muxes up to 60 um
+from their frozen drivers.
 
-Only the nets whose connections change lose their wires, and every other
-net keeps the frozen tile's routing. The global router routes the nets
-without wires and counts the other wires as used tracks. The routed nets
-are extracted, and the nets without wires are estimated from the global
-route. The repair may buffer the nets without wires and size their
-cells. Routed nets keep their cells, a frozen cell on a changed net may
-change only its threshold, because it cannot move, and a frozen cell
-whose nets are all routed is not touched. The nets into frozen input
-paths that lose hold slack, because the new flops move the mean clock
-arrival that the port budgets count from, are released to the hold
-repair, which keeps 40 ps of setup slack. The keep flops are clocked
-after the entry stage, so their short paths need hold delay, and those
-paths share gates with the keep word paths. The repair runs once, because
-a second round found its buffers no free site near the slots.
+The repair step global-routes the nets without wires, extracts the
+routed ones and estimates the rest from the global route. It may buffer
+the nets without wires and size their cells. Routed nets keep their
+cells, a frozen cell on a changed net may change only its threshold,
+because it cannot move, and a frozen cell whose nets are all routed is
+not touched. The nets into frozen input paths that lose hold slack,
+because the new flops move the mean clock arrival that the port budgets
+count from, are released to the hold repair, which keeps 40 ps of setup
+slack.
 
-Outline, pins, macros, the power grid and the place of every frozen cell
-stay as they are, and the [frozen] table of the ECO's sign-off
-configuration holds them to the frozen database.
+Started on the routed tile, the detailed router took the kept wires for
+faults: its first pass counted 716,818 violations, and 289,846 with the
+guides of the routed nets cleared. The route step therefore removes the
+wires of every signal net and routes the tile again from a new global
+route, as the frozen flow does. Outline, pins, macros, the power grid and
+the place of every frozen cell stay as they are, and the [frozen] table
+of the ECO's sign-off configuration holds them to the frozen database.
 
-The ECO tile's figures at global route, from the merge and repair
-steps on the frozen tile of the closure flow, are listed below. Setup is
-taken at SS and hold at FF, on extracted routed nets and global-route
-estimates for the rest.
+The ECO tile's figures at global route, from the merge and repair steps
+on the frozen tile of Run signoff_closed, are listed below (runs/eco.rst,
+Run eco_owed_select, trial 11). Setup is taken at SS and hold at FF, on
+extracted routed nets and global-route estimates for the rest.
 
 .. table:: ECO tile at global route
 
    ==========================================  ============================================
    Quantity                                    Value
    ==========================================  ============================================
-   Cells copied and swept by the merge         1,799 and 1,040 (one flop)
-   New flops and their clock buffers           132 and 19
-   Buffers added by the repair                 681, of which 6 hold cells
-   Nets whose wires were removed               1,333, with 4,280 nets routed again
-   Gcells over capacity                        59, each by one track
-   Setup, worst endpoint                       -320.9 ps (match_command_keep[1], from
-                                               writeback_parity)
-   Setup, total                                -920.8 ps
-   Setup, slot data endpoints                  -49.8 ps (g_slot_data[0].data[40])
-   Hold, worst endpoint                        -11.9 ps (readback_shift[117])
+   Cells copied and swept by the merge         963 and 0
+   New flops and their clock buffers           4 and 0
+   Setup, worst endpoint                       -126.0 ps (g_slot_data[0].data[75], from
+                                               match_command_opcode[2])
+   Setup, total                                -1,838.8 ps
+   Hold, worst endpoint                        +7.6 ps
    ==========================================  ============================================
 
-The keep paths take writeback_parity through a hold cell at its output
-and a chain of five buffers of the pending word's fan-out, about 560 ps
-in all, and four gates of the new compare drive 12 to 17 fF each, because
-they sit far apart in the channels' remaining sites. Detailed route, the
-threshold swaps, the final views and the ECO's layout sign-off have not
-run on this database, since setup misses by 320.9 ps. On the frozen tile
-of Run signoff_closed the same steps copy 1,801 cells, sweep 1,102 and
-end at -68.0 ps of setup and -30.2 ps of hold, again on the keep paths
-from writeback_parity (runs/eco.rst, Run eco_closed_tile). The [frozen]
-except list of the ECO's configuration still names the 1,040 cells swept
-from the earlier frozen tile.
+The worst paths are the fold select paths of section 18.6, which reach
+the new mux through the frozen half mux, and the mux sits far from its
+frozen driver where the channel has no free site. The compare into
+match_command_owed meets timing once the compare reads the registers at
+their outputs.
 
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in

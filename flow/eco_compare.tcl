@@ -10,6 +10,7 @@ source flow/eco_tables.tcl
 
 read_table frozen $out/frozen.netlist
 read_table eco $out/eco.netlist
+log "eco_compare: [match_register_names] registers take their frozen names"
 set before [endpoints frozen]
 set after [endpoints eco]
 

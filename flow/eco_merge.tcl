@@ -13,6 +13,7 @@ set units [$block getDbUnitsPerMicron]
 
 read_table frozen $out/frozen.netlist
 read_table eco $out/eco.netlist
+utl::info FLW 104 "[match_register_names] registers take their frozen names."
 set changes {added {} removed {} changed {}}
 set channel [open $out/eco_changes.txt]
 foreach line [split [string trim [read $channel]] \n] {
@@ -101,9 +102,9 @@ foreach net [array names frozen_driver] {
 }
 
 # Frozen logic behind a hold cell is not reused, and its function is
-# copied from the registers instead. The keep word cones that reused the
-# frozen gates after entry_command_target[0] took the 267 ps of its two
-# delay cells, which hold command_bank's scan input.
+# copied from the registers instead. New cones that reused the frozen
+# gates after entry_command_target[0] took the 267 ps of its two delay
+# cells, which hold command_bank's scan input.
 proc behind_hold_cell {inst} {
     global behind
     set name [$inst getName]
@@ -144,6 +145,30 @@ proc port_net {name} {
     return $net
 }
 
+# A frozen net that fed a register's data pin is reused even behind a hold
+# cell, because its paths into the registers were closed with that cell.
+set register_data_nets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm D]
+    if {[cell_kind [[$inst getMaster] getName]] eq "register" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set register_data_nets [[$iterm getNet] getName] 1
+    }
+}
+
+# An inverter of the ECO netlist is copied rather than reused, so that the
+# new logic reads a register at its output. The frozen inverters sit at
+# the ends of the registers' fan-out trees, and the merge compare read
+# entry_command_macro[1] through four buffers and an inverter, 340 ps
+# after the flop.
+proc reusable {inst pin {eco_inst ""}} {
+    global block register_data_nets eco_master
+    if {$eco_inst ne "" && [string match INV* $eco_master($eco_inst)]} {
+        return 0
+    }
+    set inst [$block findInst $inst]
+    return [expr {![behind_hold_cell $inst] || [dict exists $register_data_nets [[[$inst findITerm $pin] getNet] getName]]}]
+}
+
 set copied {}
 proc database_net {net} {
     global block db reuse same resolved copied eco_driver eco_master eco_inputs eco_outputs frozen_driver
@@ -161,11 +186,11 @@ proc database_net {net} {
         set result [[[$block findInst $inst] findITerm $pin] getNet]
     } elseif {[cell_kind $eco_master($inst)] eq "buffer"} {
         set result [database_net [lindex $eco_inputs($inst) 0 1]]
-    } elseif {[info exists reuse($id)] && ![behind_hold_cell [$block findInst [lindex $reuse($id) 0]]]} {
+    } elseif {[info exists reuse($id)] && [reusable {*}$reuse($id) $inst]} {
         lassign $reuse($id) driver driver_pin
         set result [[[$block findInst $driver] findITerm $driver_pin] getNet]
     } elseif {[info exists same($net)] && [$block findInst [lindex $frozen_driver($same($net)) 0]] ne "NULL"
-              && ![behind_hold_cell [$block findInst [lindex $frozen_driver($same($net)) 0]]]} {
+              && [reusable {*}$frozen_driver($same($net)) $inst]} {
         lassign $frozen_driver($same($net)) driver driver_pin
         set result [[[$block findInst $driver] findITerm $driver_pin] getNet]
     } else {
@@ -348,33 +373,190 @@ utl::info FLW 89 "[llength $swept] cells swept, [llength $removed_flops] of them
 # Placement
 # ==========================================================================
 
-# The new cells are placed by the global placer in incremental mode and
-# then legalized, with every frozen cell locked. Placed one by one at the
-# mean of their connections and legalized in passes, the new cells found
-# no free site near the slots, whose channels are nearly full, and were
-# moved up to 79 um. The keep word paths then crossed the tile up to five
-# times and read -562.3 ps at global route, against -194.7 ps from the
-# global placer.
+# Each new cell goes to the spot that gives it the least wire on its nets
+# of at most ten pins, and the sweep is repeated until the cells settle.
+# Wider nets are left out, so that the selects of a whole word do not pull
+# a bit's gates to the middle of the tile. The global placer in
+# incremental mode diverged (GPL-0305) on the few hundred new cells.
 set new_cells [concat [dict values $new_flops] $copied]
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_cells [$inst getName]]} {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+set is_new {}
+foreach inst $new_cells {
+    dict set is_new [$inst getName] 1
+}
+
+# Areas with rows, the strip and the channels, each as x and y spans
+set areas {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set span [list [$box xMin] [$box xMax]]
+    if {[dict exists $areas $span]} {
+        lassign [dict get $areas $span] y0 y1
+        dict set areas $span [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set areas $span [list [$box yMin] [$box yMax]]
     }
 }
+
+proc legal_spot {x y} {
+    global areas
+    set best {}
+    dict for {span range} $areas {
+        lassign $span x0 x1
+        lassign $range y0 y1
+        set px [expr {min(max($x, $x0 + 500), $x1 - 500)}]
+        set py [expr {min(max($y, $y0 + 135), $y1 - 135)}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $px $py]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+set links {}
 foreach inst $new_cells {
-    $inst setPlacementStatus NONE
+    set name [$inst getName]
+    dict set links $name {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 10} {
+            continue
+        }
+        set fixed {}
+        set movable {}
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} {
+                continue
+            }
+            if {[dict exists $is_new [$other_inst getName]]} {
+                lappend movable [$other_inst getName]
+            } else {
+                lassign [$other getAvgXY] found ox oy
+                if {$found} {
+                    lappend fixed [list $ox $oy]
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found bx by
+            if {$found} {
+                lappend fixed [list $bx $by]
+            }
+        }
+        if {[llength $fixed] + [llength $movable] > 0} {
+            dict lappend links $name [list $fixed $movable]
+        }
+    }
 }
-global_placement -incremental -density 0.8 -routability_driven
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
+
+# The spot that gives a cell the least wire on its nets is, in each
+# axis, the median of the ends of the spans of the other pins, one span
+# for each net. At the mean instead, the gates of one bit sat halfway
+# between its slots in one channel and its new action in the write
+# buffer 130 um away, and were legalized into neither.
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    return [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
+
+# Each spot is updated in place. Updated all at once from the spots of
+# the previous sweep, a flop and the gate before it swapped places on
+# every sweep and never settled.
+set spot {}
+for {set pass 0} {$pass < 60} {incr pass} {
+    dict for {name nets} $links {
+        set xs {}
+        set ys {}
+        foreach link $nets {
+            lassign $link fixed movable
+            set points $fixed
+            foreach other $movable {
+                if {[dict exists $spot $other]} {
+                    lappend points [dict get $spot $other]
+                }
+            }
+            if {[llength $points] == 0} {
+                continue
+            }
+            set px [lmap point $points {lindex $point 0}]
+            set py [lmap point $points {lindex $point 1}]
+            lappend xs [tcl::mathfunc::min {*}$px] [tcl::mathfunc::max {*}$px]
+            lappend ys [tcl::mathfunc::min {*}$py] [tcl::mathfunc::max {*}$py]
+        }
+        if {[llength $xs]} {
+            dict set spot $name [legal_spot [expr {round([median $xs])}] [expr {round([median $ys])}]]
+        }
+    }
+}
+
+# A new cell that takes over a frozen register's data net goes beside
+# that net's driver, so that the driver keeps its short wire and the new
+# cell drives the registers in its place. The frozen merge drove the slots'
+# flops with about 40 ps of slack, and with the new mux placed between its
+# inputs it drove a long wire and missed by 134 ps.
+set beside 0
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $register_data_nets [$net getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] found x y
+            dict set spot [$inst getName] [legal_spot $x $y]
+            incr beside
+            break
+        }
+    }
+}
+utl::info FLW 107 "$beside new cells placed beside the drivers of frozen register data nets."
+
+set unlinked 0
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {![dict exists $spot $name]} {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {![dict exists $is_new $other_name]} {
+                    lassign [$other getAvgXY] found ox oy
+                    if {$found} {
+                        lappend xs $ox
+                        lappend ys $oy
+                    }
+                } elseif {[dict exists $spot $other_name]} {
+                    lassign [dict get $spot $other_name] ox oy
+                    lappend xs $ox
+                    lappend ys $oy
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            utl::error FLW 105 "New cell $name has no placed neighbour."
+        }
+        dict set spot $name [legal_spot [expr {round([median $xs])}] [expr {round([median $ys])}]]
+        incr unlinked
+    }
+    $inst setLocation {*}[dict get $spot $name]
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 106 "[dict size $links] new cells placed by their short nets, $unlinked of them by all their nets."
 
 # A new flop and the new gates that feed it alone are moved to the flop's
 # spot before legalization, so that the legalizer keeps them together. From
-# the global placer alone, the last two gates of a keep word bit sat 85 um
-# apart.
+# the global placer alone, the last two gates of one bit sat 85 um apart.
 set movable {}
 foreach inst $new_cells {
     dict set movable [$inst getName] 1
@@ -408,6 +590,7 @@ dict for {name flop} $new_flops {
     }
 }
 utl::info FLW 98 "$grouped gates moved to the flops that they alone feed."
+
 legalize $frozen_cells
 
 # Where the new cells went: in the channel of a pair of macros, or in the
@@ -468,10 +651,7 @@ dict for {name inst} $new_flops {
 # under the gate's first buffer, one branch for each channel or part of
 # the strip that holds new flops, and leaves for at most 12 flops along
 # it. Groups split by size and spread alone hung some twenty buffers on
-# the gate's first buffer. With the new flops spread over the four
-# channels and the strip, the branches still give that buffer 13 loads
-# and 81.6 fF at SS, and the keep flops are clocked about 150 ps after
-# the entry stage.
+# the gate's first buffer.
 set strip_top [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : 1e12}}]]
 set macro_spans {}
@@ -608,20 +788,9 @@ utl::info FLW 91 "[llength $clock_buffers] clock buffers for the new flops."
 # Scan chains
 # ==========================================================================
 
-# keep_word[63:0] and keep[0] join chain 0, and keep_word[127:64],
-# keep[1] and both slot halves join chain 1. Each group follows the last
-# flop of its chain, ahead of the chain's scan_out buffer.
-set groups {0 {} 1 {}}
-dict for {name inst} $new_flops {
-    set plain [string map {\\ ""} $name]
-    if {[regexp {^match_command_keep_word\[([0-9]+)\]} $plain -> bit] && $bit < 64} {
-        dict lappend groups 0 $inst
-    } elseif {[regexp {^match_command_keep\[0\]} $plain]} {
-        dict lappend groups 0 $inst
-    } else {
-        dict lappend groups 1 $inst
-    }
-}
+# The new flops join chain 1, the shorter chain of the signed-off tile,
+# after its last flop and ahead of its scan_out buffer.
+set groups [dict create 0 {} 1 [dict values $new_flops]]
 set chain_report [open $out/reports/eco_scan_chains.txt w]
 dict for {index members} $groups {
     set buffer [$block findInst scan_out_buffer_$index]

@@ -86,10 +86,9 @@ utl::info FLW 100 "[restore_masters] frozen cells given back their master after 
 # endpoint below the hold margin are released for the repair. Where a
 # delay cell is too slow for the setup slack of the path, a second
 # pass uses buffers only, as in grt.tcl. The hold repair keeps 40 ps of
-# setup slack, because the keep flops are clocked after the entry stage
-# and their short paths share gates with the keep word paths. With none
-# kept, two delay cells of 127 and 194 ps sat on a keep word path, which
-# the global route then read at -151 ps.
+# setup slack, because short paths into the new logic share gates with
+# its long paths. With none kept, two delay cells of 127 and 194 ps sat
+# on one long path, which the global route then read at -151 ps.
 foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 -slack_max 8] {
     set pin [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
@@ -107,7 +106,7 @@ if {[sta::worst_slack -scene ff -min] < 0} {
 }
 utl::info FLW 100 "[restore_masters] frozen cells given back their master after the hold repair."
 if {[sta::worst_slack -scene ss -max] < 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap,buffer,split {*}$options
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap,sizeup,buffer,split {*}$options
     utl::info FLW 100 "[restore_masters] frozen cells given back their master after the buffering."
 }
 foreach object $held {

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_route.tcl  detailed route of the changed nets and filler cells
+# eco_route.tcl  route of the ECO tile and its filler cells
 # ==========================================================================
 
 source flow/setup.tcl
@@ -11,21 +11,25 @@ set_flow_routing_layers
 set block [ord::get_db_block]
 set frozen_cells [read_frozen_cells]
 
-set unrouted 0
+# Every signal net is routed again, from a new global route. Started on
+# the routed tile, the detailed router took the kept wires for faults and
+# began at 716,818 violations, and at 289,846 with the routed nets' guides
+# cleared. Outline, pins, placement and the power grid stay as they are.
+set rerouted 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    if {![$net isSpecial]} {
+        $net clearGuides
     }
 }
-utl::info FLW 102 "$unrouted nets to route, the others keep their wires."
+utl::info FLW 102 "Wires of $rerouted nets removed for the new route."
 
-# ==========================================================================
-# Detailed route
-# ==========================================================================
+pin_access
+global_route -congestion_report_file $out/reports/eco_route_congestion.rpt -verbose
 
-# The router can stop on a pin without an access point (DRT-1231), also
-# on a net that the ECO did not touch. The net named loses its wires, and
-# the route runs again.
 proc destroy_wires {names} {
     global block
     set count 0

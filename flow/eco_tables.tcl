@@ -44,6 +44,38 @@ proc read_table {side file} {
     }
 }
 
+# A register that synthesis of the patched RTL maps to another flop type
+# differs from its frozen name only in the type suffix. It takes the
+# frozen name, so that its flop stays in the database and the logic behind
+# its output keeps its number.
+proc match_register_names {} {
+    set frozen_bases {}
+    foreach inst [array names ::frozen_master] {
+        if {[cell_kind $::frozen_master($inst)] eq "register" && ![info exists ::eco_master($inst)]
+            && [regsub {\$_[A-Z0-9_]+$} $inst {} base]} {
+            dict lappend frozen_bases $base $inst
+        }
+    }
+    set renamed 0
+    foreach inst [array names ::eco_master] {
+        if {[info exists ::frozen_master($inst)] || [cell_kind $::eco_master($inst)] ne "register"
+            || ![regsub {\$_[A-Z0-9_]+$} $inst {} base] || ![dict exists $frozen_bases $base]
+            || [llength [dict get $frozen_bases $base]] != 1} {
+            continue
+        }
+        set name [lindex [dict get $frozen_bases $base] 0]
+        foreach table {master inputs outputs} {
+            set ::eco_${table}($name) [set ::eco_${table}($inst)]
+            unset ::eco_${table}($inst)
+        }
+        foreach output $::eco_outputs($name) {
+            set ::eco_driver([lindex $output 1]) [list $name [lindex $output 0]]
+        }
+        incr renamed
+    }
+    return $renamed
+}
+
 # Flops, SRAMs and clock gates hold state or a clock, and bound the cones.
 proc cell_kind {master} {
     switch -glob $master {

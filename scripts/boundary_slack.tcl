@@ -265,7 +265,7 @@ proc summarize {} {
         set verdict PASS
         if {$level ne $::top} {
             if {![dict exists $instances_of $level]} {
-                puts "boundary_slack $level: FAIL no instance found"
+                puts "boundary_slack$::suffix $level: FAIL no instance found"
                 set failed 1
                 continue
             }
@@ -305,7 +305,7 @@ proc summarize {} {
         if {$verdict eq "FAIL"} {
             set failed 1
         }
-        puts "boundary_slack $level: $verdict [join $text {, }]"
+        puts "boundary_slack$::suffix $level: $verdict [join $text {, }]"
     }
     puts "  tables in $folder/table.rst and $folder/table.tsv"
     return $failed

@@ -65,7 +65,7 @@ proc summarize {} {
     set session_failed $failed
     foreach level $::levels {
         if {![dict exists $worst $level]} {
-            puts "clock_pin_slew $level: FAIL no clock pin found"
+            puts "clock_pin_slew$::suffix $level: FAIL no clock pin found"
             set failed 1
             continue
         }
@@ -74,7 +74,7 @@ proc summarize {} {
         if {$count} {
             set failed 1
         }
-        puts "clock_pin_slew $level: $verdict worst [lindex [dict get $worst $level] 1], $count pins over in the worst session"
+        puts "clock_pin_slew$::suffix $level: $verdict worst [lindex [dict get $worst $level] 1], $count pins over in the worst session"
     }
     return $failed
 }

@@ -4,6 +4,7 @@
 
 set top    bressay_ste
 set levels {ste_tile ste_xbar bressay_ste}
+set suffix [expr {[info exists ::env(OWN_SUFFIX)] ? $::env(OWN_SUFFIX) : ""}]
 
 proc ps {value} {
     format %.1f $value
@@ -60,7 +61,7 @@ proc stopped_sessions {key sessions} {
         return 0
     }
     foreach level $::levels {
-        puts "$key $level: FAIL sessions could not run: [join $stopped {, }]"
+        puts "$key$::suffix $level: FAIL sessions could not run: [join $stopped {, }]"
     }
     return 1
 }

@@ -97,7 +97,7 @@ proc summarize {} {
         if {$verdict eq "FAIL"} {
             set failed 1
         }
-        puts "flat_timing $level: $verdict [join $text {, }]"
+        puts "flat_timing$::suffix $level: $verdict [join $text {, }]"
     }
     return $failed
 }

@@ -5,10 +5,11 @@
 set level    $::env(LEVEL)
 set database $::env(DATABASE)
 set results  $::env(RESULTS)
+set suffix   [expr {[info exists ::env(OWN_SUFFIX)] ? $::env(OWN_SUFFIX) : ""}]
 set stage    [file rootname [file tail $database]]
 
 if {![file exists $database]} {
-    puts "floorplan $level: FAIL no database $database"
+    puts "floorplan$suffix $level: FAIL no database $database"
     exit 1
 }
 
@@ -103,8 +104,10 @@ set over_rows [expr {100.0 * [dict get $final cells] / [dict get $final rows]}]
 figure utilization [format "%.1f%% cells and macros over the core, %.1f%% cells over the rows (%s)" $over_core $over_rows $stage]
 
 # The plan's figure is a starting one, so it is judged on the globally
-# placed database, before clock tree and repair add cells.
-set start_file [file join [file dirname $database] 4_gpl.odb]
+# placed database, before clock tree and repair add cells. The ECO keeps
+# the frozen placement and has no such database of its own, so it is
+# given the frozen level's.
+set start_file $::env(START_DATABASE)
 set start ""
 if {[file exists $start_file]} {
     set start_db [odb::dbDatabase_create]
@@ -561,7 +564,7 @@ if {$channels} {
 }
 append summary ", top wire [expr {$routed ? [dict get $layer_names $highest] : "none"}] ($stage)"
 if {[llength $failed]} {
-    puts "floorplan $level: FAIL [join $failed { | }] | $summary; see $results/$level.rpt"
+    puts "floorplan$suffix $level: FAIL [join $failed { | }] | $summary; see $results/$level.rpt"
     exit 1
 }
-puts "floorplan $level: PASS $summary"
+puts "floorplan$suffix $level: PASS $summary"

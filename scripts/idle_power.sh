@@ -9,17 +9,21 @@ cd "$(dirname "$0")/.."
 # in build/signoff/LEVEL or where RUN_LEVEL points. With SOURCE=db a level
 # that has no such run takes its latest flow database instead, with
 # parasitics estimated from placement, and the check then fails.
+# IDLE_POWER_OUT, IDLE_POWER_BENCH and OWN_SUFFIX serve the ECO's data.
 source=${SOURCE:-final}
 threads=${THREADS:-4}
 half=$(( threads > 1 ? threads / 2 : 1 ))
 limit_pct=15
 min_annotated_pct=95
 levels="ste_tile ste_xbar bressay_ste"
-out=build/own/idle_power/$source
+own=${IDLE_POWER_OUT:-build/own}/idle_power
+out=$own/$source
+bench=${IDLE_POWER_BENCH:-tb/bressay_ste_tb.sv}
+key=idle_power${OWN_SUFFIX:-}
 mkdir -p "$out"
 
 miss() {
-    echo "idle_power bressay_ste: FAIL $*"
+    echo "$key bressay_ste: FAIL $*"
     exit 1
 }
 
@@ -87,15 +91,15 @@ done
 # Functional models come from the typical Liberty of the kit. Tracing is
 # turned off for the models' internal nets, so that the dump holds the
 # cell pins alone.
-models=build/own/idle_power/cells.v
+models=$own/cells.v
 if [ ! -s $models ]; then
     ls build/kit/asap7sc7p5t_*_TT.lib >/dev/null 2>&1 || miss "cannot run: the kit's Liberty is not unpacked in build/kit"
     for lib in build/kit/asap7sc7p5t_*_TT.lib; do
         echo "read_liberty -ignore_miss_func $lib"
-    done > build/own/idle_power/cells.ys
-    echo "write_verilog -noattr $models.raw" >> build/own/idle_power/cells.ys
-    yosys -q build/own/idle_power/cells.ys > build/own/idle_power/cells.log 2>&1 \
-        || miss "cannot run: Yosys could not read the kit's Liberty, see build/own/idle_power/cells.log"
+    done > $own/cells.ys
+    echo "write_verilog -noattr $models.raw" >> $own/cells.ys
+    yosys -q $own/cells.ys > $own/cells.log 2>&1 \
+        || miss "cannot run: Yosys could not read the kit's Liberty, see $own/cells.log"
     awk '
         /^module / {
             split("", port)
@@ -140,13 +144,13 @@ verilate() {
 }
 
 reuse=${REUSE:-0}
-for file in $netlists tests/power/*.sv tb/bressay_ste_tb.sv; do
+for file in $netlists tests/power/*.sv $bench; do
     [ "$out/workload.window.vcd" -nt $file ] && [ "$out/idle.window.vcd" -nt $file ] || reuse=0
 done
 if [ "$reuse" != 1 ]; then
     rm -f "$out"/*.window.vcd
 
-    verilate workload --top-module bressay_ste_workload_power tb/bressay_ste_tb.sv tests/power/bressay_ste_workload_power.sv &
+    verilate workload --top-module bressay_ste_workload_power $bench tests/power/bressay_ste_workload_power.sv &
     workload_job=$!
     verilate idle --top-module bressay_ste_idle_power tests/power/bressay_ste_idle_power.sv &
     idle_job=$!
@@ -195,17 +199,17 @@ idle_job=$!
 wait $workload_job || miss "cannot run: power of the workload failed, see $out/workload.power.log"
 wait $idle_job || miss "cannot run: power of the idle run failed, see $out/idle.power.log"
 
-python3 - "$out" "$limit_pct" "$min_annotated_pct" "$estimated" <<'EOF'
+python3 - "$out" "$limit_pct" "$min_annotated_pct" "$estimated" "$key" <<'EOF'
 import re
 import sys
 
-out, limit, least, estimated = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4].split()
+out, limit, least, estimated, check = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4].split(), sys.argv[5]
 figures = {}
 for run in ("workload", "idle"):
     text = open(f"{out}/{run}.power.log").read()
     figures[run] = {key: float(value) for key, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M)}
     if "cells_total_mw" not in figures[run]:
-        sys.exit(print(f"idle_power bressay_ste: FAIL cannot run: {out}/{run}.power.log holds no figures") or 1)
+        sys.exit(print(f"{check} bressay_ste: FAIL cannot run: {out}/{run}.power.log holds no figures") or 1)
 
 lines = [f"{'':24s} {'workload':>10s} {'idle':>10s}"]
 for key in ("internal_mw", "switching_mw", "leakage_mw", "cells_total_mw", "macro_mw", "total_mw",
@@ -234,7 +238,7 @@ if ratio > limit:
 if estimated:
     faults.append(f"{', '.join(estimated)} from flow databases with estimated parasitics, not sign-off's")
 verdict = "FAIL " + "; ".join(faults) if faults else "PASS"
-print(f"idle_power bressay_ste: {verdict} ratio {ratio:.2f}% "
+print(f"{check} bressay_ste: {verdict} ratio {ratio:.2f}% "
       f"({figures['idle']['cells_total_mw']:.3f} mW idle, {figures['workload']['cells_total_mw']:.3f} mW sustained)")
 sys.exit(1 if faults else 0)
 EOF

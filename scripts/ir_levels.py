@@ -6,6 +6,7 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -14,6 +15,7 @@ RAILS = ("VDD", "VSS")
 TOTAL_PCT = 3.0
 SHARE_PCT = {"bressay_ste": 2.0, "ste_tile": 1.0, "ste_xbar": 1.0}
 TOP = "bressay_ste"
+KEY = "ir_levels" + os.environ.get("OWN_SUFFIX", "")
 
 
 class Missing(Exception):
@@ -92,7 +94,7 @@ def main():
         supply = nominal_volts(arguments.liberty)
     except (Missing, OSError) as error:
         for level in levels:
-            print(f"ir_levels {level}: FAIL {error}")
+            print(f"{KEY} {level}: FAIL {error}")
         return 1
 
     # Each level within its share
@@ -153,7 +155,7 @@ def main():
     lines = []
     for level in levels:
         verdict = "FAIL" if misses[level] else "PASS"
-        lines.append(f"ir_levels {level}: {verdict} " + "; ".join(misses[level] + figures[level]))
+        lines.append(f"{KEY} {level}: {verdict} " + "; ".join(misses[level] + figures[level]))
     Path(arguments.report).write_text(
         f"Supply {supply:g} V from {arguments.liberty}, runs in {runs}\n\n" + "\n".join(table + [""] + lines) + "\n")
     print("\n".join(lines))

@@ -8,6 +8,12 @@ LAYOUT_STAGE   ?= 9_final
 LAYOUT_THREADS ?= 2
 LAYOUT_OWN     := build/own
 
+# Folders that hold each level's build folder under the level's name. The
+# floorplan check's start utilization is read from the global placement
+# in LAYOUT_START, which for the ECO is the frozen build.
+LAYOUT_BUILD   ?= build
+LAYOUT_START   ?= build
+
 .PHONY: own-slvt_share own-floorplan own-ir_levels
 OWN_CHECKS += own-slvt_share own-floorplan own-ir_levels
 
@@ -18,11 +24,11 @@ define layout_levels
 	@mkdir -p $(LAYOUT_OWN)/$(1)
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  LEVEL=$$level DATABASE=build/$$level/$(LAYOUT_STAGE).odb RESULTS=$(LAYOUT_OWN)/$(1) \
-	    openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit scripts/$(2).tcl \
+	  LEVEL=$$level DATABASE=$(LAYOUT_BUILD)/$$level/$(LAYOUT_STAGE).odb START_DATABASE=$(LAYOUT_START)/$$level/4_gpl.odb \
+	    RESULTS=$(LAYOUT_OWN)/$(1) openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit scripts/$(2).tcl \
 	    > $(LAYOUT_OWN)/$(1)/$$level.log 2>&1 || failed=1; \
-	  grep "^$(1) $$level" $(LAYOUT_OWN)/$(1)/$$level.log \
-	    || { echo "$(1) $$level: FAIL no verdict, see $(LAYOUT_OWN)/$(1)/$$level.log"; tail -5 $(LAYOUT_OWN)/$(1)/$$level.log; failed=1; }; \
+	  grep "^$(1)$(OWN_SUFFIX) $$level" $(LAYOUT_OWN)/$(1)/$$level.log \
+	    || { echo "$(1)$(OWN_SUFFIX) $$level: FAIL no verdict, see $(LAYOUT_OWN)/$(1)/$$level.log"; tail -5 $(LAYOUT_OWN)/$(1)/$$level.log; failed=1; }; \
 	done; \
 	exit $$failed
 endef

@@ -54,7 +54,7 @@ proc summarize {} {
     set failed 0
     foreach level $::levels {
         if {![dict exists $largest $level]} {
-            puts "port_register_skew $level: FAIL no register on a boundary path"
+            puts "port_register_skew$::suffix $level: FAIL no register on a boundary path"
             set failed 1
             continue
         }
@@ -63,7 +63,7 @@ proc summarize {} {
         if {$count} {
             set failed 1
         }
-        puts "port_register_skew $level: $verdict [lindex [dict get $largest $level] 1], $count over the bar in all sessions"
+        puts "port_register_skew$::suffix $level: $verdict [lindex [dict get $largest $level] 1], $count over the bar in all sessions"
     }
     return $failed
 }

@@ -5,9 +5,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-key=reset_four_state_simulation
-out=build/own/$key
-cells=build/own/cells/asap7_cells.v
+own=${SIM_OUT:-build/own}
+out=$own/reset_four_state_simulation
+cells=$own/cells/asap7_cells.v
+key=reset_four_state_simulation${OWN_SUFFIX:-}
+rtl=${SIM_RTL:-rtl}
 runs="both core control"
 rm -rf "$out"
 mkdir -p "$out/rtl" "$out/netlist"
@@ -16,9 +18,10 @@ mkdir -p "$out/rtl" "$out/netlist"
 # Builds
 # ==========================================================================
 
-# The RTL runs on its own sources, package first, with the kit's clock
-# gate model and the four-state SRAM model.
-rtl_files=(rtl/ste_pkg.sv $(ls rtl/*.sv | grep -v '/ste_pkg.sv$'))
+# The RTL runs on its own sources (rtl/, or the ECO's patched copy),
+# package first, with the kit's clock gate model and the four-state SRAM
+# model.
+rtl_files=($rtl/ste_pkg.sv $(ls $rtl/*.sv | grep -v '/ste_pkg.sv$'))
 rtl_built=1
 if ! iverilog -g2012 -o "$out/rtl/sim.vvp" -s reset_sim_tb tests/sim/reset_sim_tb.sv \
     "${rtl_files[@]}" tests/sim/reset_sim_sram.v "$cells" > "$out/rtl/compile.log" 2>&1; then

@@ -5,9 +5,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-key=scan_shift_simulation
-out=build/own/$key
-cells=build/own/cells/asap7_cells.v
+# SIM_OUT moves the results and OWN_SUFFIX marks the verdicts, as for
+# the ECO's data.
+own=${SIM_OUT:-build/own}
+out=$own/scan_shift_simulation
+cells=$own/cells/asap7_cells.v
+key=scan_shift_simulation${OWN_SUFFIX:-}
 levels=${*:-ste_tile ste_xbar bressay_ste}
 mkdir -p "$out"
 

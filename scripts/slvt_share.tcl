@@ -5,10 +5,11 @@
 set level    $::env(LEVEL)
 set database $::env(DATABASE)
 set results  $::env(RESULTS)
+set suffix   [expr {[info exists ::env(OWN_SUFFIX)] ? $::env(OWN_SUFFIX) : ""}]
 set limit    25.0
 
 if {![file exists $database]} {
-    puts "slvt_share $level: FAIL no database $database"
+    puts "slvt_share$suffix $level: FAIL no database $database"
     exit 1
 }
 read_db $database
@@ -65,11 +66,11 @@ proc judge {percent} {
 
 set stage [file rootname [file tail $database]]
 if {[llength $unknown]} {
-    puts "slvt_share $level: FAIL [llength $unknown] cells of no known threshold voltage, first [lrange [lsort -unique $unknown] 0 2]"
+    puts "slvt_share$suffix $level: FAIL [llength $unknown] cells of no known threshold voltage, first [lrange [lsort -unique $unknown] 0 2]"
     exit 1
 }
 if {$cells == 0} {
-    puts "slvt_share $level: FAIL no standard cells in $database"
+    puts "slvt_share$suffix $level: FAIL no standard cells in $database"
     exit 1
 }
 set percent [share [dict get $counts SL] $cells]
@@ -111,5 +112,5 @@ if {[llength $copies]} {
     append figure [format "; with %s %.2f%% (%d of %d cells)" [join $copies " and "] $percent $all_slvt $all_cells]
 }
 
-puts "slvt_share $level: $verdict $figure"
+puts "slvt_share$suffix $level: $verdict $figure"
 exit [expr {$verdict ne "PASS"}]

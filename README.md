@@ -96,12 +96,16 @@ passed and failed steps.
 | `make model` | the Murphi models of the commit and read-modify-write protocols |
 | `make ste_tile.place` | synthesis, floorplan, power grid and placement of one level (also `ste_xbar`, `bressay_ste`; stages `cts`, `grt`, `route`, `eco`, `final`) |
 | `make ste_tile.abstract` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of one routed level |
-| `make handoff` | every level to GDS, with each deliverable's views and constraints copied to build/handoff and listed with sizes and SHA-256 in build/handoff/manifest.txt (doc/integration.rst, section 9) |
-| `make -j3 signoff` | `make handoff`, with the partitions built side by side and each signed off while the top is built, then the top's `signoff run` and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make handoff` | every level to GDS, the ECO's tile and top included, with each deliverable's views and constraints copied to build/handoff and listed with sizes and SHA-256 in build/handoff/manifest.txt (doc/integration.rst, section 9) |
+| `make handoff-frozen` | the frozen design's part of `make handoff` alone |
+| `make -j3 signoff` | `make handoff-frozen`, with the partitions built side by side and each signed off while the top is built, then the top's `signoff run` and the own checks; then the ECO's hand-off, its sign-off at the tile and the top, and the own checks on its data (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, timing models against flat timing, floorplan, SLVT share, idle power, IR drop across levels), on the sign-off runs' data |
 | `make ste_tile.image` | layout picture of the routed level |
 | `make eco-rtl` | the ECO's patched copies of the RTL and testbench in build/eco |
 | `make ste_tile_eco.repair` | the ECO's merge and repair steps on the frozen tile's routed database (doc/spec.rst, section 18.9) |
+| `make signoff-ste_tile_eco` | the ECO tile's views, then its `signoff run`, with the exit status in build/signoff/ste_tile_eco.status |
+| `make signoff-bressay_ste_eco` | the top with four ECO tiles to GDS, then the `signoff run` of the ECO tile, the crossbar and that top |
+| `make own-checks-eco` | the own checks on the ECO tile and the top with four ECO tiles, beside the frozen crossbar, with results in build/own_eco and verdicts under names such as `flat_timing_eco` |
 
 `make signoff` runs for hours. Its partitions come first, because the top is
 placed on their views.
