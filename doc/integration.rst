@@ -200,8 +200,9 @@ The block has full scan with mux-D flops in twelve chains. Chains 2t and
 clk and chain 11 by ctl_clk. The scan flop's only output is inverted, so a
 chain can invert between flops, and the chain order must be taken from the
 delivered netlist. In functional mode scan_en and every scan_in bit must be
-held at 0, and scan_out is undefined. The ECO variant's tiles have longer
-chains than the frozen ones (implementation specification, section 18.8).
+held at 0, and scan_out is undefined. In the ECO variant's tiles, chain 1
+is four flops longer than in the frozen tiles, 976 flops against 972
+(implementation specification, section 18.8).
 
 6. Power
 ========
@@ -325,12 +326,10 @@ routed or signed off.
 9. Hand-off
 ===========
 
-``make handoff`` builds every level of the frozen design to GDS and copies
-its views into one folder of build/handoff for each deliverable.
-``make handoff-eco`` adds the ECO variant after the frozen design. The ECO
-tile's stage does not yet close timing (implementation specification,
-section 18.9), so its folders are not delivered yet. The folders are
-listed below.
+``make handoff`` builds every level of the frozen design and then the ECO
+variant to GDS, and copies their views into one folder of build/handoff
+for each deliverable. ``make handoff-frozen`` delivers the frozen design
+alone. The folders are listed below.
 
 .. table:: Hand-off folders
 

@@ -73,7 +73,10 @@ for {set attempt 1} {1} {incr attempt} {
 # Filler cells
 # ==========================================================================
 
-filler_placement $fillers
+# The repair's threshold swaps can leave SLVT cells, whose implant needs
+# fillers of its own.
+set fillers [concat $fillers [lmap name $fillers {regsub {_R$} $name _SL}]]
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement
 

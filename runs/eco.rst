@@ -131,3 +131,72 @@ the except list of the ECO configuration's [frozen] table still names the
 current one. The next step is a merge that builds the word-wide select
 trees from buffers placed in known wide gaps and gives the keep compare
 its own copies of entry_command_way and entry_command_target.
+
+Run eco_owed_select: the merge after the frozen muxes
+=====================================================
+
+The keep word of the earlier ECO added 132 flops and about 1,800 cells
+beside slot channels that have no free sites, and no trial of it met
+setup at global route. The RTL patch was therefore changed (implementation
+specification, section 18.6): the entry stage registers one owed-half bit
+per half (match_command_owed), the match stage reads the owed word from
+the other slot, and a 2:1 mux per bit after the frozen half mux and after
+the frozen read-back load mux takes the owed half. Both frozen muxes are
+kept as nets, so that the merge finds them in the frozen netlist. The ECO
+configurations' lock, design and bench checks pass on the patched RTL,
+with +test=rmw_merge +case=orders in the bench.
+
+The trials below ran the merge and repair steps on the frozen tile of Run
+signoff_closed in scratch clones at eight threads, and each entry is
+setup at SS and hold at FF at global route.
+
+.. table:: Trials of the match-stage merge at global route
+
+   =====  ========================================================  =============================
+   Trial  Change against the trial before                           Setup / hold (ps)
+   =====  ========================================================  =============================
+   1      New RTL on the committed scripts: 1,717 cells copied,     GPL-0305, no placement
+          1,091 swept
+   2      Frozen muxes kept as nets: 1,475 copied, 503 swept, the   -109.5 / -36.8
+          16 read-back flops of a new flop type removed and added
+   3      Frozen names kept across a flop type, frozen register     GPL-0305, no placement
+          data nets reused behind hold cells: 955 copied, none
+          swept
+   4      Placement by the medians of short nets in place of the    -136.7 / +7.0, TNS -1,963.1
+          global placer
+   5      Muxes on frozen data nets placed beside their drivers,    -275.8 / -41.5
+          eight clock buffers before match_command_owed
+   6      No clock buffers, inverters copied rather than reused     -128.9 / +7.6, TNS -1,698.8
+   7      Muxes beside drivers legalized first, the other new       -133.0 / +3.1, TNS -5,281.9
+          cells held at their spots
+   8      Trial 7 with cell sizing in the last setup repair         -133.0, TNS -5,371.5
+   9      The other new cells parked over a macro during the        -126.9 / +6.2, TNS -5,000.7
+          first legalization
+   10     Those muxes at double drive and low threshold, and the    -213.0 / -12.8
+          repair's legalization limited to its own cells
+   11     Trial 6 with cell sizing in the last setup repair         -126.0 / +7.6, TNS -1,838.8
+   12     Owed half entered at the frozen mux's level, frozen bank  -268.6 / -8.1, TNS -29,144.9
+          mux kept: 1,393 copied, 434 swept
+   =====  ========================================================  =============================
+
+The global placer in incremental mode diverged on a few hundred new cells
+(trials 1 and 3), so the merge places them itself. The delay chain of
+trial 5 took 160 ps from the owed selects, which have less slack than
+their depth suggested, and the compare into match_command_owed met its
+timing once it read the entry registers at their outputs (trial 6): the
+frozen inverter that it had reused sat behind four buffers of
+entry_command_macro[1]'s fan-out, 340 ps after the flop. The worst paths
+of trials 6 to 11 are the fold select paths of the specification's
+section 18.6: match_command_opcode[2] reaches the new mux through the
+frozen half mux (_10378_ and _10480_, AO21 at x1) at 1,321 ps, and the
+mux sits up to 60 um from that driver because the channel beside the
+slots has no free site, which adds 150 ps. Trial 12 removes the added
+level from the fold select path, but the frozen netlist has no net for the
+bank's word, so the fold logic itself is copied and placed anew. Trial
+11's scripts are the committed ones.
+
+Started on the routed tile, the detailed router counted 716,818
+violations in its first pass, since it took the kept wires of the frozen
+nets for faults, and 289,846 at 30% of that pass with the guides of the
+routed nets cleared. Both runs were stopped. The route step now removes
+every signal wire and routes the tile again from a new global route.
