@@ -1861,9 +1861,14 @@ extracted routed nets and global-route estimates for the rest.
 
 The worst paths are the fold select paths of section 18.6, which reach
 the new mux through the frozen half mux, and the mux sits far from its
-frozen driver where the channel has no free site. The compare into
-match_command_owed meets timing once the compare reads the registers at
-their outputs.
+frozen driver where the channel has no free site.
+
+After the new route, the threshold swaps and the final stage, the flow's
+own reports read -37.7 ps of setup at SS (TNS -188.4 ps, match_command_bank
+to g_slot_data[1].data[102]) and -13.4 ps of hold at FF (TNS -216.0 ps,
+on paths into the banks' entry registers whose wires the route changed).
+The ECO tile is therefore not signed off, and its misses stand in
+signoff/pending (runs/eco.rst, Run eco_owed_select).
 
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in

@@ -200,3 +200,64 @@ violations in its first pass, since it took the kept wires of the frozen
 nets for faults, and 289,846 at 30% of that pass with the guides of the
 routed nets cleared. Both runs were stopped. The route step now removes
 every signal wire and routes the tile again from a new global route.
+
+The route, threshold swap and final stages then ran on trial 11's
+database with ``make ste_tile_eco.abstract``. The first full route (eight
+threads) ended its detailed route at 0 violations after 25 passes and
+stopped in filler placement (DPL-0050, no fillers for the SLVT implant),
+because the repair's threshold swaps leave SLVT cells. With SLVT fillers
+added, the route was run again at twelve threads (a command-line override
+of ECO_THREADS) and repeated the first one pass for pass: 9,695
+violations after the first pass, 1 from the 17th to the 24th, 0 at the
+end, with no overflow in the new global route. The route took 65 minutes.
+
+.. table:: ECO tile after each stage, Run eco_owed_select
+
+   ==================  ==============  =============  ============
+   Stage               Setup, SS (ps)  TNS (ps)       Hold, FF (ps)
+   ==================  ==============  =============  ============
+   Global route        -126.0          -1,838.8       +7.6
+   Hold swaps          -               -              -11.8
+   Swaps 0 to 17       -214.5          -              -
+   Swaps 18 and 19     -37.7           -189.3         -
+   Final               -37.7           -188.4         -13.4
+   ==================  ==============  =============  ============
+
+The new route lengthens the fold select paths, and the threshold swaps
+(20 rounds, LVT first and 476 cells to SLVT in round 18) take the worst
+of them from -214.5 to -37.7 ps (match_command_bank to g_slot_data[1].data[102]). The
+hold misses at FF (-13.4 ps, action_captured[202] to
+g_bank[1].u_bank.entry_key[25]) are on paths whose wires the new route
+changed, which the hold swaps of the ECO stage, made only by threshold,
+do not close. The route stage reports 1,075 added cells and no removed
+one.
+
+The ECO tile's sign-off (``signoff run signoff/ste_tile_eco.toml``) ran
+on the final database, views and patched RTL of this run, in the scratch
+clone, with the scripts of the committed merge stage. Its verdict and
+failed items are:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 61 pins over; worst tile_rst_n$_DFF_P_/D 0.5249 ns (at most 0.32),
+              g_slot[0].half$_DFF_P_/SI 0.4126 ns (at most 0.32)
+   FAIL  slack        31 of 36 items passed
+         fail setup/func/SS: -0.037713 ns (at least 0), match_command_bank$_DFF_P_/QN to
+              g_slot_data[1].data[102]$_DFF_P_/D; 9 of 5031 endpoints miss, by 0.1893 ns in all
+         fail hold/func/FF: -0.012322 ns (at least 0), action_captured[202]$_DFF_P_/QN to
+              g_bank[1].u_bank.entry_key[25]$_DFF_P_/SI; 33 of 5031 endpoints miss, by 0.1693 ns in all
+   ERROR record       runs/signoff.csv has no row for ste_tile_eco
+   SIGNOFF FAIL ste_tile_eco (not signed off): 26 passed; failed: slack, electrical, record;
+         not applicable: lock, antenna, rebuilt, levels, faults
+
+The bench with +test=rmw_merge +case=orders, the gate-level runs, the
+mutants, coverage, equivalence of the final netlist with the patched
+RTL's synthesis, the [frozen] table (outline, pins, pin order and the
+place of every frozen cell), DRC, LVS and routing pass. The ECO adds
+1,075 cells to the frozen tile and removes none; the synthesized patched
+tile has 9,430 cells and the final tile 2,108.4 um2 of cell area. The
+hold misses are scan inputs whose wires the new route changed, and the
+slew misses are the reset input and the new flops' scan inputs, which
+the repair before the route did not buffer. The "lock" check is not
+applicable in a scratch clone without the locked limits beside it.

@@ -68,3 +68,9 @@ ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,signoff_closed
 bressay_ste,grt,-46.2,-240.4,+24.0,0,-,-,-,signoff_closed
 bressay_ste,signoff,+23.6,0,+7.7,0,0,2218.2,14646,signoff_closed
 ste_tile_eco,grt,-68.0,-279.9,-30.2,-,-,-,-,eco_closed_tile
+ste_tile_eco,grt,-109.5,-4521.4,-36.8,-,-,-,-,eco_owed_select
+ste_tile_eco,grt,-136.7,-1963.1,+7.0,-,-,-,-,eco_owed_select
+ste_tile_eco,grt,-128.9,-1698.8,+7.6,-,-,-,-,eco_owed_select
+ste_tile_eco,grt,-126.9,-5000.7,+6.2,-,-,-,-,eco_owed_select
+ste_tile_eco,grt,-268.6,-29144.9,-8.1,-,-,-,-,eco_owed_select
+ste_tile_eco,grt,-126.0,-1838.8,+7.6,-,-,-,-,eco_owed_select

@@ -34,14 +34,20 @@ and it stands in signoff/pending with its figure and cause. The design is
 therefore **not signed off** as a whole, although every level is SIGNOFF
 PASS.
 
-The post-sign-off ECO, which merges a pending action write-back into a read
-of the same word, is planned and reviewed (doc/spec.rst, section 18;
-doc/design_review.rst), and its RTL and testbench patches are in eco/.
-+test=rmw_merge fails on the frozen RTL and passes on the patched RTL. The
-ECO's stages on the routed tile (`make ste_tile_eco.repair`) copy the
-changed cones into the frozen database and reach global route with setup
-still short at SS (runs/eco.rst), so the ECO is not yet routed, has no
-views and is not signed off, and release 1.0 has not been made.
+The post-sign-off ECO merges a pending action write-back into a read of the
+same word (doc/spec.rst, section 18; doc/design_review.rst). Its RTL and
+testbench patches are in eco/, and +test=rmw_merge fails on the frozen RTL
+and passes on the patched RTL. The ECO's stages take the frozen tile's
+final database through a merge of four flops and 963 cells, a repair, a
+new route of the tile with 0 router violations, threshold swaps and the
+final views (runs/eco.rst, Run eco_owed_select). The ECO tile is
+**SIGNOFF FAIL**: its bench with +test=rmw_merge, gate-level runs,
+mutants, coverage, equivalence, frozen table, DRC and LVS pass, but setup
+at SS misses by 37.7 ps on the paths that reach the new merge muxes
+through the frozen half mux, hold at FF by 12.3 ps on scan inputs, and 61
+pins exceed the 320 ps slew limit. The ECO is therefore **not signed
+off**, its misses stand in signoff/pending, and release 1.0 has not been
+made.
 
 ## Targets and results
 
