@@ -318,10 +318,11 @@ The sign-off state of each level and of the flat design is listed below.
    flat         met     +3.9         +4.6        Run signoff_closed
    ===========  ======  ===========  ==========  ===============================
 
-The ECO tile's stages reach global route on the frozen tile of Run
-signoff_closed at -68.0 ps of setup at SS and -30.2 ps of hold at FF
-(implementation specification, section 18.9). The ECO tile has not been
-routed or signed off.
+The ECO tile is routed and its views are built, but its sign-off fails:
+setup at SS misses by 37.7 ps and hold at FF by 12.3 ps, and 61 pins
+exceed the 320 ps slew limit at SS (runs/eco.rst, Run eco_owed_select).
+These misses are listed in section 10 and in signoff/pending, and the ECO
+variant must not be taken for signed off.
 
 9. Hand-off
 ===========
@@ -368,7 +369,8 @@ missing file.
 ==============
 
 The misses that stand at sign-off are listed below, with their figures
-from Run signoff_closed. None of them changes a port or a budget.
+from Run signoff_closed and, for the ECO variant, from Run
+eco_owed_select. None of them changes a port or a budget.
 
 .. table:: Open items
 
@@ -387,4 +389,9 @@ from Run signoff_closed. None of them changes a port or a budget.
                         on the frozen design puts another command between
                         them (interface description, section 8.1). The ECO
                         variant removes the loss.
+   ECO tile timing      The ECO tile misses setup at SS by 37.7 ps on the
+                        paths into the write-back slots, hold at FF by
+                        12.3 ps on scan inputs, and the 320 ps slew limit
+                        on 61 pins at SS, among them the tile's reset
+                        input (runs/eco.rst, Run eco_owed_select).
    ===================  ======================================================

@@ -1874,7 +1874,9 @@ The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in
 build/bressay_ste_eco with the ECO tile's views (make bressay_ste_eco.final).
 The tile's abstract and pins are unchanged, and its Liberty and GDS are
-the ECO's.
+the ECO's. Its sign-off keeps every frozen cell, connection and wire, and
+misses output setup by 17.6 ps on three scan_out ports with the ECO
+tile's views (runs/eco.rst, Run eco_owed_select).
 
 The testbench allows twelve runs in one configuration. The ECO's
 configurations run +test=rmw_merge +case=orders, which holds every other

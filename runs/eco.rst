@@ -261,3 +261,74 @@ hold misses are scan inputs whose wires the new route changed, and the
 slew misses are the reset input and the new flops' scan inputs, which
 the repair before the route did not buffer. The "lock" check is not
 applicable in a scratch clone without the locked limits beside it.
+
+The top with four ECO tiles (``make bressay_ste_eco.final``) is the
+frozen top's routed database with its threshold swaps, taken through the
+final stage with the ECO tile's views, and its sign-off
+(``signoff run signoff/bressay_ste_eco.toml``) started while the tile's
+was still running:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail output_setup/func/SS: -0.017589 ns (at least 0), u_tile1/scan_out[0] to scan_out[2];
+              3 of 596 endpoints miss, by 0.03833 ns in all
+   ERROR power        macro.report: there is no file build/signoff/ste_tile_eco/report.json
+   ERROR ir           macro.report: there is no file build/signoff/ste_tile_eco/report.json
+   ERROR levels       macro.report: there is no file build/signoff/ste_tile_eco/report.json
+   ERROR record       runs/signoff.csv has no row for bressay_ste_eco
+   SIGNOFF FAIL bressay_ste_eco (not signed off): 25 passed; failed: power, ir, slack, levels, record;
+         not applicable: lock, antenna, rebuilt, faults
+
+The frozen table (every cell, connection, wire and pin of the frozen top),
+equivalence, the bench, gate-level runs, mutants, coverage, DRC, LVS,
+electrical checks and the ECO's goals (no cell added, removed or moved, no
+net rerouted, the same outline) pass, with hold at +7.7 ps. The power, IR
+and levels checks read the tile's report, which did not exist yet when
+they ran, so they stopped. The setup miss is on three of the top's
+scan_out ports, timed in the functional mode from the ECO tiles'
+scan_out pins, which pass on the frozen tiles. Its cause in the ECO
+tile's new route was not analysed.
+
+Run again with ``--only power,ir,levels`` once the tile's report existed,
+the top's power and IR checks pass and levels fails, because the ECO tile
+is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  levels       1 of 2 items passed
+         fail ste_tile: build/signoff/ste_tile_eco/report.json says FAIL
+
+The own checks ran on the ECO's data (``make own-checks-eco`` settings,
+in the scratch clone, the IR check on the rerun's IR results). Their
+verdict lines are:
+
+.. code-block:: text
+
+   scan_shift_simulation_eco ste_tile: PASS 2 chains, 1949 flops shifted
+   scan_shift_simulation_eco bressay_ste: PASS 12 chains, 11773 flops shifted
+   reset_four_state_simulation_eco bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass,
+       netlist both pass, netlist core pass, netlist control pass
+   flat_timing_eco ste_tile: FAIL setup -37.7 ps (u_tile0 func_SS), hold -12.3 ps (u_tile0 func_FF)
+   flat_timing_eco bressay_ste: FAIL setup -5.2 ps (bressay_ste func_SS), hold 7.7 ps (bressay_ste func_FF)
+   clock_pin_slew_eco ste_tile: FAIL worst 143.7 ps of 75.0 at func_SS, u_tile0/clk_leaf_1642498/A,
+       12 pins over in the worst session
+   port_register_skew_eco ste_tile: FAIL largest offset 58.9 ps against 50.0 (func_SS u_tile3 clk)
+   port_register_skew_eco ste_xbar: FAIL largest offset 61.1 ps against 50.0 (func_SS u_xbar clk)
+   boundary_slack_eco ste_tile: PASS view slack above flat by at most +28.7 ps at u_tile1/scan_out[1]
+   slvt_share_eco ste_tile: PASS 3.94% SLVT, at most 25% (536 of 13612 cells)
+   slvt_share_eco bressay_ste: PASS ... with 4 x ste_tile and 1 x ste_xbar 2.60% (2190 of 84375 cells)
+   floorplan_eco ste_tile: PASS 76.3% over rows (54.2% at 4_gpl, plan 52%), widest channel 10.03 um
+   ir_levels_eco bressay_ste: PASS ... with the partitions VDD 2.708% at u_tile2, VSS 2.629% at u_tile1 of 3%
+   idle_power_eco bressay_ste: PASS ratio 7.73% (4.826 mW idle, 62.429 mW sustained)
+
+The crossbar's and the top's own lines not shown pass as on the frozen
+design, but port-register skew, which fails on the frozen design too. The
+new route of the tile's clock nets leaves a leaf net at 143.7 ps of slew
+at SS, against the 75 ps of the SDC. The ECO therefore stays open on the
+tile's timing, slew and clock slew, and on the flat timing that follows
+from them. A repair of the routed ECO tile with buffering (not only
+threshold swaps) and an incremental route of the nets it changes is the
+next step, and release 1.0 waits for it.

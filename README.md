@@ -45,9 +45,13 @@ final views (runs/eco.rst, Run eco_owed_select). The ECO tile is
 mutants, coverage, equivalence, frozen table, DRC and LVS pass, but setup
 at SS misses by 37.7 ps on the paths that reach the new merge muxes
 through the frozen half mux, hold at FF by 12.3 ps on scan inputs, and 61
-pins exceed the 320 ps slew limit. The ECO is therefore **not signed
-off**, its misses stand in signoff/pending, and release 1.0 has not been
-made.
+pins exceed the 320 ps slew limit. The top with four ECO tiles is
+**SIGNOFF FAIL** on 17.6 ps of output setup at three scan_out ports and on
+its levels check. On the ECO's data the own checks of scan shift, reset,
+timing models, SLVT share, floorplan, IR and idle power pass, and flat
+timing, clock-pin slew and port-register skew fail. The ECO is therefore
+**not signed off**, its misses stand in signoff/pending, and release 1.0
+has not been made.
 
 ## Targets and results
 
@@ -60,6 +64,7 @@ estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS | runs/signoff_closure.rst |
+| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco FAIL (setup -37.7 ps, hold -12.3 ps, slew on 61 pins); bressay_ste_eco FAIL (setup -17.6 ps on 3 scan_out ports, levels) | runs/eco.rst |
 | Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.6 ps; flat +3.9 ps | runs/signoff_closure.rst, runs/signoff.csv |
 | Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +7.7 ps; flat +4.6 ps | runs/signoff_closure.rst |
 | Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included | runs/signoff_closure.rst |
