@@ -51,10 +51,13 @@ mutants:
 #
 # The ECO stages read the frozen databases without naming them as
 # prerequisites, so the ECO is built, handed off and signed off by nested
-# runs of make once the frozen part is complete. The options -o keep these
-# runs from repeating the frozen hand-off and the crossbar's sign-off. A
-# failed ECO build leaves its sign-off out and fails the target.
-.PHONY: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+# runs of make. The ECO tile starts once the frozen tile is routed, beside
+# the rest of the frozen build; the ECO top waits for the frozen top and
+# the frozen own checks. The options -o keep the nested runs from
+# repeating the frozen hand-off and the sign-off of the crossbar and of
+# the ECO tile. A failed ECO build leaves its sign-off out and fails the
+# target.
+.PHONY: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) signoff-frozen signoff-eco-tile
 signoff-ste_tile: ste_tile.abstract
 signoff-ste_xbar: ste_xbar.abstract
 signoff-bressay_ste: bressay_ste.abstract signoff-ste_tile signoff-ste_xbar
@@ -64,13 +67,21 @@ $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)):
 	@mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(@:signoff-%=%).status
 
-signoff: handoff-frozen signoff-bressay_ste
-	@status=0; \
+signoff-frozen: handoff-frozen signoff-bressay_ste
+	@mkdir -p build/signoff; status=0; \
 	for level in $(LEVELS); do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -o handoff-frozen handoff-eco && $(MAKE) -o signoff-ste_xbar signoff-bressay_ste_eco || status=1; \
+	echo $$status > build/signoff/frozen.status
+
+signoff-eco-tile: ste_tile.final
+	@mkdir -p build/signoff
+	@$(MAKE) signoff-ste_tile_eco || echo 1 > build/signoff/ste_tile_eco.status
+
+signoff: signoff-frozen signoff-eco-tile
+	@status=$$(cat build/signoff/frozen.status); \
+	$(MAKE) -o handoff-frozen handoff-eco && $(MAKE) -o signoff-ste_xbar -o signoff-ste_tile_eco signoff-bressay_ste_eco || status=1; \
 	for level in $(ECO_LEVELS); do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
 	done; \

@@ -1870,6 +1870,18 @@ on paths into the banks' entry registers whose wires the route changed).
 The ECO tile is therefore not signed off, and its misses stand in
 signoff/pending (runs/eco.rst, Run eco_owed_select).
 
+A repair of the routed tile, followed by a second detailed route of the
+nets that it changed, was tried and not kept (runs/eco.rst, Run
+eco_route_repair). The repair met setup and hold on the first route's
+wires (+7.9 ps at SS, +9.9 ps at FF), but the detailed router routes
+every net again from its guides, also in the same session, and the
+second route read -263.9 ps of setup at SS before the threshold swaps,
+with 120 pins over the slew limit. On the frozen tile's routed database,
+unchanged, the router's first pass ended at 206 violations, against 7,008
+from empty, so it reuses wires that nothing disturbs. The next step is an
+ECO route that keeps the frozen wires of the unchanged nets and places the
+new cells where they meet none of them.
+
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in
 build/bressay_ste_eco with the ECO tile's views (make bressay_ste_eco.final).

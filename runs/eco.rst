@@ -332,3 +332,90 @@ tile's timing, slew and clock slew, and on the flat timing that follows
 from them. A repair of the routed ECO tile with buffering (not only
 threshold swaps) and an incremental route of the nets it changes is the
 next step, and release 1.0 waits for it.
+
+Run eco_route_repair: repair of the routed ECO tile
+===================================================
+
+Run eco_owed_select left the ECO tile short on setup, hold, slew and
+clock-pin slew, on nets that its new route lengthened. This run tried a
+repair of the routed tile followed by a second detailed route, in scratch
+folders at eight threads, from the repair step's database of Run
+eco_owed_select. Its scripts were not committed, and the committed route
+stage is unchanged.
+
+The repair ran in the session of the route stage, once the detailed
+router had routed the tile, on the parasitics extracted from that route:
+
+- the seven clock nets whose sinks saw more than 60 ps of slew at SS
+  lost their wires, to be routed again (up to 143.7 ps, at
+  clk_leaf_1642498/A);
+- repair_design buffered the nets over the slew and capacitance limits
+  (209 slew misses, 174 buffers in 202 nets);
+- repair_timing repaired setup by threshold swaps, sizing and buffering,
+  and hold with the kit's delay cells at 10 ps of margin (the resizer
+  reported 25 hold buffers, and the route stage's list of added cells
+  holds 104 cells named as hold cells, a difference that was not traced);
+- both scan outputs were held to the frozen tile's arrival, because the
+  merge put a NOR gate 41 um from the last flop of chain 0, and the ECO
+  tile's scan_out[0] came 111.4 ps later at SS than the frozen tile's
+  (849.1 against 737.7 ps), which made the top miss scan_out[2];
+- a cell of the routed tile kept its place: it could change its
+  threshold, or its size where the larger outline, from the same origin,
+  covered no other cell (52 cells), and every other resizing was undone.
+
+The repair added 281 cells (the route stage's list of added cells, against
+Run eco_owed_select's 1,075). They were legalized with every other cell
+locked, three of them (two buffers and a hold cell) up to 63.6 um from
+their spots, since no free site lay within 60 um; then the wires of
+the 417 nets that the repair changed were removed, the incremental global
+route gave them guides, and the detailed router ran again.
+
+.. table:: ECO tile in Run eco_route_repair, the stages' own reports
+
+   ===============================================  ==============  ============  =============
+   Step                                             Setup, SS (ps)  TNS (ps)      Hold, FF (ps)
+   ===============================================  ==============  ============  =============
+   First detailed route (the route of Run           -310.1          -22,806.3     -13.0
+   eco_owed_select, repeated pass for pass)
+   Repair, on the first route's parasitics and      +7.9            0             +9.9
+   placement estimates for the changed nets
+   Second detailed route, 0 violations after        -263.9          -36,844.8     -1.3
+   17 passes
+   ===============================================  ==============  ============  =============
+
+The figures are before the threshold swaps of the ECO stage, which took
+Run eco_owed_select from -214.5 to -37.7 ps. Timed with the sign-off
+constraints alone, the second route reads -290.2 ps: count_idle to the
+action macros' addresses, through a hold cell that the repair added
+(hold3919, 236.6 ps at SS into 11.1 fF) and two frozen hold cells, and -232.9 ps
+on the fold select paths (match_command_bank to g_slot_data[0].data[123]),
+which the repair had met on the first route's wires. After the second
+route the clock pin clk_leaf_1642498/A stood at 127.6 ps and tile_rst_n's
+D pin at 102.3 ps (524.9 ps before), but 120 pins were over the 320 ps
+slew limit, the worst at 520.5 ps (eco_15143_/A).
+
+The detailed router does not keep the routing of a net that a repair did
+not touch. Run a second time in the same session, it assigned tracks to
+every guide again (73,237 vertical wires) and its first pass stood at
+6,462 violations at 30%, as a route from scratch does, so the second
+route is a new route of every net, and its detours fall elsewhere. The
+repair, timed on the first route's wires, was therefore undone. Two
+other forms were tried:
+
+- the repair in a new session on the saved database, with the detailed
+  router run there: the first pass rose to 739,698 violations at 80%,
+  and the router stopped on a broken net (checkConnectivity, req_i[103]);
+- a first detailed route of three passes in place of 64: its repair
+  inputs matched the full route's (-310.3 ps and -13.6 ps, the same seven
+  clock nets), but the second route stood at 1,305 violations after 19
+  passes and was stopped.
+
+A probe of the detailed router on the frozen tile's routed database,
+unchanged, ended its first pass at 206 violations in 4.5 minutes, against
+7,008 in the first pass of that tile's own route from empty (Run
+signoff_closed). The router reuses wires that nothing
+disturbs, so the 289,846 to 739,698 violations of the incremental routes
+come from the ECO's new cells and nets among the frozen wires, not from
+the kept wires themselves. An ECO route that keeps the frozen wires of
+the unchanged nets and places the new cells where they meet none of them
+is the next step; release 1.0 waits for the ECO.

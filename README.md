@@ -49,9 +49,13 @@ pins exceed the 320 ps slew limit. The top with four ECO tiles is
 **SIGNOFF FAIL** on 17.6 ps of output setup at three scan_out ports and on
 its levels check. On the ECO's data the own checks of scan shift, reset,
 timing models, SLVT share, floorplan, IR and idle power pass, and flat
-timing, clock-pin slew and port-register skew fail. The ECO is therefore
-**not signed off**, its misses stand in signoff/pending, and release 1.0
-has not been made.
+timing, clock-pin slew and port-register skew fail. A repair of the
+routed ECO tile with a second detailed route met setup and hold on the
+first route's wires, but the router routed every net again and the
+second route read -263.9 ps of setup (runs/eco.rst, Run
+eco_route_repair); it is not kept. The ECO is therefore **not signed
+off**, its misses stand in signoff/pending, and release 1.0 has not been
+made.
 
 ## Targets and results
 
@@ -109,7 +113,7 @@ passed and failed steps.
 | `make ste_tile.abstract` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of one routed level |
 | `make handoff` | every level to GDS, the ECO's tile and top included, with each deliverable's views and constraints copied to build/handoff and listed with sizes and SHA-256 in build/handoff/manifest.txt (doc/integration.rst, section 9) |
 | `make handoff-frozen` | the frozen design's part of `make handoff` alone |
-| `make -j3 signoff` | `make handoff-frozen`, with the partitions built side by side and each signed off while the top is built, then the top's `signoff run` and the own checks; then the ECO's hand-off, its sign-off at the tile and the top, and the own checks on its data (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make -j3 signoff` | `make handoff-frozen`, with the partitions built side by side and each signed off while the top is built, then the top's `signoff run` and the own checks; the ECO tile is built and signed off beside them once the frozen tile is routed; then the ECO's hand-off, the sign-off of the top with four ECO tiles, and the own checks on the ECO's data (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` | the own checks alone (scan shift, four-state reset, flat timing, clock-pin slew, port-register skew, timing models against flat timing, floorplan, SLVT share, idle power, IR drop across levels), on the sign-off runs' data |
 | `make ste_tile.image` | layout picture of the routed level |
 | `make eco-rtl` | the ECO's patched copies of the RTL and testbench in build/eco |
