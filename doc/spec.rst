@@ -1833,9 +1833,11 @@ because the new flops move the mean clock arrival that the port budgets
 count from, are released to the hold repair, which keeps 40 ps of setup
 slack.
 
-Started on the routed tile, the detailed router took the kept wires for
-faults: its first pass counted 716,818 violations, and 289,846 with the
-guides of the routed nets cleared. The route step therefore removes the
+Started on the repair step's database, the detailed router counted
+716,818 violations in its first pass, and 289,846 with the guides of the
+routed nets cleared, because the repair step's extraction had run on
+that database (runs/eco.rst, Run eco_route_repair). The route step
+therefore removes the
 wires of every signal net and routes the tile again from a new global
 route, as the frozen flow does. Outline, pins, macros, the power grid and
 the place of every frozen cell stay as they are, and the [frozen] table
@@ -1873,14 +1875,17 @@ signoff/pending (runs/eco.rst, Run eco_owed_select).
 A repair of the routed tile, followed by a second detailed route of the
 nets that it changed, was tried and not kept (runs/eco.rst, Run
 eco_route_repair). The repair met setup and hold on the first route's
-wires (+7.9 ps at SS, +9.9 ps at FF), but the detailed router routes
-every net again from its guides, also in the same session, and the
-second route read -263.9 ps of setup at SS before the threshold swaps,
-with 120 pins over the slew limit. On the frozen tile's routed database,
-unchanged, the router's first pass ended at 206 violations, against 7,008
-from empty, so it reuses wires that nothing disturbs. The next step is an
-ECO route that keeps the frozen wires of the unchanged nets and places the
-new cells where they meet none of them.
+wires (+7.9 ps at SS, +9.9 ps at FF), but the second detailed route
+routed every net again, and read -263.9 ps of setup at SS before the
+threshold swaps, with 120 pins over the slew limit. Probes of the
+detailed router found the cause of this and of the earlier incremental
+attempts: on the frozen tile's routed database, unchanged, its first
+pass stood at 70 violations at 30% of the pass, and at 295,564 after the
+flow's extraction (the kit's via resistances and OpenRCX) had run on the
+same database. The ECO's repair step extracts and then saves its
+database. The next step is an ECO route that starts from a database that
+no extraction has touched, keeps the frozen wires of the unchanged nets
+and routes only the changed ones.
 
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in

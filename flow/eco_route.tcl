@@ -12,9 +12,11 @@ set block [ord::get_db_block]
 set frozen_cells [read_frozen_cells]
 
 # Every signal net is routed again, from a new global route. Started on
-# the routed tile, the detailed router took the kept wires for faults and
-# began at 716,818 violations, and at 289,846 with the routed nets' guides
-# cleared. Outline, pins, placement and the power grid stay as they are.
+# the repair step's database, the detailed router began at 716,818
+# violations, and at 289,846 with the routed nets' guides cleared, since
+# the repair step's extraction had run on that database (runs/eco.rst, Run
+# eco_route_repair). Outline, pins, placement and the power grid stay as
+# they are.
 set rerouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -196,9 +196,9 @@ bank's word, so the fold logic itself is copied and placed anew. Trial
 11's scripts are the committed ones.
 
 Started on the routed tile, the detailed router counted 716,818
-violations in its first pass, since it took the kept wires of the frozen
-nets for faults, and 289,846 at 30% of that pass with the guides of the
-routed nets cleared. Both runs were stopped. The route step now removes
+violations in its first pass, and 289,846 at 30% of that pass with the
+guides of the routed nets cleared (the probes of Run eco_route_repair
+later traced this to the repair step's extraction). Both runs were stopped. The route step now removes
 every signal wire and routes the tile again from a new global route.
 
 The route, threshold swap and final stages then ran on trial 11's
@@ -394,13 +394,14 @@ route the clock pin clk_leaf_1642498/A stood at 127.6 ps and tile_rst_n's
 D pin at 102.3 ps (524.9 ps before), but 120 pins were over the 320 ps
 slew limit, the worst at 520.5 ps (eco_15143_/A).
 
-The detailed router does not keep the routing of a net that a repair did
-not touch. Run a second time in the same session, it assigned tracks to
-every guide again (73,237 vertical wires) and its first pass stood at
-6,462 violations at 30%, as a route from scratch does, so the second
-route is a new route of every net, and its detours fall elsewhere. The
-repair, timed on the first route's wires, was therefore undone. Two
-other forms were tried:
+The second detailed route did not keep the routing of the nets that the
+repair had not touched. Run after the repair's extraction in the same
+session, it assigned tracks to every guide again (73,237 vertical wires)
+and its first pass stood at 6,462 violations at 30%, as a route from
+scratch does, so the second route was a new route of every net, and its
+detours fell elsewhere. The repair, timed on the first route's wires, was
+therefore undone. The probes below show that the extraction before it is
+what keeps the router from reusing wires. Two other forms were tried:
 
 - the repair in a new session on the saved database, with the detailed
   router run there: the first pass rose to 739,698 violations at 80%,
@@ -410,12 +411,40 @@ other forms were tried:
   clock nets), but the second route stood at 1,305 violations after 19
   passes and was stopped.
 
-A probe of the detailed router on the frozen tile's routed database,
-unchanged, ended its first pass at 206 violations in 4.5 minutes, against
-7,008 in the first pass of that tile's own route from empty (Run
-signoff_closed). The router reuses wires that nothing
-disturbs, so the 289,846 to 739,698 violations of the incremental routes
-come from the ECO's new cells and nets among the frozen wires, not from
-the kept wires themselves. An ECO route that keeps the frozen wires of
-the unchanged nets and places the new cells where they meet none of them
-is the next step; release 1.0 waits for the ECO.
+Probes of the detailed router's first pass (one pass, eight threads)
+then looked for what makes it explode on the ECO's databases. The count
+is the router's own at 30% of the pass, where the jump comes.
+
+.. table:: First pass of the detailed router on probe databases
+
+   ======================================================  =================
+   Database and steps before the router                    Violations at 30%
+   ======================================================  =================
+   Frozen tile's routed database, unchanged                70 (206 at the
+                                                           end of the pass,
+                                                           4.5 minutes)
+   Frozen tile's final database (threshold swaps)          70
+   Frozen final database, filler cells removed             70
+   The same with the ECO's 1,075 new cells placed,         88
+   unconnected
+   ECO merge step's database, global route of its 1,527    2,777
+   nets without wires
+   ECO merge step's database after the repair step's       295,693
+   parasitics (global route, estimates, extraction)
+   Frozen tile's routed database after the flow's          295,564
+   extraction alone
+   ECO repair step's database, saved after extraction,     288,937 (718,047
+   global route of its nets without wires                  at the end, then
+                                                           a stop on broken
+                                                           nets)
+   ======================================================  =================
+
+The router reuses the wires of an unchanged database, and the ECO's new
+cells and nets add little to its first pass. What breaks it is the flow's
+extraction (extract_flow_parasitics: the kit's via resistances written
+into the technology, then OpenRCX), run in the same session or saved with
+the database: on the frozen tile's own routed database it took the first
+pass from 70 to 295,564 violations. The ECO's repair step extracts the
+routed nets and saves its database after that, so every later detailed
+route of the ECO started from such a database. Its route stage therefore
+removed every wire, and the router routed every net anew.
