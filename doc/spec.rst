@@ -1878,14 +1878,19 @@ eco_route_repair). The repair met setup and hold on the first route's
 wires (+7.9 ps at SS, +9.9 ps at FF), but the second detailed route
 routed every net again, and read -263.9 ps of setup at SS before the
 threshold swaps, with 120 pins over the slew limit. Probes of the
-detailed router found the cause of this and of the earlier incremental
-attempts: on the frozen tile's routed database, unchanged, its first
+detailed router traced the earlier incremental attempts' failures, and
+point to the cause of this one: on the frozen tile's routed database,
+unchanged, its first
 pass stood at 70 violations at 30% of the pass, and at 295,564 after the
 flow's extraction (the kit's via resistances and OpenRCX) had run on the
 same database. The ECO's repair step extracts and then saves its
-database. The next step is an ECO route that starts from a database that
-no extraction has touched, keeps the frozen wires of the unchanged nets
-and routes only the changed ones.
+database. A route that keeps the frozen wires, after a repair step without
+extraction, reached 0 violations in 9 passes and 36 minutes (65 minutes
+from empty), kept the worst clock pin at 71.0 ps at SS (rising edges,
+against 75 ps) and met hold at FF (+5.6 ps), but missed setup by 557.1 ps on the new logic, which the
+repair had sized on placement estimates alone (runs/eco.rst, Run
+eco_route_repair). Its scripts are not committed; the ECO's stages stay
+as listed above.
 
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in

@@ -341,7 +341,7 @@ clock-pin slew, on nets that its new route lengthened. This run tried a
 repair of the routed tile followed by a second detailed route, in scratch
 folders at eight threads, from the repair step's database of Run
 eco_owed_select. Its scripts were not committed, and the committed route
-stage is unchanged.
+stage works as before.
 
 The repair ran in the session of the route stage, once the detailed
 router had routed the tile, on the parasitics extracted from that route:
@@ -392,7 +392,7 @@ on the fold select paths (match_command_bank to g_slot_data[0].data[123]),
 which the repair had met on the first route's wires. After the second
 route the clock pin clk_leaf_1642498/A stood at 127.6 ps and tile_rst_n's
 D pin at 102.3 ps (524.9 ps before), but 120 pins were over the 320 ps
-slew limit, the worst at 520.5 ps (eco_15143_/A).
+slew limit, the worst at 520.5 ps (``eco_15143_/A``).
 
 The second detailed route did not keep the routing of the nets that the
 repair had not touched. Run after the repair's extraction in the same
@@ -400,8 +400,8 @@ session, it assigned tracks to every guide again (73,237 vertical wires)
 and its first pass stood at 6,462 violations at 30%, as a route from
 scratch does, so the second route was a new route of every net, and its
 detours fell elsewhere. The repair, timed on the first route's wires, was
-therefore undone. The probes below show that the extraction before it is
-what keeps the router from reusing wires. Two other forms were tried:
+therefore undone. The probes below point to the extraction before it.
+Two other forms were tried:
 
 - the repair in a new session on the saved database, with the detailed
   router run there: the first pass rose to 739,698 violations at 80%,
@@ -439,8 +439,9 @@ is the router's own at 30% of the pass, where the jump comes.
                                                            nets)
    ======================================================  =================
 
-The router reuses the wires of an unchanged database, and the ECO's new
-cells and nets add little to its first pass. What breaks it is the flow's
+The router reuses the wires of an unchanged database; the ECO's new
+cells add 18 violations to its first pass at 30%, and its new nets about
+2,700. What breaks it is the flow's
 extraction (extract_flow_parasitics: the kit's via resistances written
 into the technology, then OpenRCX), run in the same session or saved with
 the database: on the frozen tile's own routed database it took the first
@@ -448,3 +449,55 @@ pass from 70 to 295,564 violations. The ECO's repair step extracts the
 routed nets and saves its database after that, so every later detailed
 route of the ECO started from such a database. Its route stage therefore
 removed every wire, and the router routed every net anew.
+
+A route of the ECO tile that keeps the frozen wires was then started from
+the merge step's database: the repair step with every net's parasitics
+estimated from the placement and no extraction (it removed the wires of
+3 nets), then a global route of the 1,603 nets without wires and the
+detailed router on the database as saved, without removing any wire.
+The scripts of this trial are not committed. Its detailed router's
+passes against the route from empty of Run eco_owed_select:
+
+.. table:: Detailed route with the frozen wires kept, against the route from empty
+
+   ======  ======================  ======================
+   Pass    Frozen wires kept       Route from empty
+   ======  ======================  ======================
+   1       9,124 (4.8 minutes)     10,884 (5.0 minutes)
+   3       1,475                   3,828
+   5       65                      839
+   7       35                      345
+   9       0 (36 minutes in all)   104 (0 after 25 passes,
+                                   65 minutes)
+   ======  ======================  ======================
+
+The first pass counts nearly as many violations as a route from empty,
+and the later passes clear them faster. The route ended at 268,522 um of
+wire (260,870 um from empty). Both routed databases were timed with the
+sign-off constraints alone on their extracted parasitics, before any
+threshold swap:
+
+.. table:: Routed ECO tile with the frozen wires kept, against the route from empty
+
+   ========================================  ==================  ==================
+   Figure                                    Frozen wires kept   Route from empty
+   ========================================  ==================  ==================
+   Setup at SS, worst                        -557.1 ps           -310.1 ps
+   Hold at FF, worst                         +5.6 ps             -13.0 ps
+   Clock pin slew at SS, worst rising edge   71.0 ps             143.7 ps
+   clk_leaf_1642498/A                        33.3 ps             143.7 ps
+   tile_rst_n's D pin                        187.7 ps            550.4 ps
+   Pins over 320 ps of slew at SS            about 480           about 360
+   ========================================  ==================  ==================
+
+With the frozen wires kept, the frozen clock nets, the reset net and the
+scan inputs keep their frozen lengths: hold is met, and the worst clock
+pin's rising edge is under the 75 ps of the constraints (falling edges
+were not read). The new logic is not: the repair
+step, on placement estimates alone, left its long nets unbuffered, and
+they carry the setup miss and the slew misses (``eco_10450_/A1`` at
+697.0 ps). The next trial keeps this route and gives the repair step the
+frozen tile's extracted parasitics, read from a file, for the frozen nets
+and global-route estimates for the new ones, then repairs the routed tile
+on parasitics extracted in a session of its own and routes the changes
+with the frozen wires kept.

@@ -78,3 +78,4 @@ ste_tile_eco,signoff,-37.7,-189.3,-12.3,0,0,2108.4,13612,eco_owed_select
 bressay_ste_eco,signoff,-17.6,-38.3,+7.7,0,0,2218.2,14646,eco_owed_select
 ste_tile_eco,route,-310.1,-22806.3,-13.0,0,0,-,-,eco_route_repair
 ste_tile_eco,route,-263.9,-36844.8,-1.3,0,0,-,-,eco_route_repair
+ste_tile_eco,route,-557.1,-34730.7,+4.2,0,0,-,-,eco_route_repair
