@@ -496,8 +496,15 @@ pin's rising edge is under the 75 ps of the constraints (falling edges
 were not read). The new logic is not: the repair
 step, on placement estimates alone, left its long nets unbuffered, and
 they carry the setup miss and the slew misses (``eco_10450_/A1`` at
-697.0 ps). The next trial keeps this route and gives the repair step the
-frozen tile's extracted parasitics, read from a file, for the frozen nets
-and global-route estimates for the new ones, then repairs the routed tile
-on parasitics extracted in a session of its own and routes the changes
-with the frozen wires kept.
+697.0 ps).
+
+The repair step was then run with the frozen tile's extracted parasitics
+read from its file (build/ste_tile/views/ste_tile.spef) for the nets that
+keep their wires, and global-route estimates for the nets without wires,
+so that no extraction runs on the database. At global route it ended at
+-132.1 ps of setup at SS (TNS -1,916.4 ps) and +7.0 ps of hold at FF,
+near trial 11's -126.0 ps and +7.6 ps, which extracted the database. A
+route of its database with the frozen wires kept, then the threshold
+swaps, is the next trial; after that, a repair of the routed tile on
+parasitics extracted in a session of its own, and a route of its changes
+with the other wires kept.

@@ -79,3 +79,4 @@ bressay_ste_eco,signoff,-17.6,-38.3,+7.7,0,0,2218.2,14646,eco_owed_select
 ste_tile_eco,route,-310.1,-22806.3,-13.0,0,0,-,-,eco_route_repair
 ste_tile_eco,route,-263.9,-36844.8,-1.3,0,0,-,-,eco_route_repair
 ste_tile_eco,route,-557.1,-34730.7,+4.2,0,0,-,-,eco_route_repair
+ste_tile_eco,grt,-132.1,-1916.4,+7.0,-,-,-,-,eco_route_repair
