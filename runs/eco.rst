@@ -503,8 +503,13 @@ read from its file (build/ste_tile/views/ste_tile.spef) for the nets that
 keep their wires, and global-route estimates for the nets without wires,
 so that no extraction runs on the database. At global route it ended at
 -132.1 ps of setup at SS (TNS -1,916.4 ps) and +7.0 ps of hold at FF,
-near trial 11's -126.0 ps and +7.6 ps, which extracted the database. A
-route of its database with the frozen wires kept, then the threshold
-swaps, is the next trial; after that, a repair of the routed tile on
-parasitics extracted in a session of its own, and a route of its changes
-with the other wires kept.
+near trial 11's -126.0 ps and +7.6 ps, which extracted the database. Its
+database, routed with the frozen wires kept (ten threads), reached 0
+violations after 10 passes in 26.8 minutes and 266,870 um of wire, and
+the route's own report reads -348.2 ps of setup at SS (TNS -29,629.0 ps,
+match_command_slot to g_slot_data[0].data[63]) and +5.4 ps of hold at FF,
+before any threshold swap. The frozen nets keep their wires, so the
+216 ps lost since global route lie on the new logic's routed nets. The
+threshold swaps of the ECO stage and a repair of the routed tile on
+parasitics extracted in a session of its own, with a route of its changes
+that keeps the other wires, were not run.

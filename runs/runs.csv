@@ -80,3 +80,4 @@ ste_tile_eco,route,-310.1,-22806.3,-13.0,0,0,-,-,eco_route_repair
 ste_tile_eco,route,-263.9,-36844.8,-1.3,0,0,-,-,eco_route_repair
 ste_tile_eco,route,-557.1,-34730.7,+4.2,0,0,-,-,eco_route_repair
 ste_tile_eco,grt,-132.1,-1916.4,+7.0,-,-,-,-,eco_route_repair
+ste_tile_eco,route,-348.2,-29629.0,+5.4,0,0,-,-,eco_route_repair
