@@ -1774,10 +1774,16 @@ their level folder.
                                 (flow/eco_netlist.tcl, flow/eco_compare.tcl,
                                 flow/eco_merge.tcl)
    repair    8_repair.odb       Global route of the nets without wires, repair
-                                of the new logic, legalization
+                                of the new logic on the frozen tile's
+                                parasitics file, legalization
                                 (flow/eco_repair.tcl)
-   route     8_route.odb        New global and detailed route of every signal
-                                net, filler cells (flow/eco_route.tcl)
+   wire      8_wire.odb         Global and detailed route of the nets without
+                                wires, every frozen wire kept
+                                (flow/eco_route.tcl)
+   route     8_route.odb        Extraction in a session of its own
+                                (flow/eco_extract.tcl), then threshold swaps,
+                                buffers beside drivers and the route of the
+                                changed nets, filler cells (flow/eco_fix.tcl)
    eco       8_eco.swaps        flow/eco_hold.tcl and flow/eco.tcl
    final     9_final.odb        flow/final.tcl and flow/gds.py
    abstract  views/             flow/abstract.tcl at SS, TT and FF
@@ -1823,30 +1829,59 @@ diverged (GPL-0305) on these few hundred cells. The channels beside the
 slots are full, so the legalizer moves some of the muxes up to 60 um
 from their frozen drivers.
 
-The repair step global-routes the nets without wires, extracts the
-routed ones and estimates the rest from the global route. It may buffer
-the nets without wires and size their cells. Routed nets keep their
-cells, a frozen cell on a changed net may change only its threshold,
-because it cannot move, and a frozen cell whose nets are all routed is
-not touched. The nets into frozen input paths that lose hold slack,
-because the new flops move the mean clock arrival that the port budgets
-count from, are released to the hold repair, which keeps 40 ps of setup
-slack.
+The repair step global-routes the nets without wires, reads the frozen
+tile's extracted parasitics (build/ste_tile/views/ste_tile.spef) for the
+nets that keep their wires and estimates the rest from the global route.
+It may buffer the nets without wires and size their cells. Routed nets
+keep their cells, a frozen cell on a changed net may change only its
+threshold, because it cannot move, and a frozen cell whose nets are all
+routed is not touched. The nets into frozen input paths that lose hold
+slack, because the new flops move the mean clock arrival that the port
+budgets count from, are released to the hold repair, which keeps 40 ps of
+setup slack. The resizer removes the wires of the nets around a cell that
+it swaps or sizes, held nets included (116 frozen nets, the reset input's
+among them, in Run eco_kept_nets), so every wire is detached from its net
+during the repair and attached again to each net whose connections are
+unchanged.
 
-Started on the repair step's database, the detailed router counted
-716,818 violations in its first pass, and 289,846 with the guides of the
-routed nets cleared, because the repair step's extraction had run on
-that database (runs/eco.rst, Run eco_route_repair). The route step
-therefore removes the
-wires of every signal net and routes the tile again from a new global
-route, as the frozen flow does. Outline, pins, macros, the power grid and
-the place of every frozen cell stay as they are, and the [frozen] table
-of the ECO's sign-off configuration holds them to the frozen database.
+No ECO stage extracts a database that a later stage routes. The flow's
+extraction (the kit's via resistances written into the technology, then
+OpenRCX) on the frozen tile's routed database took the detailed router's
+first pass on it from 70 to 295,564 violations at 30% of the pass, and a
+route after it routes every net again (runs/eco.rst, Run
+eco_route_repair). Parasitics of a routed ECO database are therefore
+extracted in a session that saves no database, and read from file where
+a later stage needs them.
+
+The wire stage keeps every frozen wire and routes the nets without wires
+around them. Kept, the frozen clock, reset and scan nets keep their
+lengths: routed again from empty (Run eco_owed_select), the clock nets
+reached 143.7 ps of slew at SS and 33 scan inputs missed hold at FF. The
+new nets, routed around the frozen wires, came out 1.49 times their
+global-route capacitance in all and up to 2.6 times for the longer ones,
+because the channels beside the slots have 2 to 5% of their rows free and
+the merge's cells lie far from what they drive (runs/eco.rst, Run
+eco_kept_nets).
+
+The route stage mends the routed tile on its extracted parasitics with
+changes that need no free site far from a driver. Threshold swaps, as in
+the ECO stage and with its hold guard, keep every cell's layout. Each net
+over the slew limit, and on each failing path the net of most
+capacitance above 8 fF, gets one buffer beside its driver, where the new
+logic's drivers have room; the resizer's own buffers go along the wire,
+over the macros, and were legalized up to 81.5 um away (Run
+eco_kept_nets). Every cell of the routed tile keeps its place, the
+buffers are legalized with all other cells locked, and only the changed
+nets are routed again, with every other wire kept. Outline, pins, macros,
+the power grid and the place of every frozen cell stay as they are, and
+the [frozen] table of the ECO's sign-off configuration holds them to the
+frozen database.
 
 The ECO tile's figures at global route, from the merge and repair steps
 on the frozen tile of Run signoff_closed, are listed below (runs/eco.rst,
-Run eco_owed_select, trial 11). Setup is taken at SS and hold at FF, on
-extracted routed nets and global-route estimates for the rest.
+Run eco_kept_nets, the stages run by make). Setup is taken at SS and hold
+at FF, on the frozen tile's parasitics for the nets with wires and
+global-route estimates for the rest.
 
 .. table:: ECO tile at global route
 
@@ -1855,42 +1890,33 @@ extracted routed nets and global-route estimates for the rest.
    ==========================================  ============================================
    Cells copied and swept by the merge         963 and 0
    New flops and their clock buffers           4 and 0
-   Setup, worst endpoint                       -126.0 ps (g_slot_data[0].data[75], from
-                                               match_command_opcode[2])
-   Setup, total                                -1,838.8 ps
-   Hold, worst endpoint                        +7.6 ps
+   Setup, worst endpoint                       -117.5 ps
+   Setup, total                                -1,764.2 ps
+   Hold, worst endpoint                        +4.4 ps
    ==========================================  ============================================
 
 The worst paths are the fold select paths of section 18.6, which reach
 the new mux through the frozen half mux, and the mux sits far from its
 frozen driver where the channel has no free site.
 
-After the new route, the threshold swaps and the final stage, the flow's
-own reports read -37.7 ps of setup at SS (TNS -188.4 ps, match_command_bank
-to g_slot_data[1].data[102]) and -13.4 ps of hold at FF (TNS -216.0 ps,
-on paths into the banks' entry registers whose wires the route changed).
-The ECO tile is therefore not signed off, and its misses stand in
-signoff/pending (runs/eco.rst, Run eco_owed_select).
+After the route with the frozen wires kept, the fix stage, the threshold
+swaps and the final stage, the flow's own reports read -74.4 ps of setup
+at SS (TNS -351.9 ps) and +1.4 ps of hold at FF. In the tile's sign-off
+every hold item passes, and the tile fails on 12 setup endpoints at SS
+(worst -74.4 ps, the fold select path of bit 8, whose buffer the
+legalizer moved beside its load), on 27 pins over the slew limit at SS,
+and on one new flop's clock pin at 61.4 ps at TT against 60 ps; 2,905
+nets were routed again (runs/eco.rst, Run eco_kept_nets). The ECO tile is
+therefore not signed off, and its misses stand in signoff/pending.
 
-A repair of the routed tile, followed by a second detailed route of the
-nets that it changed, was tried and not kept (runs/eco.rst, Run
-eco_route_repair). The repair met setup and hold on the first route's
-wires (+7.9 ps at SS, +9.9 ps at FF), but the second detailed route
-routed every net again, and read -263.9 ps of setup at SS before the
-threshold swaps, with 120 pins over the slew limit. Probes of the
-detailed router traced the earlier incremental attempts' failures, and
-point to the cause of this one: on the frozen tile's routed database,
-unchanged, its first
-pass stood at 70 violations at 30% of the pass, and at 295,564 after the
-flow's extraction (the kit's via resistances and OpenRCX) had run on the
-same database. The ECO's repair step extracts and then saves its
-database. A route that keeps the frozen wires, after a repair step without
-extraction, reached 0 violations in 9 passes and 36 minutes (65 minutes
-from empty), kept the worst clock pin at 71.0 ps at SS (rising edges,
-against 75 ps) and met hold at FF (+5.6 ps), but missed setup by 557.1 ps on the new logic, which the
-repair had sized on placement estimates alone (runs/eco.rst, Run
-eco_route_repair). Its scripts are not committed; the ECO's stages stay
-as listed above.
+Routed again from empty, as up to Run eco_owed_select, the tile read
+-37.7 ps of setup, missed hold at FF by 12.3 ps on 33 scan inputs, had 61
+pins over the slew limit and a clock leaf at 143.7 ps at SS, and every
+net was routed again. A repair of the routed tile by the resizer, on its
+extraction from a session of its own, inserted its buffers along the
+long nets, over the macros, and the route of its changes read -829.9 ps
+(Run eco_kept_nets). The frozen channels beside the slots, with 2 to 14%
+of their rows free, are what the new logic's timing is limited by.
 
 The top's ECO database is the frozen top's routed database with its
 threshold swaps, taken through the final stage again in

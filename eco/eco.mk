@@ -44,13 +44,16 @@ endif
 # inputs changes, as in flow/flow.mk.
 ECO_TILE_DIR     := $(BUILD_ROOT)/ste_tile_eco
 ECO_TILE_VIEWS   := $(ECO_TILE_DIR)/views
-ECO_THREADS      := 8
+# The runs of record of the ECO stages ran at seven threads (runs/eco.rst,
+# Run eco_kept_nets), and the detailed router repeats exactly only at
+# the same thread count.
+ECO_THREADS      := 7
 ECO_RTL_FILES    := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 ECO_TILE_SDC     := constraints/ste_tile.func.sdc
 ECO_FROZEN_TILE  := $(BUILD_ROOT)/ste_tile/9_final.odb $(BUILD_ROOT)/ste_tile/synth.v
 ECO_MERGE_FILES  := flow/eco_netlist.tcl flow/eco_compare.tcl flow/eco_tables.tcl flow/eco_steps.tcl flow/eco_merge.tcl
 
-.PHONY: ste_tile_eco.synth ste_tile_eco.merge ste_tile_eco.repair ste_tile_eco.route ste_tile_eco.final ste_tile_eco.abstract
+.PHONY: ste_tile_eco.synth ste_tile_eco.merge ste_tile_eco.repair ste_tile_eco.wire ste_tile_eco.route ste_tile_eco.final ste_tile_eco.abstract
 
 define eco_tile_stage
 	@mkdir -p $(ECO_TILE_DIR)/reports $(ECO_TILE_DIR)/logs
@@ -88,15 +91,27 @@ $(ECO_TILE_DIR)/8_merge.odb: $(ECO_TILE_DIR)/merge.hash $(ECO_TILE_DIR)/synth.v
 	  || (tail -25 $(ECO_TILE_DIR)/logs/eco_compare.log; exit 1)
 	$(call eco_tile_stage,eco_merge)
 
+# The repair step reads the frozen tile's extracted parasitics for the
+# nets that keep their wires.
+ECO_FROZEN_SPEF := $(BUILD_ROOT)/ste_tile/views/ste_tile.spef
 $(ECO_TILE_DIR)/repair.hash: $(ECO_TILE_DIR)/8_merge.odb FORCE
-	$(call content_hash,flow/eco_repair.tcl flow/eco_steps.tcl flow/late.tcl $(FLOW_SETUP) $(ECO_TILE_SDC) $(ECO_TILE_DIR)/8_merge.odb)
+	$(call content_hash,flow/eco_repair.tcl flow/eco_steps.tcl flow/late.tcl $(FLOW_SETUP) $(ECO_TILE_SDC) $(ECO_TILE_DIR)/8_merge.odb $(ECO_FROZEN_SPEF))
 $(ECO_TILE_DIR)/8_repair.odb: $(ECO_TILE_DIR)/repair.hash $(ECO_TILE_DIR)/8_merge.odb
-	$(call eco_tile_stage,eco_repair)
+	$(call eco_tile_stage,eco_repair,FROZEN_SPEF=$(ECO_FROZEN_SPEF))
 
-$(ECO_TILE_DIR)/route.hash: $(ECO_TILE_DIR)/8_repair.odb FORCE
+# The first route keeps the frozen wires. The fix stage extracts it in a
+# session of its own, mends it by threshold swaps and buffers beside
+# drivers, and routes the nets that it changed.
+$(ECO_TILE_DIR)/wire.hash: $(ECO_TILE_DIR)/8_repair.odb FORCE
 	$(call content_hash,flow/eco_route.tcl flow/eco_steps.tcl flow/late.tcl $(FLOW_SETUP) $(ECO_TILE_SDC) $(ECO_TILE_DIR)/8_repair.odb)
-$(ECO_TILE_DIR)/8_route.odb: $(ECO_TILE_DIR)/route.hash $(ECO_TILE_DIR)/8_repair.odb
+$(ECO_TILE_DIR)/8_wire.odb: $(ECO_TILE_DIR)/wire.hash $(ECO_TILE_DIR)/8_repair.odb
 	$(call eco_tile_stage,eco_route)
+
+$(ECO_TILE_DIR)/route.hash: $(ECO_TILE_DIR)/8_wire.odb FORCE
+	$(call content_hash,flow/eco_extract.tcl flow/eco_fix.tcl flow/eco_steps.tcl flow/late.tcl $(FLOW_SETUP) $(ECO_TILE_SDC) $(ECO_TILE_DIR)/8_wire.odb)
+$(ECO_TILE_DIR)/8_route.odb: $(ECO_TILE_DIR)/route.hash $(ECO_TILE_DIR)/8_wire.odb
+	$(call eco_tile_stage,eco_extract)
+	$(call eco_tile_stage,eco_fix)
 
 $(ECO_TILE_DIR)/eco.hash: $(ECO_TILE_DIR)/8_route.odb FORCE
 	$(call content_hash,flow/eco_hold.tcl flow/eco.tcl flow/late.tcl $(FLOW_SETUP) $(ECO_TILE_SDC) $(ECO_TILE_DIR)/8_route.odb)
@@ -125,6 +140,7 @@ $(ECO_TILE_VIEWS)/ste_tile.lef $(ECO_TILE_VIEWS)/ste_tile_ss.lib $(ECO_TILE_VIEW
 ste_tile_eco.synth:    $(ECO_TILE_DIR)/synth.v
 ste_tile_eco.merge:    $(ECO_TILE_DIR)/8_merge.odb
 ste_tile_eco.repair:   $(ECO_TILE_DIR)/8_repair.odb
+ste_tile_eco.wire:     $(ECO_TILE_DIR)/8_wire.odb
 ste_tile_eco.route:    $(ECO_TILE_DIR)/8_route.odb
 ste_tile_eco.final:    $(ECO_TILE_DIR)/9_final.odb
 ste_tile_eco.abstract: $(ECO_TILE_VIEWS)/ste_tile.lef

@@ -76,6 +76,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The resizer removes the wires of the nets around a cell that it swaps
+# or sizes, routed and held nets included: on the trial databases of Run
+# eco_kept_nets (runs/eco.rst) the setup repair left 116 frozen nets
+# without wires, among them the reset input's 174 um net, which the first
+# route then laid at 261 um. The wires are therefore detached from their
+# nets during the repair and attached again afterwards to every net whose
+# connections are unchanged; a threshold swap counts as no change, and the
+# frozen masters are given back before that.
+set detached {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        dict set detached [$net getName] $wire
+    }
+}
+utl::info FLW 104 "Wires of [dict size $detached] nets detached for the repair."
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$options
 utl::info FLW 100 "[restore_masters] frozen cells given back their master after the setup repair."
@@ -112,6 +130,24 @@ if {[sta::worst_slack -scene ss -max] < 0} {
 foreach object $held {
     $object setDoNotTouch 0
 }
+
+set attached 0
+set dropped 0
+dict for {name wire} $detached {
+    set net [$block findNet $name]
+    set same 0
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [dict exists $start $name]} {
+        set same [expr {[regsub -all {_ASAP7_75t_(R|L|SL)\M} [net_signature $net] {}] eq [regsub -all {_ASAP7_75t_(R|L|SL)\M} [dict get $start $name] {}]}]
+    }
+    if {$same} {
+        $wire attach $net
+        incr attached
+    } else {
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+}
+utl::info FLW 105 "Wires of $attached unchanged nets attached again, $dropped dropped with their changed nets."
 
 legalize $frozen_cells
 utl::info FLW 92 "Wires of [destroy_changed_wires $start] nets changed by the repair removed."

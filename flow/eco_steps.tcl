@@ -89,15 +89,21 @@ proc legalize {frozen {reach {60 30}}} {
 
 # The global router routes only the nets without wires and counts the
 # wires of the others as used tracks. Its estimate covers only the nets
-# that it routed, so the routed nets are extracted, and the nets without
-# wires are estimated one at a time afterwards. Reading the extracted
-# parasitics clears every estimate.
+# that it routed. The nets with wires take the frozen tile's extracted
+# parasitics from its file, and the nets without wires are estimated one
+# at a time afterwards, since reading the file clears every estimate. The
+# database itself is never extracted here: extraction on the routed tile,
+# in the session or saved with the database, took the detailed router's
+# first pass on it from 70 to 295,564 violations at 30% and made every
+# later route of the ECO a route of every net (runs/eco.rst, Run
+# eco_route_repair). A frozen net that the merge changed has lost its
+# wires and is estimated.
 proc eco_parasitics {} {
     global out
     global_route -allow_congestion -congestion_iterations 30 \
         -congestion_report_file $out/reports/eco_congestion.rpt
     estimate_parasitics -global_routing
-    extract_flow_parasitics $out/eco_routed.spef
+    read_spef $::env(FROZEN_SPEF)
     set estimated 0
     foreach net [get_nets *] {
         set db_net [sta::sta_to_db_net $net]
@@ -106,5 +112,64 @@ proc eco_parasitics {} {
             incr estimated
         }
     }
-    utl::info FLW 101 "$estimated nets without wires estimated from the global route."
+    utl::info FLW 101 "Nets with wires from the frozen tile's parasitics, $estimated nets without wires estimated from the global route."
+}
+
+# ==========================================================================
+# Detailed route with kept wires
+# ==========================================================================
+
+# The detailed router reuses the wires on the database and routes the nets
+# without them. It can stop on a pin without an access point (DRT-1231)
+# on a net that keeps its wires; the nets of the pins that its messages
+# name then lose their wires, and the route runs again, at most three
+# times. The error that the router returns does not name the pin, so its
+# messages are captured as well as printed.
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+proc unreachable_pin_nets {text} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set name [string map {\\ {}} $name]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc route_in_detail {drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set nets [unreachable_pin_nets "$text\n$message"]
+        if {$attempt == 3 || [llength $nets] == 0} {
+            utl::error FLW 93 "Detailed route failed: $message"
+        }
+        utl::warn FLW 94 "Detailed route attempt $attempt stopped ($message), the wires of [destroy_wires $nets] nets removed: $nets"
+    }
 }

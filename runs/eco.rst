@@ -513,3 +513,230 @@ before any threshold swap. The frozen nets keep their wires, so the
 threshold swaps of the ECO stage and a repair of the routed tile on
 parasitics extracted in a session of its own, with a route of its changes
 that keeps the other wires, were not run.
+
+Run eco_kept_nets: the routed ECO tile mended where its drivers have room
+=========================================================================
+
+Run eco_route_repair ended with a route of the ECO tile that keeps every
+frozen wire (its last trial: the repair step on the frozen tile's
+parasitics read from file, 0 violations after 10 passes, -348.2 ps of
+setup at SS and +5.4 ps of hold at FF before threshold swaps). This run
+looked for what the new logic's nets need after that route, in scratch
+folders on that trial's databases, and then ran the committed stages in a
+scratch clone. Figures marked as the flow's are the stages' own reports,
+with the flow's constraints (scan_en free, the tile's raised hold figure
+at the input registers); the others are timed with the sign-off
+constraints alone.
+
+Threshold swaps alone
+---------------------
+
+The ECO stage's threshold swaps (flow/eco_hold.tcl and flow/eco.tcl, as
+committed) on the kept-wire route took setup at SS from -349.1 to
+-162.2 ps: 800 cells to LVT in seven rounds, which left the worst path
+unchanged, then 519 to SLVT, and 127 slew drivers. Timed with the swaps
+applied, 10 endpoints miss setup (TNS -532.3 ps): bit 63 of both slots
+and of the read-back register (-161.2 to -135.7 ps), bit 28 of both slots
+(-39.0 and -35.3 ps) and five more within 12.4 ps. Hold at FF is +9.4 ps,
+and 142 pins stay over the 320 ps slew limit, most of them inputs of new
+cells on two-pin nets between new cells.
+
+Where the new logic lies
+------------------------
+
+The nets between new cells run up to 268 um (``eco_15144_`` drives the slot
+mux of bit 63 from x = 108 um to x = 24 um). The free sites of the frozen
+tile, once its fillers are removed, lie mostly away from the slots, as
+the share of free row length in each 10 um column of the tile's rows
+shows (the merge step's database, rows from y = 10 to 90 um):
+
+.. table:: Free row length by column of the frozen tile, Run eco_kept_nets
+
+   ===================================  =====================
+   Column of rows (x, um)               Free share of the rows
+   ===================================  =====================
+   10 to 20 (left channel)              63 to 89%
+   20 to 30                             18 to 71%
+   60 to 70 (channel beside slot 0)     2 to 14%
+   100 to 120 (channels beside slot 1)  1 to 30%
+   140 to 160 (right channels)          0 to 55%
+   ===================================  =====================
+
+The merge places a new cell by the medians of its nets and the legalizer
+then takes the nearest free site, which for cells meant for the middle
+channels lies up to 60 um away.
+
+The global route's estimate of the new nets, against the same nets
+extracted after the kept-wire route, is low for the longer nets, which
+must go round the frozen wires:
+
+.. table:: New nets' capacitance, extracted after the route against the global-route estimate, Run eco_kept_nets
+
+   ===============  ====  ============  ============  ======  ======  ======
+   Estimate (fF)    Nets  Sum, est.     Sum, routed   Median  75%     90%
+   ===============  ====  ============  ============  ======  ======  ======
+   under 2          574   505.5 fF      548.0 fF      1.06    1.13    1.20
+   2 to 5           378   1,266.3 fF    1,518.0 fF    1.17    1.28    1.38
+   5 to 10          404   3,141.1 fF    5,010.8 fF    1.32    1.75    2.56
+   10 to 20         388   5,263.5 fF    7,898.8 fF    1.31    1.87    2.42
+   20 and over      29    771.3 fF      953.6 fF      1.15    1.32    1.61
+   ===============  ====  ============  ============  ======  ======  ======
+
+In all the 1,773 new nets came out at 1.49 times their estimate, and the
+12,845 nets that kept their wires at 1.04 times the frozen tile's
+parasitics file.
+
+Trials on the kept-wire route
+-----------------------------
+
+.. table:: Trials after the kept-wire route, Run eco_kept_nets
+
+   ======================================  ==========================================  ========================
+   Trial                                   What it did                                 Result
+   ======================================  ==========================================  ========================
+   Resizer on the routed tile              Extracted in a session of its own, then     -829.9 ps setup, +6.1 ps
+                                           repair_design (191 buffers in 240 nets),    hold, 204 slew pins
+                                           setup repair (8 buffers) and hold repair    after the route
+                                           (15 delay cells) on those parasitics, its
+                                           own estimate +13.8 ps and +6.1 ps; routed
+                                           cells held in place, new cells legalized
+                                           up to 81.5 um away; 366 nets routed again
+                                           with every other wire kept (7 passes,
+                                           18.2 minutes)
+   Sizing only                             The same repair by sizing and threshold,    -341.2 ps with every
+                                           no buffers                                  cell held, -280.6 ps with
+                                                                                       the new cells free to
+                                                                                       grow; not routed
+   Repair step on scaled wires             The repair step before the first route      -470.8 ps at the end of
+                                           with the layers' resistance and             the repair, -576.0 ps
+                                           capacitance times 1.75 (the 75th            after legalization (on
+                                           percentile above): 572 buffers in 174 nets  the scaled wires); not
+                                           against 93 in 29                            routed
+   Pin nets kept, the rest routed anew     The clock nets, the nets on a scan input    stopped twice in the
+                                           or a delay cell and the nets on the         third pass (DRT-1231,
+                                           tile's pins keep their wires, the other     entry_words[467] SI),
+                                           9,229 nets are routed again                 about 25 minutes in
+   ======================================  ==========================================  ========================
+
+In the first trial the route of the changes kept the wires of 13,898 of
+the 14,431 nets whose connections did not change, and 176 of them changed
+length by more than 0.5 um. Its worst path ran from
+g_bank[1].u_bank.hash_valid through two of the new delay cells, which the
+legalizer had put far from their loads, into a scan input (2,118.6 ps at
+SS; the delay cells' nets were 145 um long). The resizer's buffers on
+long nets go along the wire, over the macros, where there are no rows.
+
+The router's error on a pin without an access point does not name the
+pin, so the retry of the route stages now reads the router's own messages
+for it (flow/eco_steps.tcl).
+
+Buffers beside drivers
+----------------------
+
+The new logic's drivers lie where the merge found room, so a buffer beside
+a driver has a free site near it. On the kept-wire route with the
+threshold swaps applied, each of the 55 nets with a pin over the slew
+limit got a BUFx4 beside its driver (insert_buffer at the driver's
+place), and the buffers were legalized with every routed cell locked (up
+to 47.3 um for a buffer beside a frozen driver in a full channel; no
+routed cell moved). The flow's estimate went from -161.2 to -39.0 ps of
+setup with no pin over the slew limit. The 110 changed nets were routed
+with every other wire kept: 0 violations after 13 passes and 27.6
+minutes. Timed with the sign-off constraints alone on the extraction of
+that route:
+
+.. table:: Kept-wire route with threshold swaps and 55 buffers beside drivers, Run eco_kept_nets
+
+   ================================  ==============================================
+   Figure                            Value
+   ================================  ==============================================
+   Setup at SS, worst                -83.9 ps (rst_n to tile_rst_n, whose net was
+                                     buffered at the pin)
+   Setup at SS, slot and read-back   -60.8 ps (bit 63), -31.4 ps (bit 28), 10
+                                     endpoints, TNS -324.8 ps
+   Hold at FF, worst                 +8.3 ps
+   Pins over 320 ps of slew at SS    7 (tile_rst_n's D pin 595.6 ps, ``eco_15162_``
+                                     382.9 ps, five under 337 ps)
+   Flops' clock pins at SS, worst    54.1 ps
+   ================================  ==============================================
+
+Why the reset net and the fold select nets of bits 28 and 63 lost their
+frozen wires was then traced through the repair step: the setup repair
+left 116 routed nets without wires, held ones included, among them the
+reset input's net (174 um frozen, 261 um routed again) and the frozen
+nets of the bit 28 path (``_10518_`` to ``_10519_``, 118 um). The resizer removes
+the wires of the nets around a cell that it swaps or sizes. A swap of a
+cell's master by odb alone, and the global router, keep them. The repair
+step now detaches every wire during the repair and attaches it again to
+each net whose connections are unchanged.
+
+The committed stages, run by make
+---------------------------------
+
+The ECO tile's stages were then run by make (``make ste_tile_eco.abstract``
+and ``make signoff-ste_tile_eco``) in scratch clones whose frozen
+partitions are the databases of Run signoff_closed, first at eight
+threads without the repair step's wire detach, then at seven threads with
+it. The second run's scripts are the committed ones but for the setup
+loop of the fix stage, which undid a round that lowered the worst slack
+with remove_buffers; that stopped the incremental global route in a
+trial (GRT-0703), so a round that lowers the worst slack now ends the
+loop instead. No round lowered it in this run.
+
+.. table:: ECO tile stages by make, flow's own reports, Run eco_kept_nets
+
+   =============================  ==============  ===========  =============  ====================================
+   Stage                          Setup, SS (ps)  TNS (ps)     Hold, FF (ps)  Notes
+   =============================  ==============  ===========  =============  ====================================
+   Merge                          -3,355.3        -860,786.0   +5.1           before the repair buffers the new
+                                                                              selects
+   Repair (global route)          -117.5          -1,764.2     +4.4           12,983 wires detached, 12,974
+                                                                              attached again, 9 dropped
+   Wire (frozen wires kept)       -649.7          -27,656.7    +4.6           0 violations after 12 passes,
+                                                                              33.2 minutes, 267,334 um
+   Fix                            -               -            -              1,262 threshold swaps (723 LVT,
+                                                                              539 SLVT), 116 buffers, legalized
+                                                                              up to 50.0 um, no routed cell
+                                                                              moved; 0 violations after 7 passes,
+                                                                              27.4 minutes, 271,604 um
+   Threshold swaps                -74.4           -351.9       +3.0           69 LVT, 15 SLVT
+   Final                          -74.4           -351.9       +1.4
+   =============================  ==============  ===========  =============  ====================================
+
+Without the wire detach, the same stages ended at -208.2 ps of setup
+(TNS -3,748.0 ps) and +2.7 ps of hold, and the tile's sign-off failed IR
+as well (VDD 1.0033% against 1%), with 77 endpoints short of setup and 56
+pins over the slew limit.
+
+The tile's sign-off on the run with the wire detach
+(``signoff run signoff/ste_tile_eco.toml`` in the scratch clone, where
+the lock check is not applicable):
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 61.362 ps (at most 60), g_slot[0].half$_DFF_P_/CLK; 1 of 1949 pins over
+   OPEN  slack        setup/func/SS: -0.074436 ns (at least 0), match_command_way[0]$_DFF_P_/QN to
+         g_slot_data[0].data[8]$_DFF_P_/D; 12 of 5031 endpoints miss, by 0.3519 ns in all
+   OPEN  electrical   slew/func/SS: 27 pins over; worst eco_fix_buf_463792/A 0.4693 ns (at most 0.32),
+         eco_11961_/B 0.4233 ns; 8 pins over at TT and at FF
+   PASS  ir           VDD 0.99943 % (at most 1), VSS 0.88071 %
+   PASS  goals        die area 15,962 um2, 1,187 cells added, 0 cells moved
+   SIGNOFF FAIL ste_tile_eco (not signed off): 25 passed; failed: clocks; open: slack, electrical,
+         record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every hold item passes, at every corner and in both modes, and so do the
+bench, gate-level runs, mutants, coverage, equivalence, the frozen table,
+DRC, LVS and routing; 2,905 nets were routed again, against every net in
+Run eco_owed_select. The worst setup path is the fold select path of bit
+8: its buffer, inserted at the place of the frozen AO21x1 ``_10579_``
+in a full channel, was legalized beside the new mux it drives, so the
+frozen cell still drives the long wire. The clock pin of the new flop
+g_slot[0].half, which joined the nearest frozen flop's leaf net, reads
+61.4 ps at TT against the specification's 60 ps, on the leaf net that the
+first route laid again.
+
+A fix stage that puts each buffer on a free site within 10 um of its
+driver, and leaves a net unbuffered where there is none, was run on the
+same wire database: 60 buffers placed, 62 nets left without one, and the
+stage's estimate before its route read -90.5 ps.

@@ -81,3 +81,10 @@ ste_tile_eco,route,-263.9,-36844.8,-1.3,0,0,-,-,eco_route_repair
 ste_tile_eco,route,-557.1,-34730.7,+4.2,0,0,-,-,eco_route_repair
 ste_tile_eco,grt,-132.1,-1916.4,+7.0,-,-,-,-,eco_route_repair
 ste_tile_eco,route,-348.2,-29629.0,+5.4,0,0,-,-,eco_route_repair
+ste_tile_eco,route,-829.9,-45938.1,+6.1,0,0,-,-,eco_kept_nets
+ste_tile_eco,eco,-161.2,-532.3,+9.4,-,-,-,-,eco_kept_nets
+ste_tile_eco,route,-83.9,-324.8,+8.3,0,0,-,-,eco_kept_nets
+ste_tile_eco,grt,-117.5,-1764.2,+4.4,-,-,-,-,eco_kept_nets
+ste_tile_eco,route,-649.7,-27656.7,+4.6,0,0,-,-,eco_kept_nets
+ste_tile_eco,final,-74.4,-351.9,+1.4,0,0,2119.8,13724,eco_kept_nets
+ste_tile_eco,final,-208.2,-3748.0,+2.7,0,0,-,-,eco_kept_nets
