@@ -1923,8 +1923,11 @@ threshold swaps, taken through the final stage again in
 build/bressay_ste_eco with the ECO tile's views (make bressay_ste_eco.final).
 The tile's abstract and pins are unchanged, and its Liberty and GDS are
 the ECO's. Its sign-off keeps every frozen cell, connection and wire, and
-misses output setup by 17.6 ps on three scan_out ports with the ECO
-tile's views (runs/eco.rst, Run eco_owed_select).
+with the ECO tile of Run eco_kept_nets misses output setup by 44.4 ps at
+scan_out[2] from the ECO tile's scan_out[0] in the functional mode
+(17.6 ps with the tile of Run eco_owed_select), which the frozen tiles
+meet; every other check of the top passes but levels, which follows the
+tile (runs/eco.rst, Run eco_kept_nets).
 
 The testbench allows twelve runs in one configuration. The ECO's
 configurations run +test=rmw_merge +case=orders, which holds every other

@@ -739,4 +739,37 @@ first route laid again.
 A fix stage that puts each buffer on a free site within 10 um of its
 driver, and leaves a net unbuffered where there is none, was run on the
 same wire database: 60 buffers placed, 62 nets left without one, and the
-stage's estimate before its route read -90.5 ps.
+stage's estimate before its route read -90.5 ps. Its route ended at 0
+violations. Timed with the sign-off constraints alone on its extraction,
+before the ECO stage's threshold swaps, it read -108.1 ps of setup at SS
+on 7 endpoints (TNS -302.4 ps) and 172 pins over the slew limit, against
+-122.4 ps on 30 endpoints (TNS -4,559.9 ps) and 79 pins for the fix stage
+of the make run timed the same way. It traded slew for setup and is not
+kept.
+
+The top with four ECO tiles
+---------------------------
+
+The top's ECO stage (``make bressay_ste_eco.final``, the frozen top's
+routed database with the ECO tile's views of the make run above) and its
+sign-off (``signoff run signoff/bressay_ste_eco.toml`` in the scratch
+clone, the crossbar's sign-off report of Run signoff_closed beside it):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+         fail output_setup/func/SS: -0.044434 ns (at least 0), u_tile1/scan_out[0] to scan_out[2];
+              2 of 596 endpoints miss, by 0.06521 ns in all
+   OPEN  levels       1 of 2 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN bressay_ste_eco (not signed off): 27 passed; open: slack, levels, record;
+         not applicable: lock, antenna, rebuilt, faults
+
+Every other check passes: the frozen table (every cell, connection, wire
+and pin of the frozen top), electrical, clocks, hold, equivalence, the
+bench, gate-level runs, mutants, coverage, IR, DRC and LVS. The output
+setup miss is the one of Run eco_owed_select (-17.6 ps there), on the
+top's scan_out[2] in the functional mode from the ECO tile's scan_out[0].
+The fix stage gave both scan outputs 300 ps more output delay, so that
+its swaps and buffers would hold them to the frozen tile's arrival, and
+the miss grew; why was not analysed.

@@ -38,24 +38,25 @@ The post-sign-off ECO merges a pending action write-back into a read of the
 same word (doc/spec.rst, section 18; doc/design_review.rst). Its RTL and
 testbench patches are in eco/, and +test=rmw_merge fails on the frozen RTL
 and passes on the patched RTL. The ECO's stages take the frozen tile's
-final database through a merge of four flops and 963 cells, a repair, a
-new route of the tile with 0 router violations, threshold swaps and the
-final views (runs/eco.rst, Run eco_owed_select). The ECO tile is
-**SIGNOFF FAIL**: its bench with +test=rmw_merge, gate-level runs,
-mutants, coverage, equivalence, frozen table, DRC and LVS pass, but setup
-at SS misses by 37.7 ps on the paths that reach the new merge muxes
-through the frozen half mux, hold at FF by 12.3 ps on scan inputs, and 61
-pins exceed the 320 ps slew limit. The top with four ECO tiles is
-**SIGNOFF FAIL** on 17.6 ps of output setup at three scan_out ports and on
-its levels check. On the ECO's data the own checks of scan shift, reset,
-timing models, SLVT share, floorplan, IR and idle power pass, and flat
-timing, clock-pin slew and port-register skew fail. A repair of the
-routed ECO tile with a second detailed route met setup and hold on the
-first route's wires, but the router routed every net again and the
-second route read -263.9 ps of setup (runs/eco.rst, Run
-eco_route_repair); it is not kept. The ECO is therefore **not signed
-off**, its misses stand in signoff/pending, and release 1.0 has not been
-made.
+final database through a merge of four flops and 963 cells, a repair on
+the frozen tile's parasitics, a route that keeps every frozen wire, a fix
+stage of threshold swaps and buffers beside drivers with a route of only
+its changes, and the final views (runs/eco.rst, Run eco_kept_nets). The
+ECO tile is **not signed off** (SIGNOFF FAIL in that run; its clock-pin
+miss has since been listed in signoff/pending): every hold item, its bench with
++test=rmw_merge, gate-level runs, mutants, coverage, equivalence, frozen
+table, IR, DRC and LVS pass, but setup at SS misses by 74.4 ps on 12
+endpoints of the fold select paths, 27 pins exceed the 320 ps slew limit
+at SS, and one new flop's clock pin reads 61.4 ps at TT against 60 ps.
+The new logic lies where the frozen tile has free sites, and the channels
+beside the slots, with 2 to 14% of their rows free, are what limits it.
+The top with four ECO tiles is **not signed off** (SIGNOFF OPEN): it
+misses output setup by 44.4 ps at scan_out[2] from the ECO tile's
+scan_out[0], and its levels check fails with the tile; its other 27
+checks pass, DRC and LVS among them. The own checks were not run on this ECO tile;
+on the earlier ECO tile (Run eco_owed_select) flat timing, clock-pin slew
+and port-register skew failed. The ECO is therefore **not signed off**,
+its misses stand in signoff/pending, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -68,7 +69,7 @@ estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS | runs/signoff_closure.rst |
-| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco FAIL (setup -37.7 ps, hold -12.3 ps, slew on 61 pins); bressay_ste_eco FAIL (setup -17.6 ps on 3 scan_out ports, levels) | runs/eco.rst |
+| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco FAIL (setup -74.4 ps on 12 endpoints, slew on 27 pins at SS, one clock pin 61.4 ps at TT; hold met); bressay_ste_eco OPEN (output setup -44.4 ps at scan_out[2], levels) | runs/eco.rst, Run eco_kept_nets |
 | Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.6 ps; flat +3.9 ps | runs/signoff_closure.rst, runs/signoff.csv |
 | Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +7.7 ps; flat +4.6 ps | runs/signoff_closure.rst |
 | Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included | runs/signoff_closure.rst |
