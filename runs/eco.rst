@@ -773,3 +773,39 @@ top's scan_out[2] in the functional mode from the ECO tile's scan_out[0].
 The fix stage gave both scan outputs 300 ps more output delay, so that
 its swaps and buffers would hold them to the frozen tile's arrival, and
 the miss grew; why was not analysed.
+
+Own checks on the ECO's data
+----------------------------
+
+``make own-checks-eco`` ran in the same scratch clone on the ECO tile and
+the top of this run, beside the frozen crossbar. Its verdict lines:
+
+.. code-block:: text
+
+   scan_shift_simulation_eco ste_tile: PASS 2 chains, 1949 flops shifted
+   scan_shift_simulation_eco bressay_ste: PASS 12 chains, 11773 flops shifted
+   reset_four_state_simulation_eco bressay_ste: PASS rtl both pass, rtl core pass, rtl control pass,
+       netlist both pass, netlist core pass, netlist control pass
+   flat_timing_eco ste_tile: FAIL setup -74.4 ps (u_tile0 func_SS), hold 4.6 ps (u_tile0 func_FF)
+   flat_timing_eco bressay_ste: FAIL setup -13.9 ps (bressay_ste func_SS), hold 7.7 ps (bressay_ste func_FF),
+       0 loaded nets unannotated
+   clock_pin_slew_eco ste_tile: PASS worst 70.7 ps of 75.0 at func_SS, u_tile0/clk_leaf_1672501/A,
+       0 pins over in the worst session
+   port_register_skew_eco ste_tile: FAIL largest offset 59.6 ps against 50.0 (func_SS u_tile3 clk),
+       30 over the bar in all sessions
+   port_register_skew_eco ste_xbar: FAIL largest offset 59.6 ps against 50.0 (func_SS u_xbar clk)
+   port_register_skew_eco bressay_ste: FAIL largest offset 55.7 ps against 50.0 (func_SS ports clk)
+   slvt_share_eco ste_tile: PASS 4.43% SLVT, at most 25% (608 of 13724 cells)
+   slvt_share_eco bressay_ste: PASS ... with 4 x ste_tile and 1 x ste_xbar 2.92% (2478 of 84823 cells)
+   floorplan_eco ste_tile: PASS 76.7% over rows (54.2% at 4_gpl, plan 52%), widest channel 10.03 um
+   ir_levels_eco ste_tile: PASS VDD 0.999%, VSS 0.881% of a 1% share
+   ir_levels_eco bressay_ste: PASS ... with the partitions VDD 2.726% at u_tile2, VSS 2.630% at u_tile1 of 3%
+   idle_power_eco bressay_ste: PASS ratio 7.74% (4.814 mW idle, 62.191 mW sustained)
+
+The crossbar's lines pass as on the frozen design but for port-register
+skew. Clock-pin slew, which failed at 143.7 ps on the route from empty,
+passes with the frozen clock wires kept. Flat timing fails on the tile's
+setup misses and on the top's scan output, with hold met, and
+port-register skew fails as on the frozen design. The boundary check of
+the timing models had not ended when these lines were taken, and its
+verdict is not recorded here.

@@ -53,9 +53,12 @@ beside the slots, with 2 to 14% of their rows free, are what limits it.
 The top with four ECO tiles is **not signed off** (SIGNOFF OPEN): it
 misses output setup by 44.4 ps at scan_out[2] from the ECO tile's
 scan_out[0], and its levels check fails with the tile; its other 27
-checks pass, DRC and LVS among them. The own checks were not run on this ECO tile;
-on the earlier ECO tile (Run eco_owed_select) flat timing, clock-pin slew
-and port-register skew failed. The ECO is therefore **not signed off**,
+checks pass, DRC and LVS among them. On the ECO's data the own checks of
+scan shift, reset, clock-pin slew (70.7 ps at SS, where the route from
+empty reached 143.7 ps), SLVT share, floorplan, IR and idle power pass;
+flat timing fails on the same setup misses (-74.4 ps in the tile,
+-13.9 ps at the top, hold met), and port-register skew as on the frozen
+design. The ECO is therefore **not signed off**,
 its misses stand in signoff/pending, and release 1.0 has not been made.
 
 ## Targets and results
