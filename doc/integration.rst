@@ -318,9 +318,12 @@ The sign-off state of each level and of the flat design is listed below.
    flat         met     +3.9         +4.6        Run signoff_closed
    ===========  ======  ===========  ==========  ===============================
 
-The ECO tile is routed and its views are built, but its sign-off fails:
-setup at SS misses by 37.7 ps and hold at FF by 12.3 ps, and 61 pins
-exceed the 320 ps slew limit at SS (runs/eco.rst, Run eco_owed_select).
+The ECO tile is routed and its views are built, but it is not signed
+off: setup at SS misses by 74.4 ps on 12 endpoints, 27 pins exceed the
+320 ps slew limit at SS, and one new flop's clock pin reads 61.4 ps at TT
+against 60 ps; hold is met at every corner. The top with four ECO tiles
+misses output setup by 44.4 ps at scan_out[2] in the functional mode
+(runs/eco.rst, Run eco_kept_nets).
 These misses are listed in section 10 and in signoff/pending, and the ECO
 variant must not be taken for signed off.
 
@@ -370,7 +373,7 @@ missing file.
 
 The misses that stand at sign-off are listed below, with their figures
 from Run signoff_closed and, for the ECO variant, from Run
-eco_owed_select. None of them changes a port or a budget.
+eco_kept_nets. None of them changes a port or a budget.
 
 .. table:: Open items
 
@@ -389,9 +392,11 @@ eco_owed_select. None of them changes a port or a budget.
                         on the frozen design puts another command between
                         them (interface description, section 8.1). The ECO
                         variant removes the loss.
-   ECO tile timing      The ECO tile misses setup at SS by 37.7 ps on the
-                        paths into the write-back slots, hold at FF by
-                        12.3 ps on scan inputs, and the 320 ps slew limit
-                        on 61 pins at SS, among them the tile's reset
-                        input (runs/eco.rst, Run eco_owed_select).
+   ECO tile timing      The ECO tile misses setup at SS by 74.4 ps on 12
+                        paths into the write-back slots, the 320 ps slew
+                        limit on 27 pins at SS, and the 60 ps clock-pin
+                        slew at TT on one new flop (61.4 ps); hold is met.
+                        With four ECO tiles the top misses output setup by
+                        44.4 ps at scan_out[2] in the functional mode
+                        (runs/eco.rst, Run eco_kept_nets).
    ===================  ======================================================
