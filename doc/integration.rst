@@ -27,7 +27,8 @@ write-back into a read of the same word (interface description, section
 8.2).
 
 Every level is SIGNOFF PASS in one make signoff from an empty build
-folder (runs/signoff_closure.rst, Run signoff_closed, commit 08efd33).
+folder (runs/release_1_0.rst, Run release_1_0, commit f0d9e40, release
+1.0), and each passes ``signoff run --release``.
 The design is not signed off as a whole, because the own check of
 port-register skew fails, and that miss is listed in section 10. The
 figures in this document are those of that run unless a table names
@@ -86,10 +87,10 @@ as each level's own sign-off measured them.
    Level        Clock    Mean arrival (ps)      Port registers       Run
                          SS / TT / FF           from mean, SS (ps)
    ===========  =======  =====================  ===================  ===============================
-   ste_tile     clk      429.2 / 320.1 / 257.7  within 41.1          Run signoff_closed
-   ste_xbar     clk      221.4 / 162.1 / 128.6  within 25.4          Run signoff_closed
-   bressay_ste  clk      649.4 / 484.9 / 391.3  within 23.3          Run signoff_closed
-   bressay_ste  ctl_clk  699.4 / 522.4 / 422.1  within 14.8          Run signoff_closed
+   ste_tile     clk      429.2 / 320.1 / 257.7  within 41.1          Run release_1_0
+   ste_xbar     clk      221.4 / 162.1 / 128.6  within 25.4          Run release_1_0
+   bressay_ste  clk      649.2 / 484.7 / 391.0  within 22.7          Run release_1_0
+   bressay_ste  ctl_clk  700.7 / 523.4 / 422.9  within 15.8          Run release_1_0
    ===========  =======  =====================  ===================  ===============================
 
 Timed flat across all levels, the registers on partition and top port
@@ -98,17 +99,17 @@ bar is 50 ps on clk and 100 ps on ctl_clk. The response registers of
 u_tile2 and u_tile3 and two top registers on the crossbar's egress
 boundary are over the bar (section 10).
 
-.. table:: Port-register offsets from the flat mean, func mode at SS
+.. table:: Port-register offsets from the flat mean, func mode at SS, Run release_1_0
 
    ============  =========  =======  =======  ========
    Boundary      Registers  Lowest   Highest  Bar (ps)
                             (ps)     (ps)
    ============  =========  =======  =======  ========
-   u_tile0, 1    580 each   -47.3    +35.1    50
-   u_tile2, 3    580 each   -47.3    +58.0    50
-   u_xbar        4,004      -51.7    +58.0    50
-   top ports     1,024      -51.7    +23.4    50
-   ctl_clk       89         -14.8    +2.9     100
+   u_tile0, 1    580 each   -47.1    +35.1    50
+   u_tile2, 3    580 each   -47.1    +58.1    50
+   u_xbar        4,004      -51.3    +58.1    50
+   top ports     1,024      -51.4    +23.5    50
+   ctl_clk       89         -15.8    +4.5     100
    ============  =========  =======  =======  ========
 
 3. Resets
@@ -244,10 +245,10 @@ sum of the levels at the worst partition copy.
    ============  =====  ========  ========  ================================================
    Level         Share  VDD       VSS       Run
    ============  =====  ========  ========  ================================================
-   ste_tile      1%     0.983%    0.861%    Run signoff_closed
-   ste_xbar      1%     0.488%    0.486%    Run signoff_closed
-   bressay_ste   2%     1.720%    1.742%    Run signoff_closed
-   all levels    3%     2.703%    2.603%    Run signoff_closed, own check of IR
+   ste_tile      1%     0.983%    0.861%    Run release_1_0
+   ste_xbar      1%     0.488%    0.486%    Run release_1_0
+   bressay_ste   2%     1.720%    1.742%    Run release_1_0
+   all levels    3%     2.703%    2.603%    Run release_1_0, own check of IR
                         u_tile2   u_tile1   across the levels
    ============  =====  ========  ========  ================================================
 
@@ -298,8 +299,8 @@ largest differences, view slack minus flat slack, are listed below.
 
 The figures of the functional and scan_in and scan_en rows are those of
 Run boundary_views (runs/flat_timing.rst), on the run of record before
-this one. In Run signoff_closed the own boundary check passed with at most
-+23.2 ps (u_tile1/scan_out[1], hold) and +22.8 ps at the crossbar.
+this one. In Run release_1_0 the own boundary check passed with at most
++23.8 ps (u_tile0/scan_out[1], hold) and +23.3 ps at the crossbar.
 
 8. Sign-off state
 =================
@@ -312,18 +313,19 @@ The sign-off state of each level and of the flat design is listed below.
    Level        Result  Setup at SS  Hold at FF  Run
                         (ps)         (ps)
    ===========  ======  ===========  ==========  ===============================
-   ste_tile     PASS    +21.3        +6.0        Run signoff_closed
-   ste_xbar     PASS    +23.2        +4.6        Run signoff_closed
-   bressay_ste  PASS    +23.6        +7.7        Run signoff_closed
-   flat         met     +3.9         +4.6        Run signoff_closed
+   ste_tile     PASS    +21.3        +6.0        Run release_1_0
+   ste_xbar     PASS    +23.2        +4.6        Run release_1_0
+   bressay_ste  PASS    +23.7        +6.5        Run release_1_0
+   flat         met     +8.4         +4.6        Run release_1_0
    ===========  ======  ===========  ==========  ===============================
 
 The ECO tile is routed and its views are built, but it is not signed
 off: setup at SS misses by 74.4 ps on 12 endpoints, 27 pins exceed the
 320 ps slew limit at SS, and one new flop's clock pin reads 61.4 ps at TT
 against 60 ps; hold is met at every corner. The top with four ECO tiles
-misses output setup by 44.4 ps at scan_out[2] in the functional mode
-(runs/eco.rst, Run eco_kept_nets).
+misses output setup by 38.0 ps at scan_out[2] in the functional mode
+(runs/release_1_0.rst, Run release_1_0; the tile's figures are also
+those of Run eco_kept_nets in runs/eco.rst). Both are SIGNOFF OPEN.
 These misses are listed in section 10 and in signoff/pending, and the ECO
 variant must not be taken for signed off.
 
@@ -372,8 +374,7 @@ missing file.
 ==============
 
 The misses that stand at sign-off are listed below, with their figures
-from Run signoff_closed and, for the ECO variant, from Run
-eco_kept_nets. None of them changes a port or a budget.
+from Run release_1_0. None of them changes a port or a budget.
 
 .. table:: Open items
 
@@ -381,9 +382,9 @@ eco_kept_nets. None of them changes a port or a budget.
    Item                 Miss
    ===================  ======================================================
    Port registers       Flat at SS, the response registers of u_tile2 and
-                        u_tile3 are up to 58.0 ps after the mean of clk,
+                        u_tile3 are up to 58.1 ps after the mean of clk,
                         and two top registers on the crossbar's egress
-                        boundary 51.7 ps before it, against 50 ps.
+                        boundary 51.4 ps before it, against 50 ps.
                         Chip integration can rely on each level's own
                         spread in section 2.
    Action write loss    The frozen design loses the first of two
@@ -397,6 +398,6 @@ eco_kept_nets. None of them changes a port or a budget.
                         limit on 27 pins at SS, and the 60 ps clock-pin
                         slew at TT on one new flop (61.4 ps); hold is met.
                         With four ECO tiles the top misses output setup by
-                        44.4 ps at scan_out[2] in the functional mode
-                        (runs/eco.rst, Run eco_kept_nets).
+                        38.0 ps at scan_out[2] in the functional mode
+                        (runs/release_1_0.rst, Run release_1_0).
    ===================  ======================================================

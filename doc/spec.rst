@@ -397,7 +397,8 @@ are the registers' mean clock arrival and the port-register skew of each
 partition's own whole sign-off run (runs/signoff_closure.rst, Run
 signoff_closed) and the midpoint that the top's balance reads from the SS
 view. Flat, with the top's offsets, the tiles' response registers reach
-58.0 ps after the mean of clk, over the 50 ps bar; this is an open item
+58.1 ps after the mean of clk (Run release_1_0; 58.0 ps in Run
+signoff_closed), over the 50 ps bar; this is an open item
 (section 15.3).
 
 .. table:: Partition insertion delays and port-register spread
@@ -925,20 +926,20 @@ tile's repair at placement therefore gives a driver at most 32 loads, and
 the run of record met the library's slew at every corner (319.6, 252.6
 and 243.9 ps at SS, TT and FF; Run signoff_closed).
 
-The margins that sign-off found in the run of record are listed below.
+The margins that sign-off found in the release run are listed below.
 The tile keeps the least hold margin, on paths to its action SRAMs, whose
 view is typical only, and the top the least setup margin flat, on the
 func-mode scan_in paths to the tiles.
 
-.. table:: Margins left at sign-off, Run signoff_closed
+.. table:: Margins left at sign-off, Run release_1_0 (runs/release_1_0.rst)
 
    ===========  ===========  ===========  ===========
    Level        Setup at SS  Hold at FF   Hold at SS
    ===========  ===========  ===========  ===========
    ste_tile     +21.3 ps     +6.0 ps      +20.5 ps
    ste_xbar     +23.2 ps     +4.6 ps      +32.1 ps
-   bressay_ste  +23.6 ps     +7.7 ps      +33.6 ps
-   Flat         +3.9 ps      +4.6 ps      not judged
+   bressay_ste  +23.7 ps     +6.5 ps      +33.5 ps
+   Flat         +8.4 ps      +4.6 ps      not judged
    ===========  ===========  ===========  ===========
 
 12. Floorplan
@@ -1927,7 +1928,16 @@ with the ECO tile of Run eco_kept_nets misses output setup by 44.4 ps at
 scan_out[2] from the ECO tile's scan_out[0] in the functional mode
 (17.6 ps with the tile of Run eco_owed_select), which the frozen tiles
 meet; every other check of the top passes but levels, which follows the
-tile (runs/eco.rst, Run eco_kept_nets).
+tile (runs/eco.rst, Run eco_kept_nets). In the release run, with the same
+ECO tile on that run's frozen top, the miss is 38.0 ps on 2 ports
+(runs/release_1_0.rst, Run release_1_0). The ECO tile's Liberty view gives
+799 ps from clk to scan_out[0] at SS against 676 ps for the frozen tile:
+the last flop of chain 0, g_slot[0].bucket[7], now also drives the merge's
+gate ``eco_12332_`` 41 um away, and the fix stage's buffer on that net stands
+beside that gate for want of a free site near the flop, so the scan_out
+buffer beside the flop is reached over the wire there and back. The
+tile's own scan_out budget is met by 172.1 ps, so only the top sees the
+miss.
 
 The testbench allows twelve runs in one configuration. The ECO's
 configurations run +test=rmw_merge +case=orders, which holds every other

@@ -2,6 +2,15 @@
 .. eco.rst  action-word merge ECO of the routed tile
 .. ==========================================================================
 
+The ECO chain of Run eco_kept_nets, the last below, was run again as
+part of the release run (runs/release_1_0.rst, Run release_1_0), from an
+empty build folder on commit f0d9e40. The ECO tile came out with the same
+figures (setup at SS -74.4 ps on 12 endpoints, 27 slew pins at SS, one
+clock pin at 61.4 ps at TT, 1,187 cells added, 0 moved) and is SIGNOFF
+OPEN; the top with four ECO tiles, on that run's frozen top, misses
+output setup by 38.0 ps at scan_out[2] and is SIGNOFF OPEN. The ECO
+tile's layout picture (runs/ste_tile_eco_final.png) is that run's.
+
 Run eco_merge: ECO of the tile to global route
 ==============================================
 

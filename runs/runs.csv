@@ -88,3 +88,8 @@ ste_tile_eco,grt,-117.5,-1764.2,+4.4,-,-,-,-,eco_kept_nets
 ste_tile_eco,route,-649.7,-27656.7,+4.6,0,0,-,-,eco_kept_nets
 ste_tile_eco,final,-74.4,-351.9,+1.4,0,0,2119.8,13724,eco_kept_nets
 ste_tile_eco,final,-208.2,-3748.0,+2.7,0,0,-,-,eco_kept_nets
+ste_tile,signoff,+21.3,0,+6.0,0,0,2003.8,12537,release_1_0
+ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,release_1_0
+bressay_ste,signoff,+23.7,0,+6.5,0,0,2219.6,14651,release_1_0
+ste_tile_eco,signoff,-74.4,-351.9,+3.0,0,0,2119.8,13724,release_1_0
+bressay_ste_eco,signoff,-38.0,-60.4,+6.5,0,0,2219.6,14651,release_1_0

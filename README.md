@@ -14,25 +14,34 @@ copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 
 ![bressay_ste routed with its partitions on the committed flow](runs/bressay_ste_final.png)
 
-One `make signoff` from an empty build folder, on commit 08efd33, built
-every level to GDS, signed each off whole in both modes and ran every own
-check in 140 minutes (runs/signoff_closure.rst, Run signoff_closed). The RTL
-is frozen, after one change to the crossbar's rotators that its routing
-called for (doc/spec.rst, section 17).
+**Release 1.0 is commit f0d9e40.** One `make signoff` from an empty build
+folder, on a clean clone of that commit, built every level of the frozen
+design and of the ECO to GDS, signed each off whole in both modes, built
+the hand-off and ran every own check on both, in 214 minutes
+(runs/release_1_0.rst, Run release_1_0). The run's records, its
+figures in runs/signoff.csv and the pending list brought to it land in
+the commits after f0d9e40, which change no RTL, constraint, flow or check
+file. The RTL is frozen, after one
+change to the crossbar's rotators that its routing called for
+(doc/spec.rst, section 17).
 
-- ste_tile is **SIGNOFF PASS**.
-- ste_xbar is **SIGNOFF PASS**.
-- bressay_ste is **SIGNOFF PASS**, its levels check included.
+- ste_tile is **SIGNOFF PASS**, and passes `signoff run --release`.
+- ste_xbar is **SIGNOFF PASS**, and passes `signoff run --release`.
+- bressay_ste is **SIGNOFF PASS**, its levels check included, and passes
+  `signoff run --release`.
+- The ECO tile, ste_tile_eco, is **not signed off** (SIGNOFF OPEN).
+- The top with four ECO tiles, bressay_ste_eco, is **not signed off**
+  (SIGNOFF OPEN).
 
-Of the own checks, scan shift through every chain, the four-state reset,
-flat timing, clock-pin slew, the timing models against flat timing,
-floorplan, SLVT share, idle power and IR across levels pass. Port-register
-skew **fails**: flat at SS, the response registers of u_tile2 and u_tile3
-sit up to 58.0 ps after the mean clock arrival and two top registers
-51.7 ps before it, against 50 ps. Three attempts have missed this class,
-and it stands in signoff/pending with its figure and cause. The design is
-therefore **not signed off** as a whole, although every level is SIGNOFF
-PASS.
+Of the own checks on the frozen design, scan shift through every chain,
+the four-state reset, flat timing, clock-pin slew, the timing models
+against flat timing, floorplan, SLVT share, idle power and IR across
+levels pass. Port-register skew **fails**: flat at SS, the response
+registers of u_tile2 and u_tile3 sit up to 58.1 ps after the mean clock
+arrival and two top registers 51.4 ps before it, against 50 ps. Three
+attempts have missed this class, and it stands in signoff/pending with its
+figure and cause. The frozen design is therefore **not signed off** as a
+whole, although every level is SIGNOFF PASS.
 
 The post-sign-off ECO merges a pending action write-back into a read of the
 same word (doc/spec.rst, section 18; doc/design_review.rst). Its RTL and
@@ -41,58 +50,58 @@ and passes on the patched RTL. The ECO's stages take the frozen tile's
 final database through a merge of four flops and 963 cells, a repair on
 the frozen tile's parasitics, a route that keeps every frozen wire, a fix
 stage of threshold swaps and buffers beside drivers with a route of only
-its changes, and the final views (runs/eco.rst, Run eco_kept_nets). The
-ECO tile is **not signed off** (SIGNOFF FAIL in that run; its clock-pin
-miss has since been listed in signoff/pending): every hold item, its bench with
-+test=rmw_merge, gate-level runs, mutants, coverage, equivalence, frozen
-table, IR, DRC and LVS pass, but setup at SS misses by 74.4 ps on 12
-endpoints of the fold select paths, 27 pins exceed the 320 ps slew limit
-at SS, and one new flop's clock pin reads 61.4 ps at TT against 60 ps.
-The new logic lies where the frozen tile has free sites, and the channels
-beside the slots, with 2 to 14% of their rows free, are what limits it.
-The top with four ECO tiles is **not signed off** (SIGNOFF OPEN): it
-misses output setup by 44.4 ps at scan_out[2] from the ECO tile's
-scan_out[0], and its levels check fails with the tile; its other 27
-checks pass, DRC and LVS among them. On the ECO's data the own checks of
-scan shift, reset, clock-pin slew (70.7 ps at SS, where the route from
-empty reached 143.7 ps), SLVT share, floorplan, IR and idle power pass;
-flat timing fails on the same setup misses (-74.4 ps in the tile,
--13.9 ps at the top, hold met), and port-register skew as on the frozen
-design. The ECO is therefore **not signed off**,
-its misses stand in signoff/pending, and release 1.0 has not been made.
+its changes, and the final views (runs/eco.rst). In the release run the
+ECO tile's every hold item, its bench with +test=rmw_merge, gate-level
+runs, mutants, coverage, equivalence, frozen table, IR, DRC and LVS pass,
+but setup at SS misses by 74.4 ps on 12 endpoints of the fold select
+paths, 27 pins exceed the 320 ps slew limit at SS, and one new flop's
+clock pin reads 61.4 ps at TT against 60 ps. The new logic lies where the
+frozen tile has free sites, and the channels beside the slots, with 2 to
+14% of their rows free, are what limits it. The top with four ECO tiles
+misses output setup by 38.0 ps at scan_out[2] from the ECO tile's
+scan_out[0], whose last chain flop now drives a merge gate 41 um away
+through a buffer that the fix stage could only place beside that gate,
+and its levels check fails with the tile; its other 29 checks pass, DRC
+and LVS among them. On the ECO's data the own checks of scan shift,
+reset, clock-pin slew, SLVT share, floorplan, IR, idle power and the
+timing models pass; flat timing fails on the same setup misses
+(-74.4 ps in the tile, -8.0 ps at the top, hold met), and port-register
+skew as on the frozen design. The ECO is therefore **not signed off**,
+and its misses stand in signoff/pending with their figures and causes.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-run of record (Run signoff_closed, commit 08efd33) unless another run is
+release run (Run release_1_0, commit f0d9e40) unless another run is
 named. Sign-off figures use extracted parasitics. The SRAMs have only a
 typical view, derated by 10%, so every timing figure through a macro is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS | runs/signoff_closure.rst |
-| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco FAIL (setup -74.4 ps on 12 endpoints, slew on 27 pins at SS, one clock pin 61.4 ps at TT; hold met); bressay_ste_eco OPEN (output setup -44.4 ps at scan_out[2], levels) | runs/eco.rst, Run eco_kept_nets |
-| Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.6 ps; flat +3.9 ps | runs/signoff_closure.rst, runs/signoff.csv |
-| Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +7.7 ps; flat +4.6 ps | runs/signoff_closure.rst |
-| Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included | runs/signoff_closure.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 46.5 ps; own check at SS: 66.0, 45.8 and 67.6 ps | runs/signoff_closure.rst |
-| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | no pin over its limit at any level or corner; ste_tile 319.6 ps at SS, 243.9 ps at FF; ste_xbar 149.8 ps | runs/signoff_closure.rst |
-| Timing models against flat | within 30 ps at every pin | at most +23.2 ps (scan_out hold), every pin within the bound | runs/signoff_closure.rst, runs/flat_timing.rst |
-| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off's clocks check passes at every level; flat: u_tile2 and u_tile3 response registers 58.0 ps late, two top registers 51.7 ps early (fails) | runs/signoff_closure.rst |
-| Testbench | every run passes at every level | 12 of 12 runs on RTL, and the gate-level runs, pass at every level | runs/signoff_closure.rst |
+| Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS; each also passes `signoff run --release` | runs/release_1_0.rst |
+| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco OPEN (setup -74.4 ps on 12 endpoints, slew on 27 pins at SS, one clock pin 61.4 ps at TT; hold met); bressay_ste_eco OPEN (output setup -38.0 ps at scan_out[2], levels); not signed off | runs/release_1_0.rst, runs/eco.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.7 ps; flat +8.4 ps | runs/release_1_0.rst, runs/signoff.csv |
+| Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +6.5 ps; flat +4.6 ps | runs/release_1_0.rst |
+| Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included; on the ECO's data -74.4 ps in the tile and -8.0 ps at the top (fails) | runs/release_1_0.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 47.9 ps; own check at SS: 66.0, 45.8 and 69.0 ps; ECO tile 61.4 ps at TT (fails) | runs/release_1_0.rst |
+| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | no pin over its limit at any level or corner; ste_tile 319.6 ps at SS, 243.9 ps at FF; ste_xbar 149.8 ps; ECO tile 27 pins over at SS (fails) | runs/release_1_0.rst |
+| Timing models against flat | within 30 ps at every pin | at most +23.8 ps (scan_out hold), every pin within the bound | runs/release_1_0.rst, runs/flat_timing.rst |
+| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off's clocks check passes at every level; flat: u_tile2 and u_tile3 response registers 58.1 ps late, two top registers 51.4 ps early (fails) | runs/release_1_0.rst |
+| Testbench | every run passes at every level | every run on RTL and every gate-level run passes at every level, the ECO tile's with +test=rmw_merge | runs/release_1_0.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/signoff_closure.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/release_1_0.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 80,075 (4 x 12,537 tile, 15,281 crossbar, 14,646 top), fillers and taps left out | runs/signoff_closure.rst |
+| Placed cells | about 108,000 | 80,080 (4 x 12,537 tile, 15,281 crossbar, 14,651 top), fillers and taps left out; the ECO tile 13,724 | runs/release_1_0.rst |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
-| Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/signoff_closure.rst |
-| Channels | at most 12 um | tile pin channels 10.03 um | runs/signoff_closure.rst |
-| Routing layers | partitions M6, top M7 | every level: 0 router violations, drc passes | runs/signoff_closure.rst |
-| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.16% top, 0.19% in all | runs/signoff_closure.rst |
-| Static drop | 3% per rail in all | ste_tile VDD 0.98%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.70% | runs/signoff_closure.rst |
-| Idle power | at most 15% of sustained | 7.68% (4.696 of 61.145 mW of standard cells) | runs/signoff_closure.rst |
+| Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/release_1_0.rst |
+| Channels | at most 12 um | tile pin channels 10.03 um | runs/release_1_0.rst |
+| Routing layers | partitions M6, top M7 | every level, the ECO's included: 0 router violations, drc passes | runs/release_1_0.rst |
+| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.25% top, 0.21% in all; 2.94% in all with ECO tiles | runs/release_1_0.rst |
+| Static drop | 3% per rail in all | ste_tile VDD 0.98%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.70%; with ECO tiles 2.73% | runs/release_1_0.rst |
+| Idle power | at most 15% of sustained | 7.68% (4.698 of 61.146 mW of standard cells); with ECO tiles 7.74% | runs/release_1_0.rst |
+| ECO's own targets | die area unchanged, at most 3,000 cells added, no frozen cell moved | die 15,962 um2 unchanged, 1,187 cells added, 0 moved (goals pass) | runs/release_1_0.rst, runs/eco.rst |
 | Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 | doc/spec.rst, section 17 |
 
 ## Using the repository
