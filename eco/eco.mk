@@ -44,10 +44,10 @@ endif
 # inputs changes, as in flow/flow.mk.
 ECO_TILE_DIR     := $(BUILD_ROOT)/ste_tile_eco
 ECO_TILE_VIEWS   := $(ECO_TILE_DIR)/views
-# The runs of record of the ECO stages ran at seven threads (runs/eco.rst,
-# Run eco_kept_nets), and the detailed router repeats exactly only at
+# The runs of record of the ECO stages ran at six threads (runs/eco.rst,
+# Run eco_slide), and the detailed router repeats exactly only at
 # the same thread count.
-ECO_THREADS      := 7
+ECO_THREADS      := 6
 ECO_RTL_FILES    := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 ECO_TILE_SDC     := constraints/ste_tile.func.sdc
 ECO_FROZEN_TILE  := $(BUILD_ROOT)/ste_tile/9_final.odb $(BUILD_ROOT)/ste_tile/synth.v
@@ -181,3 +181,12 @@ $(ECO_TOP_DIR)/9_final.odb $(ECO_TOP_DIR)/views/bressay_ste.gds &: $(ECO_TOP_DIR
 	  || (tail -25 $(ECO_TOP_DIR)/logs/gds.log; exit 1)
 
 bressay_ste_eco.final: $(ECO_TOP_DIR)/9_final.odb
+
+# Placement pictures of the ECO tile's changes, new cells and moved frozen
+# cells highlighted: runs/ste_tile_eco_changes.png (the tile) and
+# runs/ste_tile_eco_split.png (around the chain-0 scan_out split)
+.PHONY: ste_tile_eco.image
+ste_tile_eco.image: $(ECO_TILE_DIR)/9_final.odb
+	@LEVEL=ste_tile LEVEL_DIR=$(ECO_TILE_DIR) BUILD_ROOT=$(BUILD_ROOT) KIT_DIR=$(KIT_DIR) THREADS=2 IMAGE_STAGE=9_final \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -gui -exit flow/eco_image.tcl > $(ECO_TILE_DIR)/logs/eco_image.log 2>&1 \
+	  || (tail -25 $(ECO_TILE_DIR)/logs/eco_image.log; exit 1)

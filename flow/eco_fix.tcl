@@ -15,9 +15,8 @@
 # buffer at the place of the driver of each net over the slew limit, and
 # of the net of most capacitance on each failing path. The buffers are
 # legalized with every routed cell locked; where a frozen driver sits in a
-# full channel, a buffer lands up to 50 um away, and the tile's last
-# setup misses are on such nets (Run eco_kept_nets). Only the changed
-# nets are routed again, with every other wire kept.
+# full channel, a buffer lands up to 50 um away (Run eco_kept_nets). Only
+# the changed nets are routed again, with every other wire kept.
 source flow/setup.tcl
 source flow/late.tcl
 source flow/eco_steps.tcl
@@ -82,9 +81,15 @@ proc path_drivers {slack_max} {
     return [lsort -unique $drivers]
 }
 
+set swapped_from {}
 proc swap_threshold {cell from to} {
+    global swapped_from
     set master [get_property $cell ref_name]
     if {[regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]} {
+        set name [get_full_name $cell]
+        if {![dict exists $swapped_from $name]} {
+            dict set swapped_from $name $master
+        }
         [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster ${stem}$to]
         return 1
     }
@@ -119,6 +124,54 @@ for {set round 0} {$round < 20} {incr round} {
         break
     }
 }
+
+# The hold guard above is taken once, before the rounds, and many swaps
+# on one path could still take its hold below zero. A cell that this
+# stage swapped and that lies on a path with less than 3 ps of hold slack
+# at FF goes back to its threshold. In Run eco_slide the rounds left hold
+# at +6.3 ps and no cell went back.
+for {set round 0} {$round < 10} {incr round} {
+    set reverted 0
+    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 500 -endpoint_path_count 1 -slack_max 3] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            set name [get_full_name $cell]
+            if {[dict exists $swapped_from $name]} {
+                [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [dict get $swapped_from $name]]
+                dict unset swapped_from $name
+                incr reverted
+            }
+        }
+    }
+    utl::info FLW 126 [format "Hold round %d: %d swapped cells given back their threshold, worst hold slack at FF %.1f ps, worst setup slack at SS %.1f ps." \
+        $round $reverted [sta::worst_slack -scene ff -min] [sta::worst_slack -scene ss -max]]
+    if {$reverted == 0} {
+        break
+    }
+}
+
+# A new flop on a leaf net of the frozen tree sits where its data nets put
+# it, up to 40 um from the leaf's buffer, and the clock pin of
+# g_slot[0].half read 61.4 ps of slew at TT against the specification's
+# 60 ps (Run eco_kept_nets). The leaf buffer of a new flop whose clock pin
+# is over 66 ps at SS is swapped to SLVT, which keeps its layout and its
+# wires; its other sinks then see the clock a little earlier, and the ECO
+# stage's hold guard times them.
+set clock_swaps 0
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [sta::find_instance [$inst getName]]]/CLK]
+    if {$clock_pin eq "" || [get_property $clock_pin slew_max] <= 66.0} {
+        continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+        incr clock_swaps [swap_threshold [get_cells -of_objects $driver] L SL]
+    }
+}
+utl::info FLW 125 "$clock_swaps leaf buffers of new flops swapped to SLVT for their clock pins' slew."
 
 remove_fillers
 set present {}
@@ -257,7 +310,11 @@ for {set round 0} {$round < 3} {incr round} {
 # ==========================================================================
 
 # Only the new buffers move. A routed cell that moved all the same loses
-# the wires of its nets.
+# the wires of its nets. Put into the rows beside their drivers with routed
+# cells sliding aside by up to 5 um, the 133 buffers still landed 11.6 um
+# from their drivers on average, 489 routed cells moved, and the global
+# route of the changes had not ended after 40 minutes (runs/eco.rst, Run
+# eco_slide).
 legalize $present
 set moved 0
 foreach inst [$block getInsts] {
@@ -273,6 +330,7 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 122 "$moved routed cells moved in the legalization."
+report_moved [read_frozen_places] $out/reports/eco_moved_final.txt $::eco_slide_um
 utl::info FLW 92 "Wires of [destroy_changed_wires $start] nets changed by the stage removed."
 
 global_route -end_incremental -congestion_report_file $out/reports/eco_fix_congestion.rpt

@@ -28,10 +28,12 @@ close $channel
 
 set start [signatures]
 set frozen_cells {}
+set frozen_places {}
 set frozen_list [open $out/frozen.cells w]
 foreach inst [$block getInsts] {
     dict set frozen_cells [$inst getName] [[$inst getMaster] getName]
-    puts $frozen_list [join [list [$inst getName] [[$inst getMaster] getName]] \t]
+    dict set frozen_places [$inst getName] [$inst getLocation]
+    puts $frozen_list [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]] \t]
 }
 close $frozen_list
 
@@ -384,6 +386,58 @@ foreach inst $new_cells {
     dict set is_new [$inst getName] 1
 }
 
+# The last flop of each chain drives its scan_out buffer beside it, whose
+# path to the port the top times in the functional mode. New cells that
+# the merge hangs on that flop's output take it through a buffer of their
+# own, placed beside the flop, so that the net to the scan_out buffer
+# keeps its frozen length and load. Without it, the last flop of chain 0,
+# g_slot[0].bucket[7], also drove a merge gate 41 um away, and the tile's
+# clk to scan_out[0] rose from 676 to 799 ps at SS, which the top missed
+# by 38.0 ps at scan_out[2] (runs/release_1_0.rst, Run release_1_0).
+set split_buffers {}
+foreach buffer [$block getInsts] {
+    if {![string match scan_out_buffer_* [$buffer getName]]} {
+        continue
+    }
+    set net [[$buffer findITerm A] getNet]
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    set index [llength $split_buffers]
+    set split [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_scan_split_buffer_$index]
+    set split_net [odb::dbNet_create $block eco_scan_split_net_$index]
+    [$split findITerm A] connect $net
+    [$split findITerm Y] connect $split_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $split setLocation {*}[$driver getLocation]
+    $split setPlacementStatus PLACED
+    lappend split_buffers [list $split $driver]
+    lappend new_cells $split
+    dict set is_new [$split getName] 1
+    utl::info FLW 111 "[llength $loads] new loads of [$driver getName], the last flop before [$buffer getName], take buffer [$split getName]."
+}
+
 # Areas with rows, the strip and the channels, each as x and y spans
 set areas {}
 foreach row [$block getRows] {
@@ -516,6 +570,11 @@ foreach inst $new_cells {
     }
 }
 utl::info FLW 107 "$beside new cells placed beside the drivers of frozen register data nets."
+foreach pair $split_buffers {
+    lassign $pair split driver
+    lassign [$driver getLocation] x y
+    dict set spot [$split getName] [legal_spot $x $y]
+}
 
 set unlinked 0
 foreach inst $new_cells {
@@ -554,6 +613,23 @@ foreach inst $new_cells {
 }
 utl::info FLW 106 "[dict size $links] new cells placed by their short nets, $unlinked of them by all their nets."
 
+# Frozen flops that the ECO netlist clocks from the same gate as a new flop
+set by_clock {}
+dict for {name inst} $new_flops {
+    dict lappend by_clock [net_id eco [lindex [lsearch -index 0 -inline $eco_inputs($name) CLK] 1]] $inst
+}
+set siblings {}
+foreach name [array names eco_master] {
+    if {[dict exists $new_flops $name] || ![string match DFFHQN* $eco_master($name)] || [$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set id [net_id eco [lindex [lsearch -index 0 -inline $eco_inputs($name) CLK] 1]]
+    if {[dict exists $by_clock $id]} {
+        dict lappend siblings $id [$block findInst $name]
+    }
+}
+
+
 # A new flop and the new gates that feed it alone are moved to the flop's
 # spot before legalization, so that the legalizer keeps them together. From
 # the global placer alone, the last two gates of one bit sat 85 um apart.
@@ -591,7 +667,23 @@ dict for {name flop} $new_flops {
 }
 utl::info FLW 98 "$grouped gates moved to the flops that they alone feed."
 
-legalize $frozen_cells
+# The scan_out splits go first into the rows beside their flops, where
+# frozen cells slide aside for them. The other new cells then go to the
+# free sites nearest their spots, with every frozen cell and the splits
+# locked. With the muxes beside frozen drivers and the cells that drive a
+# flop's data pin also put first into the rows, setup at global route
+# read -162.6 ps (TNS -8,402.6 ps) against -128.9 ps (TNS -4,298.0 ps)
+# this way, and the first detailed route of the tile did not end, with
+# 1 to 7 violations left after 43 passes (runs/eco.rst, Run eco_slide).
+set order [lmap pair $split_buffers {[lindex $pair 0] getName}]
+set later [lmap inst $new_cells {expr {[lsearch -exact $order [$inst getName]] < 0 ? [$inst getName] : [continue]}}]
+utl::info FLW 114 "[llength $order] new cells placed first, [llength $later] last."
+legalize_in_rows $order $frozen_places $later
+set settled $frozen_cells
+foreach name $order {
+    dict set settled $name 1
+}
+legalize $settled
 
 # Where the new cells went: in the channel of a pair of macros, or in the
 # strip below them
@@ -647,7 +739,7 @@ dict for {name inst} $new_flops {
 
 # A new flop takes the gated clock of the frozen flops that the ECO
 # netlist clocks from the same gate. One or two new flops join the leaf
-# net of the nearest such flop. Larger groups get a tree of their own
+# net of that gate's tree whose driver lies nearest them. Larger groups get a tree of their own
 # under the gate's first buffer, one branch for each channel or part of
 # the strip that holds new flops, and leaves for at most 12 flops along
 # it. Groups split by size and spread alone hung some twenty buffers on
@@ -727,38 +819,32 @@ proc clock_tree {master feed loads} {
     }
 }
 
-set by_clock {}
-dict for {name inst} $new_flops {
-    dict lappend by_clock [net_id eco [lindex [lsearch -index 0 -inline $eco_inputs($name) CLK] 1]] $inst
-}
-set siblings {}
-foreach name [array names eco_master] {
-    if {[dict exists $new_flops $name] || ![string match DFFHQN* $eco_master($name)] || [$block findInst $name] eq "NULL"} {
-        continue
-    }
-    set id [net_id eco [lindex [lsearch -index 0 -inline $eco_inputs($name) CLK] 1]]
-    if {[dict exists $by_clock $id]} {
-        dict lappend siblings $id [$block findInst $name]
-    }
-}
-
 set clock_buffers {}
 dict for {id flops} $by_clock {
     if {![dict exists $siblings $id]} {
         utl::error FLW 90 "No frozen flop shares the clock of [[lindex $flops 0] getName]."
     }
     if {[llength $flops] <= 2} {
+        set leaves {}
+        foreach other [dict get $siblings $id] {
+            set leaf [[$other findITerm CLK] getNet]
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set leaves [$leaf getName] [$iterm getInst]
+                }
+            }
+        }
         foreach inst $flops {
             lassign [$inst getLocation] x y
             set nearest {}
-            foreach other [dict get $siblings $id] {
-                lassign [$other getLocation] ox oy
-                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            dict for {leaf driver} $leaves {
+                lassign [$driver getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
                 if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                    set nearest [list $distance $other]
+                    set nearest [list $distance $leaf]
                 }
             }
-            [$inst findITerm CLK] connect [[[lindex $nearest 1] findITerm CLK] getNet]
+            [$inst findITerm CLK] connect [$block findNet [lindex $nearest 1]]
         }
         continue
     }
@@ -856,6 +942,12 @@ close $chain_report
 # Only the nets whose connections changed lose their wires. The others
 # keep the frozen tile's routing.
 utl::info FLW 92 "Wires of [destroy_changed_wires $start] changed nets removed."
+
+# The frozen cells that stepped aside for the new ones lose the wires of
+# their signal nets, and reports/eco_moved.txt lists them with their
+# displacement.
+set moved [report_moved $frozen_places $out/reports/eco_moved.txt]
+utl::info FLW 112 "Wires of [destroy_moved_wires $moved] nets of moved cells removed."
 
 # The removed cells as the sign-off configuration lists them under
 # [frozen] except, by their names without escapes
