@@ -326,8 +326,13 @@ against 60 ps; hold is met at every corner. The top with four ECO tiles
 misses output setup by 38.0 ps at scan_out[2] in the functional mode
 (runs/release_1_0.rst, Run release_1_0; the tile's figures are also
 those of Run eco_kept_nets in runs/eco.rst). Both are SIGNOFF OPEN.
-These misses are listed in section 10 and in signoff/pending, and the ECO
-variant must not be taken for signed off.
+The ECO's stages changed after that release (runs/eco.rst, Run
+eco_slide): with them the top meets scan_out[2] and misses scan_out[3]
+by 0.8 ps, and the ECO tile misses setup at SS by 163.3 ps on 21
+endpoints, the slew limit on 58 pins, the clock-pin slew at TT on one
+new flop (80.1 ps) and its 1% share of static drop (1.014%); hold is
+met. These misses are listed in section 10 and in signoff/pending, and
+the ECO variant must not be taken for signed off.
 
 9. Hand-off
 ===========
@@ -399,5 +404,9 @@ from Run release_1_0. None of them changes a port or a budget.
                         slew at TT on one new flop (61.4 ps); hold is met.
                         With four ECO tiles the top misses output setup by
                         38.0 ps at scan_out[2] in the functional mode
-                        (runs/release_1_0.rst, Run release_1_0).
+                        (runs/release_1_0.rst, Run release_1_0). With the
+                        ECO's stages of Run eco_slide (runs/eco.rst) the
+                        top misses 0.8 ps at scan_out[3], and the tile
+                        163.3 ps of setup, 58 slew pins, 80.1 ps of
+                        clock-pin slew and 1.014% of static drop.
    ===================  ======================================================

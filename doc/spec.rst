@@ -1815,20 +1815,60 @@ read entry_command_macro[1] 340 ps after its flop. The merge copies 963
 cells and sweeps none.
 
 The new flops take the scan enable of the nearest frozen flop and join
-the chains as section 18.8 states. Each joins the leaf net of the nearest
-frozen flop on its clock gate: the slot halves their slots' gates, and
-match_command_owed the match command gate, so the ECO adds no clock
-buffer.
+the chains as section 18.8 states. Each joins a leaf net of its clock
+gate's tree, the one whose buffer lies nearest the flop: the slot halves
+their slots' gates, and match_command_owed the match command gate, so the
+ECO adds no clock buffer. The clock tree keeps every cell, place and wire
+of the frozen tile; only the leaf nets that take a new flop are routed
+again. Where a new flop's clock pin is over 66 ps of slew at SS, the fix
+stage swaps its leaf buffer to SLVT, which keeps the buffer's layout.
+
+The last flop of chain 0, g_slot[0].bucket[7], drives the chain's
+scan_out buffer beside it, and the merge gives it a new load, a gate of
+the compare. That load is fed through a buffer of its own
+(eco_scan_split_buffer_0), put beside the flop, so that the flop's net to
+the scan_out buffer keeps its frozen length and load.
 
 Each new cell is placed at the point that gives it the least wire on its
 nets of at most ten pins, in each axis the median of the other pins'
 spans, swept until the spots settle. Wider nets (the selects of a word)
 are left out. A new mux that takes over a frozen register's data net
-goes beside that net's driver instead. The new cells are then legalized
-with every frozen cell locked. The global placer in incremental mode
-diverged (GPL-0305) on these few hundred cells. The channels beside the
-slots are full, so the legalizer moves some of the muxes up to 60 um
-from their frozen drivers.
+goes beside that net's driver instead. The global placer in incremental
+mode diverged (GPL-0305) on these few hundred cells.
+
+Frozen cells may move, within a bound, to make room for new ones. The
+ECO's own legalizer (flow/eco_steps.tcl) puts a new cell into the rows
+near its spot, and a frozen standard cell beside that spot slides along
+its own row to make room: never to another row, and never more than 5 um
+from its place in the frozen tile. Flops, latches, clock gates, every
+cell with a pin on a clock net, the cells on a port's net, taps and
+macros never move, so every clock net and every port net keeps its
+wires, and a net of a moved cell changes its length by no more than the
+slide at each of that cell's pins. The bound holds a moved cell beside
+the cells that it sat with in the frozen tile, and every frozen path
+through it near its frozen delay; it was chosen as such and not from a
+measured limit. The nets of a cell that slid lose their wires and are
+routed again with the new nets. The fix stage stops if any frozen cell of its database has left
+its row or moved further than the bound (reports/eco_moved_final.txt
+lists each moved cell with its displacement).
+
+The channels beside the slots have 2 to 14% of their rows free, and
+their rows are cut into short segments by the flops and clock cells that
+never move, so a slide of 5 um finds room there for few cells. Putting
+the muxes beside frozen drivers and the cells that drive a flop's data
+pin into the rows first, with frozen cells sliding, took those 263 cells
+to 3.7 um of their spots on average, but the remaining 705 then lay
+further from theirs: setup at global route read -162.6 ps (TNS
+-8,402.6 ps) against -128.9 ps (TNS -4,298.0 ps), and the first detailed
+route did not end, with 1 violation left after 43 passes. Letting the
+legalizer move frozen cells anywhere within 50 x 20 um moved 2,748 of
+them, 397 by over 20 um, and took a hold buffer's slew to 388 ps on a
+frozen path (-383.9 ps at global route); with cells of less than 100 ps
+of setup slack kept in place it found no site within 40 x 20 um for 8
+cells (runs/eco.rst, Run eco_slide). The merge therefore puts only the
+scan_out splits into the rows with frozen cells sliding, and legalizes
+the other new cells to the free sites nearest their spots with every
+frozen cell locked.
 
 The repair step global-routes the nets without wires, reads the frozen
 tile's extracted parasitics (build/ste_tile/views/ste_tile.spef) for the
@@ -1873,14 +1913,22 @@ logic's drivers have room; the resizer's own buffers go along the wire,
 over the macros, and were legalized up to 81.5 um away (Run
 eco_kept_nets). Every cell of the routed tile keeps its place, the
 buffers are legalized with all other cells locked, and only the changed
-nets are routed again, with every other wire kept. Outline, pins, macros,
-the power grid and the place of every frozen cell stay as they are, and
-the [frozen] table of the ECO's sign-off configuration holds them to the
-frozen database.
+nets are routed again, with every other wire kept. Put into the rows
+beside their drivers with routed cells sliding by up to 5 um, the
+buffers still landed 11.6 um from their drivers on average and the
+incremental global route of the changes did not end in 40 minutes (Run
+eco_slide), so the stage does not slide cells. A cell that its swaps took
+to a faster threshold goes back where it lies on a path with less than
+3 ps of hold slack at FF, and the leaf buffer of a new flop whose clock
+pin is over 66 ps of slew at SS goes to SLVT. Outline, pins, macros and
+the power grid stay as they are, frozen cells keep their places but for
+the slides above, and the [frozen] table of the ECO's sign-off
+configuration holds them to the frozen database, with the cells that
+slid excepted by name.
 
 The ECO tile's figures at global route, from the merge and repair steps
-on the frozen tile of Run signoff_closed, are listed below (runs/eco.rst,
-Run eco_kept_nets, the stages run by make). Setup is taken at SS and hold
+on the frozen tile of Run release_1_0, are listed below (runs/eco.rst,
+Run eco_slide, the stages run by make). Setup is taken at SS and hold
 at FF, on the frozen tile's parasitics for the nets with wires and
 global-route estimates for the rest.
 
@@ -1891,9 +1939,11 @@ global-route estimates for the rest.
    ==========================================  ============================================
    Cells copied and swept by the merge         963 and 0
    New flops and their clock buffers           4 and 0
-   Setup, worst endpoint                       -117.5 ps
-   Setup, total                                -1,764.2 ps
-   Hold, worst endpoint                        +4.4 ps
+   Buffers of the scan_out split               1
+   Frozen cells moved                          4, by at most 0.216 um along their row
+   Setup, worst endpoint                       -128.9 ps
+   Setup, total                                -4,298.0 ps
+   Hold, worst endpoint                        +7.0 ps
    ==========================================  ============================================
 
 The worst paths are the fold select paths of section 18.6, which reach
@@ -1901,14 +1951,20 @@ the new mux through the frozen half mux, and the mux sits far from its
 frozen driver where the channel has no free site.
 
 After the route with the frozen wires kept, the fix stage, the threshold
-swaps and the final stage, the flow's own reports read -74.4 ps of setup
-at SS (TNS -351.9 ps) and +1.4 ps of hold at FF. In the tile's sign-off
-every hold item passes, and the tile fails on 12 setup endpoints at SS
-(worst -74.4 ps, the fold select path of bit 8, whose buffer the
-legalizer moved beside its load), on 27 pins over the slew limit at SS,
-and on one new flop's clock pin at 61.4 ps at TT against 60 ps; 2,905
-nets were routed again (runs/eco.rst, Run eco_kept_nets). The ECO tile is
-therefore not signed off, and its misses stand in signoff/pending.
+swaps and the final stage, the flow's own reports read -163.3 ps of setup
+at SS (TNS -1,191.9 ps) and +1.6 ps of hold at FF (runs/eco.rst, Run
+eco_slide). In the tile's sign-off every hold item passes, and the tile
+fails on 21 setup endpoints at SS (worst -163.3 ps, the fold select path
+of bit 8, whose new mux and buffer the legalizer put 40 um from the
+frozen driver), on 58 pins over the slew limit at SS, and on one new
+flop's clock pin, g_slot[1].half's, at 80.1 ps at TT against 60 ps. In
+Run eco_kept_nets, with every new cell legalized the same way but the
+new flops on the leaf of the nearest frozen flop and no scan_out split,
+the same stages read -74.4 ps on 12 endpoints, 27 slew pins and 61.4 ps
+at g_slot[0].half: the route and the legalizer's choices move the misses
+by tens of picoseconds between runs whose inputs differ slightly. The
+ECO tile is therefore not signed off, and its misses stand in
+signoff/pending.
 
 Routed again from empty, as up to Run eco_owed_select, the tile read
 -37.7 ps of setup, missed hold at FF by 12.3 ps on 33 scan inputs, had 61
@@ -1938,6 +1994,28 @@ beside that gate for want of a free site near the flop, so the scan_out
 buffer beside the flop is reached over the wire there and back. The
 tile's own scan_out budget is met by 172.1 ps, so only the top sees the
 miss.
+
+The tile's functional budget for scan_out (section 4.6, the tile's
+sign-off configuration and constraints) leaves 400 ps outside the tile,
+counted from the tile's mean clock arrival, and so lets the tile take up
+to 600 ps. The top's route of that pin does not fit in 400 ps: from
+u_tile1/scan_out[0] to the port scan_out[2] it runs over 16 repeaters and
+took 544.3 ps at SS, and the top's own budget for the port adds 50 ps
+(Run release_1_0, the top's sign-off with ECO tiles). The frozen tile
+used about 123 ps less of its budget than the ECO tile, which was enough
+for the top; the ECO tile stayed inside the budget by 172.1 ps and still
+made the top miss by 38.0 ps. A partition that passes its own budget can
+therefore make the top fail on that pin. The merge now feeds the new load
+of the chain's last flop through a buffer of its own beside the flop
+(eco_scan_split_buffer_0), so that the flop's net to its scan_out buffer
+keeps its frozen length; the budget itself is derived from the top's
+route in the frozen design's next release. With that buffer the ECO
+tile's Liberty view gives 614.6 ps from clk to scan_out[0] at SS, and the
+top with four ECO tiles meets scan_out[2]; it misses scan_out[3] by
+0.8 ps, from u_tile1/scan_out[1], whose chain ends on the new flop
+g_slot[1].half with its clock pin at 80.1 ps of slew at TT (666.7 ps from
+clk to scan_out[1] against 638.7 ps frozen; runs/eco.rst, Run
+eco_slide).
 
 The testbench allows twelve runs in one configuration. The ECO's
 configurations run +test=rmw_merge +case=orders, which holds every other

@@ -93,3 +93,8 @@ ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,release_1_0
 bressay_ste,signoff,+23.7,0,+6.5,0,0,2219.6,14651,release_1_0
 ste_tile_eco,signoff,-74.4,-351.9,+3.0,0,0,2119.8,13724,release_1_0
 bressay_ste_eco,signoff,-38.0,-60.4,+6.5,0,0,2219.6,14651,release_1_0
+ste_tile_eco,grt,-128.9,-4298.0,+7.0,-,-,-,-,eco_slide
+ste_tile_eco,grt,-162.6,-8402.6,+7.0,-,-,-,-,eco_slide
+ste_tile_eco,grt,-383.9,-37515.7,-0.9,-,-,-,-,eco_slide
+ste_tile_eco,final,-163.3,-1191.9,+1.6,0,0,2122.2,13749,eco_slide
+ste_tile_eco,signoff,-163.3,-1192.0,+1.8,0,0,2122.2,13749,eco_slide

@@ -35,16 +35,25 @@ reason = "scan flops are swapped in and chains stitched by the layout flow, and 
 # ==========================================================================
 
 # The ECO is made on the frozen tile's final database, so the outline,
-# the pins and their order, the macros and every unchanged cell keep
-# their places. Placement covers the macros. The merge removes no frozen
-# cell, so the except list, which the merge step writes for the frozen
-# database (reports/eco_removed.toml), is empty. The clock tree is not
-# frozen, because the ECO may buffer the clocks of its new flops.
+# the pins and their order, and every macro keep their places. To make
+# room for the new cells beside the logic that they drive, the ECO's
+# legalizer slides standard cells along their own rows, each by at most
+# 5 um from its frozen place (specification, section 18.9); flops, clock
+# gates, the clock tree's cells, the cells on a port's net, taps and
+# macros never move. The merge slides frozen cells only for the buffer
+# that feeds the chain-0 scan_out flop's new load, and the cells that it
+# moved are excepted by name, as its report (reports/eco_moved.txt, Run
+# eco_slide) lists them: each slid by at most 0.216 um along its row.
+# Sign-off fails an except name that matches no change, so the list
+# follows that report.
+# The merge removes no frozen cell, and reports/eco_removed.toml, which it
+# writes, stays empty. The clock tree is not frozen, because the ECO's new
+# flops join leaf nets of the frozen tree.
 [frozen]
 start  = "build/ste_tile/9_final.odb"
 keep   = ["ports", "outline", "pins", "pin_order", "placement"]
-except = []
-reason = "the ECO adds muxes after the frozen logic and removes no frozen cell, so every frozen cell keeps its place (specification, sections 18.6 and 18.9)"
+except = ["scan_out_buffer_0", "hold3055", "_10033_", "wire998"]
+reason = "the ECO's legalizer slid these four standard cells along their row, by at most 0.216 um, to make room for the buffer beside g_slot[0].bucket[7] that feeds its new load; macros, flops, clock gates, clock-tree cells, taps and pins keep their places (specification, sections 18.6 and 18.9)"
 
 # ==========================================================================
 # Targets of the ECO
@@ -57,14 +66,15 @@ figure = "die_area_um2"
 min = 15962
 
 # The merge adds four flops, the compare and the muxes after the frozen
-# logic, the repair its buffers, and nothing moves
+# logic, and the repair its buffers
 [[goal]]
 figure = "cells_added"
 max = 3000
 
-[[goal]]
-figure = "cells_moved"
-max = 0
+# No goal on cells_moved: the specification bounds how far a frozen cell
+# may move (5 um along its row, section 18.9), not how many move, and the
+# fix stage stops if any moved cell leaves its row or that bound
+# (reports/eco_moved_final.txt lists them with their displacement).
 
 # ==========================================================================
 # Port budgets

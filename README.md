@@ -20,8 +20,10 @@ design and of the ECO to GDS, signed each off whole in both modes, built
 the hand-off and ran every own check on both, in 214 minutes
 (runs/release_1_0.rst, Run release_1_0). The run's records, its
 figures in runs/signoff.csv and the pending list brought to it land in
-the commits after f0d9e40, which change no RTL, constraint, flow or check
-file. The RTL is frozen, after one
+the commits after f0d9e40. Those commits change no RTL, constraint or
+check file and none of the frozen design's flow; they change the ECO's
+stages (runs/eco.rst, Run eco_slide), so the ECO's figures below name the run
+that made them. The RTL is frozen, after one
 change to the crossbar's rotators that its routing called for
 (doc/spec.rst, section 17).
 
@@ -50,24 +52,26 @@ and passes on the patched RTL. The ECO's stages take the frozen tile's
 final database through a merge of four flops and 963 cells, a repair on
 the frozen tile's parasitics, a route that keeps every frozen wire, a fix
 stage of threshold swaps and buffers beside drivers with a route of only
-its changes, and the final views (runs/eco.rst). In the release run the
-ECO tile's every hold item, its bench with +test=rmw_merge, gate-level
-runs, mutants, coverage, equivalence, frozen table, IR, DRC and LVS pass,
-but setup at SS misses by 74.4 ps on 12 endpoints of the fold select
-paths, 27 pins exceed the 320 ps slew limit at SS, and one new flop's
-clock pin reads 61.4 ps at TT against 60 ps. The new logic lies where the
-frozen tile has free sites, and the channels beside the slots, with 2 to
-14% of their rows free, are what limits it. The top with four ECO tiles
-misses output setup by 38.0 ps at scan_out[2] from the ECO tile's
-scan_out[0], whose last chain flop now drives a merge gate 41 um away
-through a buffer that the fix stage could only place beside that gate,
-and its levels check fails with the tile; its other 29 checks pass, DRC
-and LVS among them. On the ECO's data the own checks of scan shift,
-reset, clock-pin slew, SLVT share, floorplan, IR, idle power and the
-timing models pass; flat timing fails on the same setup misses
-(-74.4 ps in the tile, -8.0 ps at the top, hold met), and port-register
-skew as on the frozen design. The ECO is therefore **not signed off**,
-and its misses stand in signoff/pending with their figures and causes.
+its changes, and the final views (runs/eco.rst). Frozen standard cells
+may slide along their rows by up to 5 um to make room (doc/spec.rst,
+section 18.9); letting frozen cells move further, or sliding them for
+every new cell, made timing worse, so only the buffer that now feeds the
+new load of chain 0's last flop is put in that way, and 4 frozen cells
+slid by at most 0.216 um. In Run eco_slide the ECO tile's every hold
+item, its bench with +test=rmw_merge, gate-level runs, mutants,
+coverage, equivalence, DRC and LVS pass, but setup at SS misses by
+163.3 ps on 21 endpoints of the fold select paths, 58 pins exceed the
+320 ps slew limit at SS, the new flop g_slot[1].half's clock pin reads
+80.1 ps at TT against 60 ps, and the static drop on VDD reads 1.014%
+against the tile's 1% share. The new logic lies where the frozen
+tile has free sites, up to 40 um from the frozen drivers of the slots'
+muxes, and the channels beside the slots, with 2 to 14% of their rows
+free, are what limits it. The top with four ECO tiles now meets
+scan_out[2] (the tile's clk to scan_out[0] is 614.6 ps at SS, against
+799.4 ps in the release run) and misses output setup by 0.8 ps at
+scan_out[3], whose chain ends on g_slot[1].half; its levels check fails
+with the tile. The ECO is therefore **not signed off**, and its misses
+stand in signoff/pending with their figures and causes.
 
 ## Targets and results
 
@@ -80,12 +84,12 @@ estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS; each also passes `signoff run --release` | runs/release_1_0.rst |
-| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco OPEN (setup -74.4 ps on 12 endpoints, slew on 27 pins at SS, one clock pin 61.4 ps at TT; hold met); bressay_ste_eco OPEN (output setup -38.0 ps at scan_out[2], levels); not signed off | runs/release_1_0.rst, runs/eco.rst |
+| ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco OPEN (setup -163.3 ps on 21 endpoints, slew on 58 pins at SS, one clock pin 80.1 ps at TT; hold met); bressay_ste_eco OPEN (output setup -0.8 ps at scan_out[3], levels); not signed off | runs/eco.rst (Run eco_slide) |
 | Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.7 ps; flat +8.4 ps | runs/release_1_0.rst, runs/signoff.csv |
 | Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +6.5 ps; flat +4.6 ps | runs/release_1_0.rst |
-| Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included; on the ECO's data -74.4 ps in the tile and -8.0 ps at the top (fails) | runs/release_1_0.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 47.9 ps; own check at SS: 66.0, 45.8 and 69.0 ps; ECO tile 61.4 ps at TT (fails) | runs/release_1_0.rst |
-| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | no pin over its limit at any level or corner; ste_tile 319.6 ps at SS, 243.9 ps at FF; ste_xbar 149.8 ps; ECO tile 27 pins over at SS (fails) | runs/release_1_0.rst |
+| Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included; on the ECO's data of Run release_1_0 -74.4 ps in the tile and -8.0 ps at the top (fails); not run on Run eco_slide's | runs/release_1_0.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 47.9 ps; own check at SS: 66.0, 45.8 and 69.0 ps; ECO tile 80.1 ps at TT in Run eco_slide (fails) | runs/release_1_0.rst |
+| Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | no pin over its limit at any level or corner; ste_tile 319.6 ps at SS, 243.9 ps at FF; ste_xbar 149.8 ps; ECO tile 58 pins over at SS in Run eco_slide (fails) | runs/release_1_0.rst |
 | Timing models against flat | within 30 ps at every pin | at most +23.8 ps (scan_out hold), every pin within the bound | runs/release_1_0.rst, runs/flat_timing.rst |
 | Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off's clocks check passes at every level; flat: u_tile2 and u_tile3 response registers 58.1 ps late, two top registers 51.4 ps early (fails) | runs/release_1_0.rst |
 | Testbench | every run passes at every level | every run on RTL and every gate-level run passes at every level, the ECO tile's with +test=rmw_merge | runs/release_1_0.rst |
@@ -93,15 +97,15 @@ estimate.
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/release_1_0.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 80,080 (4 x 12,537 tile, 15,281 crossbar, 14,651 top), fillers and taps left out; the ECO tile 13,724 | runs/release_1_0.rst |
+| Placed cells | about 108,000 | 80,080 (4 x 12,537 tile, 15,281 crossbar, 14,651 top), fillers and taps left out; the ECO tile 13,749 (Run eco_slide) | runs/release_1_0.rst |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
 | Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/release_1_0.rst |
 | Channels | at most 12 um | tile pin channels 10.03 um | runs/release_1_0.rst |
 | Routing layers | partitions M6, top M7 | every level, the ECO's included: 0 router violations, drc passes | runs/release_1_0.rst |
-| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.25% top, 0.21% in all; 2.94% in all with ECO tiles | runs/release_1_0.rst |
-| Static drop | 3% per rail in all | ste_tile VDD 0.98%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.70%; with ECO tiles 2.73% | runs/release_1_0.rst |
-| Idle power | at most 15% of sustained | 7.68% (4.698 of 61.146 mW of standard cells); with ECO tiles 7.74% | runs/release_1_0.rst |
-| ECO's own targets | die area unchanged, at most 3,000 cells added, no frozen cell moved | die 15,962 um2 unchanged, 1,187 cells added, 0 moved (goals pass) | runs/release_1_0.rst, runs/eco.rst |
+| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.25% top, 0.21% in all; 2.94% in all with the ECO tiles of Run release_1_0 | runs/release_1_0.rst |
+| Static drop | 3% per rail in all | ste_tile VDD 0.98%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.70%; with the ECO tiles of Run release_1_0 2.73%; the ECO tile of Run eco_slide VDD 1.014% of its 1% (fails) | runs/release_1_0.rst |
+| Idle power | at most 15% of sustained | 7.68% (4.698 of 61.146 mW of standard cells); with the ECO tiles of Run release_1_0 7.74% | runs/release_1_0.rst |
+| ECO's own targets | die area unchanged, at most 3,000 cells added, frozen cells moved only along their rows by at most 5 um | die 15,962 um2 unchanged, 1,212 cells added, 4 frozen cells slid by at most 0.216 um (goals pass) | runs/eco.rst (Run eco_slide) |
 | Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 | doc/spec.rst, section 17 |
 
 ## Using the repository
