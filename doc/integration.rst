@@ -125,7 +125,8 @@ minimum lengths, with both clocks running, are listed below.
    ==========  =======  ==================  =========================================
    Reset       Domain   Minimum length      First access after the release
    ==========  =======  ==================  =========================================
-   rst_n       clk      16 clk cycles       Requests from the 5th clk edge
+   rst_n       clk      16 clk cycles       Requests and idle_slot from the 5th
+                                            clk edge
    ctl_rst_n   ctl_clk  8 ctl_clk cycles    AXI transfers from the 1st ctl_clk edge,
                                             accepted within 8 cycles
    ==========  =======  ==================  =========================================
@@ -185,7 +186,8 @@ same pipeline's response port. Every pipeline and the block must see
 idle_slot in the same cycle, and no pipeline may present a valid request
 in an idle cycle. After rst_n the slot is unknown until the first idle
 cycle, and requests until then answer the not-looked-up code, so the first
-idle cycle should follow the release of rst_n soon.
+idle cycle should come on the 5th clk edge after the release of rst_n or
+soon after.
 
 Software sets RETIRE_CYCLES from the chip's pipelines. It must cover the
 longest time for which a packet stamped with the old version can still be

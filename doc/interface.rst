@@ -167,7 +167,9 @@ slot 0, and each further lookup cycle adds one, modulo 8. In slot s,
 pipeline p reads bank (p + s) mod 8. Software places table s of pipeline p
 in that bank, so two pipelines never read one bank in one cycle.
 
-After ``rst_n`` the slot is unknown until the first idle cycle. Two idle
+After ``rst_n`` the slot is unknown until the first idle cycle.
+``idle_slot`` is sampled from the 5th clk edge after ``rst_n`` rises, as the
+requests are, and an idle cycle on an earlier edge may be ignored. Two idle
 cycles in a row are allowed, and so is a frame of any length. The engine
 sustains eight lookups per cycle, 7.5 per cycle at one idle cycle in 16.
 
@@ -459,7 +461,9 @@ clocks running.
    ==========  ==========================  ====================================
    Reset       Minimum length              First access after the rising edge
    ==========  ==========================  ====================================
-   rst_n       16 clk cycles               Requests from the 5th clk edge
+   rst_n       16 clk cycles               Requests and idle_slot from the
+                                           5th clk edge. An idle cycle on an
+                                           earlier edge may be ignored.
    ctl_rst_n   8 ctl_clk cycles            AXI transfers from the 1st ctl_clk
                                            edge, accepted within 8 cycles
    ==========  ==========================  ====================================
@@ -468,9 +472,11 @@ A request sampled from the 5th clk rising edge after ``rst_n`` rises is
 answered; until the first idle cycle it gets the not-looked-up code. A
 request sampled in the 12 cycles before ``rst_n`` falls, while it is low,
 or in the first 4 edges after it rises, gets either its correct response
-or an all-zero slot. From the third ctl_clk edge after ``ctl_rst_n`` falls
-until it rises, the AXI slave asserts none of its ready or valid outputs. A
-transfer that completes before that edge is carried out.
+or an all-zero slot. Sampled from the fourth ctl_clk edge after
+``ctl_rst_n`` falls until it rises, the AXI slave asserts none of its ready
+or valid outputs. A transfer whose address and data handshakes complete
+before the third edge is carried out, even where its response is not given,
+and one that completes on the third edge is abandoned.
 
 Resets clear no table memory. After power-up the macros' contents are
 undefined, so software must write every bucket of every table that it
@@ -497,7 +503,10 @@ The table below gives what each reset does alone.
    Read-back state       Ended, result discarded             Ended, result discarded
    Registers             Unchanged                           Reset values
    STATUS.CORE_RESET     Set                                 Cleared, see below
-   AXI transfer          Completes; a push gets SLVERR       Abandoned, no response
+   AXI transfer          Completes. A push answered SLVERR   Abandoned, no response
+                         is not carried out; one answered
+                         OKAY entered the queue and, unless
+                         it has issued, is dropped with it.
    ====================  ==================================  ==========================
 
 active_version is reset to 0 only at a clk edge at which both domains are
@@ -509,14 +518,16 @@ stages changes.
 CORE_RESET is set in every ctl_clk cycle in which the clk domain is in
 reset. It is cleared by ``ctl_rst_n`` and by writing 1 to it while the clk
 domain is out of reset. A write of 1 while the clk domain is in reset
-leaves it set. With power-up release orders this gives two cases. If
-``ctl_rst_n`` rises first, CORE_RESET is 1 and software clears it with one
-write. If ``rst_n`` rises first, CORE_RESET is 0. Pushes are refused while
+leaves it set. With power-up release orders this gives three cases. If
+``ctl_rst_n`` rises at least 6 clk cycles before ``rst_n``, CORE_RESET is 1
+and software clears it with one write. If ``rst_n`` rises first or with
+``ctl_rst_n``, it is 0. In between it can be either. Pushes are refused while
 CORE_RESET is 1. Software clears it by writing 1 and reading STATUS until
 the bit reads 0.
 
 After every reset of the clk domain, the first table command is held for a
-full RETIRE_CYCLES, as after a COMMIT, because packets stamped with either
+full RETIRE_CYCLES, counted from the third clk edge after ``rst_n`` rises, as
+after a COMMIT, because packets stamped with either
 version may still be in flight. RETIRE_CYCLES keeps its value through
 ``rst_n``.
 
@@ -569,8 +580,11 @@ address or resource.
    Two matching ways                           Lowest way's action, ecc[2] set.
    Lookup of an action word while a command    The lookup returns its own way's action as stored
    reads or writes it back                     before or after the write-back, never a mix.
-   Read of READ_DATA3 and a read push at the   The read is served first, so the push is accepted
-   same time                                   if READ_VALID was 1.
+   Read of READ_DATA3 and a read push at the   A read push whose write completes no earlier than
+   same time                                   one ctl_clk cycle before the AR handshake of a
+                                               READ_DATA3 read that ends the read-back state is
+                                               accepted, and an earlier one is refused. The read
+                                               returns the old result.
    ==========================================  ===================================================
 
 8.2 Action word orders in the ECO variant

@@ -695,8 +695,9 @@ other.
 A reset of rst_n alone clears the lookup pipeline's valid bits, the slot
 state, the queue pointers and count, the tiles' write buffers and owed
 write-backs, and the read-back collection. The retire counter is held at
-RETIRE_CYCLES while the reset lasts and counts down from the release, so a
-full retire hold follows every reset of the clk domain. RETIRE_CYCLES is a
+RETIRE_CYCLES while the clk domain's distribution register is asserted, so
+the first table command is held for a full RETIRE_CYCLES, counted from the
+third clk edge after rst_n rises. RETIRE_CYCLES is a
 ctl_clk register and keeps its value.
 
 active_version is reset only at a clk edge where both distribution
@@ -707,11 +708,15 @@ cycles give such an edge.
 The slave samples the clk domain's distribution register on every ctl_clk
 edge and sets CORE_RESET while it is asserted. ctl_rst_n clears CORE_RESET
 and takes priority over the set. A write of 1 clears it only while the
-sampled register is deasserted. If ctl_rst_n is released first, CORE_RESET
-is 1 until software clears it, and if rst_n is released first, it is 0.
+sampled register is deasserted. If ctl_rst_n rises at least 6 clk cycles
+before rst_n, CORE_RESET is 1 until software clears it. If rst_n rises first
+or with ctl_rst_n, it is 0. In between it can be either.
 
 A reset of the clk domain drops the acknowledge, and the slave abandons a
-raised push request with SLVERR as soon as it sees CORE_RESET. A reset of
+raised push request with SLVERR as soon as it sees CORE_RESET. A push
+answered SLVERR is not carried out. One answered OKAY, because the slave saw
+its acknowledge before the reset, entered the queue and, unless it has
+issued, is dropped with it. A reset of
 ctl_rst_n alone abandons the slave's transfer without a response, lowers
 the push request, returns the registers to their reset values and ends the
 read-back state. A push that the clk domain has already accepted stays in
