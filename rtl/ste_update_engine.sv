@@ -407,7 +407,11 @@ module ste_update_engine
         flight_timer_q <= flight_timer_q - 4'd1;
     end
 
-  assign commit_busy_o = (commits_queued_q != 9'd0) | (commit_wait_q != 3'd0) | commit_retire_q;
+  // The retire term is gated by the running flag, so COMMIT_BUSY falls on
+  // the edge on which the hold ends, with the hold term of ENGINE_BUSY.
+  // commit_retire_q alone clears one edge later.
+  assign commit_busy_o = (commits_queued_q != 9'd0) | (commit_wait_q != 3'd0)
+                       | (commit_retire_q & retire_running_q);
 
   assign engine_busy_o = (queue_count_o != 9'd0) | (flight_timer_q != 4'd0)
                        | owed_now_valid_q | owed_next_valid_q | hold_retire | collector_busy_q;

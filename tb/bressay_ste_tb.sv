@@ -2218,6 +2218,47 @@ module bressay_ste_tb;
       watch_on = 0;
     endtask
 
+    // STATUS at the end of a hold
+    // A read taken on edge E shows the engine after edge E - 1, so the last read
+    // inside the hold is taken on edge flip + hold. The slave takes a read only
+    // after the data beat of the one before, on every other ctl_clk edge, so the
+    // second pass starts one ctl_clk cycle later to read on the edges between.
+    task automatic check_hold_end(input int hold, input int pass);
+      logic [31:0] status;
+      int          flip;
+      int          last_held;
+      int          taken;
+      int          first_taken;
+      bit          fell;
+      program_retire(hold);
+      push_commit();
+      wait_flips();
+      flip = flip_edges[$];
+      last_held = flip + hold;
+      while (edge_count < flip + 2 * pass || ctl_clk !== 1'b1) @(tick);
+
+      first_taken = -1;
+      fell = 0;
+      while (!fell && edge_count < last_held + 40) begin
+        read_status(status);
+        taken = last_read_accept_edge;
+        if (first_taken < 0) first_taken = taken;
+        if (status[BIT_COMMIT_BUSY] && !status[BIT_ENGINE_BUSY])
+          fail($sformatf("hold of %0d: STATUS %h read at edge %0d, %0d after the flip, has COMMIT_BUSY without ENGINE_BUSY",
+                         hold, status, taken, taken - flip));
+        else if (taken <= last_held && !(status[BIT_COMMIT_BUSY] && status[BIT_ENGINE_BUSY]))
+          fail($sformatf("hold of %0d: STATUS %h read at edge %0d, %0d after the flip, is not busy inside the hold",
+                         hold, status, taken, taken - flip));
+        else if (taken > last_held && status[BIT_COMMIT_BUSY])
+          fail($sformatf("hold of %0d: STATUS %h read at edge %0d, %0d after the flip, has COMMIT_BUSY after the hold",
+                         hold, status, taken, taken - flip));
+        fell = taken > last_held && !status[BIT_COMMIT_BUSY];
+      end
+
+      if (first_taken > last_held) fail($sformatf("hold of %0d: the first read came after the hold", hold));
+      if (!fell) fail($sformatf("hold of %0d: COMMIT_BUSY did not fall", hold));
+    endtask
+
     task automatic run_updates();
       int            bank_a;
       int            bank_b;
@@ -2334,6 +2375,13 @@ module bressay_ste_tb;
       wait_flips();
       check_issue("RETIRE_CYCLES of 0", flip_edges[$], 0, 1'b1);
       wait_commit_done();
+
+      // COMMIT_BUSY at the end of short holds
+      // Ready delays are off while STATUS is read back to back.
+      axi_shuffle_percent = 0;
+      for (int hold = 11; hold <= 14; hold++)
+        for (int pass = 0; pass < 2; pass++) check_hold_end(hold, pass);
+      axi_shuffle_percent = 20;
       program_retire(80);
 
       // adds and deletes
