@@ -108,14 +108,14 @@ handoff_sdc   = constraints/$(1).func.sdc constraints/$(1).shift.sdc
 HANDOFF_FROZEN := ste_tile ste_xbar bressay_ste
 HANDOFF_SOURCES_ste_tile    := $(call handoff_views,build/ste_tile/views,ste_tile) $(call handoff_sdc,ste_tile)
 HANDOFF_SOURCES_ste_xbar    := $(call handoff_views,build/ste_xbar/views,ste_xbar) $(call handoff_sdc,ste_xbar)
-HANDOFF_SOURCES_bressay_ste := $(addprefix build/bressay_ste/views/bressay_ste,.gds .v .spef) $(call handoff_sdc,bressay_ste)
+HANDOFF_SOURCES_bressay_ste := $(call handoff_views,build/bressay_ste/views,bressay_ste) $(call handoff_sdc,bressay_ste)
 
 # ECO, once eco/eco.mk has its stages
 HANDOFF_ECO :=
 ifneq ($(and $(ECO_TILE_DIR),$(ECO_TILE_VIEWS),$(ECO_TOP_DIR)),)
 HANDOFF_ECO := ste_tile_eco bressay_ste_eco eco_database
 HANDOFF_SOURCES_ste_tile_eco    := $(call handoff_views,$(ECO_TILE_VIEWS),ste_tile) $(call handoff_sdc,ste_tile)
-HANDOFF_SOURCES_bressay_ste_eco := $(addprefix $(ECO_TOP_DIR)/views/bressay_ste,.gds .v .spef) $(call handoff_sdc,bressay_ste)
+HANDOFF_SOURCES_bressay_ste_eco := $(call handoff_views,$(ECO_TOP_DIR)/views,bressay_ste) $(call handoff_sdc,bressay_ste)
 HANDOFF_SOURCES_eco_database    := $(ECO_TILE_DIR)/9_final.odb
 endif
 
@@ -146,7 +146,7 @@ handoff-frozen: ste_tile.abstract ste_xbar.abstract bressay_ste.abstract
 # complete. The manifest then lists both parts.
 ifneq ($(HANDOFF_ECO),)
 handoff-eco: handoff-frozen
-	@$(MAKE) --no-print-directory ste_tile_eco.abstract bressay_ste_eco.final
+	@$(MAKE) --no-print-directory ste_tile_eco.abstract bressay_ste_eco.abstract
 	$(call handoff_copy,$(HANDOFF_ECO))
 	@python3 scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_files,$(HANDOFF_FROZEN) $(HANDOFF_ECO))
 else

@@ -257,32 +257,37 @@ sum of the levels at the worst partition copy.
 7. Timing models
 ================
 
-The Liberty views of ste_tile and ste_xbar are written by OpenSTA from the
-routed level with its extracted parasitics and its functional constraints,
-one corner in each session, because a session with both corners loaded
-gives the fast model the slow clock-to-output. The input slew of each
-model is listed below.
+The Liberty views of ste_tile, ste_xbar and bressay_ste are written by
+OpenSTA from the routed level with its extracted parasitics and its
+functional constraints, one corner in each session, because a session with
+both corners loaded gives the fast model the slow clock-to-output. Each
+model serves setup and hold at its corner. The basis of its arcs is listed
+below.
 
-.. table:: Basis of the partitions' timing models
+.. table:: Basis of the timing models
 
-   ======  ==========================  ====================================
-   Corner  Slew at every data input    Slew limit on every data input
-   ======  ==========================  ====================================
-   SS      100 ps                      100 ps (max_transition)
-   TT      100 ps                      100 ps (max_transition)
-   FF      Ideal edges                 100 ps (max_transition)
-   ======  ==========================  ====================================
+   ======  ==================  ==================  ====================================
+   Corner  Setup arcs          Hold arcs           Slew limit on every data input
+   ======  ==================  ==================  ====================================
+   SS      100 ps input slew   Ideal input edges   100 ps (max_transition)
+   TT      100 ps input slew   Ideal input edges   100 ps (max_transition)
+   FF      Ideal input edges   Ideal input edges   100 ps (max_transition)
+   ======  ==================  ==================  ====================================
 
-The fast model keeps ideal edges because they give the shortest paths
-behind each pin, and so the largest hold requirement. The slew limit makes
-the top's electrical check hold every net that drives a partition's data
-input to the slew at which the models were written. The models are written
-without input drivers. The timing model writer leaves out the derates, so
-each input's setup and hold arcs are shifted by the difference that the
-5% derates make to the worst path behind the pin, and the fast model's
-output arcs carry the earliest arrival of each edge. The kit's SRAMs have only a typical timing view, to which a 10%
-derate is applied at every corner, so every figure of a path through a
-macro, in the models and in this document, is an estimate.
+Ideal edges give the shortest path behind each pin, and so the largest
+hold requirement, whatever edge the top's wire delivers up to the limit.
+The slew limit makes the top's electrical check hold every net that drives
+a data input to the slew at which the setup arcs were written. The models
+are written without input drivers. The timing model writer leaves out the
+derates, so each input's setup and hold arcs are shifted by the difference
+that the 5% derates make to the worst path behind the pin. Each
+clock-to-output arc carries the latest arrival of each edge, and is
+followed by a copy that carries the earliest, so that a timer takes the
+first for setup and the second for hold. The copy has the condition
+``clk + !clk``, which is always true and keeps a Liberty reader from
+merging the two arcs. The kit's SRAMs have only a typical timing view, to
+which a 10% derate is applied at every corner, so every figure of a path
+through a macro, in the models and in this document, is an estimate.
 
 The models were compared with flat timing at every partition pin. The
 largest differences, view slack minus flat slack, are listed below.
@@ -353,14 +358,16 @@ alone. The folders are listed below.
                      .v, .spef, ste_tile.func.sdc, .shift.sdc
    ste_xbar          ste_xbar.gds, .lef, _ss.lib, _tt.lib, _ff.lib,   handoff-frozen
                      .v, .spef, ste_xbar.func.sdc, .shift.sdc
-   bressay_ste       bressay_ste.gds, .v, .spef,                      handoff-frozen
-                     bressay_ste.func.sdc, .shift.sdc
+   bressay_ste       bressay_ste.gds, .lef, _ss.lib, _tt.lib,         handoff-frozen
+                     _ff.lib, .v, .spef, bressay_ste.func.sdc,
+                     .shift.sdc
    ste_tile_eco      The ECO tile's ste_tile.gds, .lef, _ss.lib,      handoff-eco
                      _tt.lib, _ff.lib, .v, .spef, with
                      ste_tile.func.sdc and .shift.sdc
    bressay_ste_eco   The top assembled with the ECO tile,             handoff-eco
-                     bressay_ste.gds, .v, .spef, with
-                     bressay_ste.func.sdc and .shift.sdc
+                     bressay_ste.gds, .lef, _ss.lib, _tt.lib,
+                     _ff.lib, .v, .spef, with bressay_ste.func.sdc
+                     and .shift.sdc
    eco_database      The ECO tile's routed database, 9_final.odb      handoff-eco
    ================  ===============================================  ==============
 

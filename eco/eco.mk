@@ -158,7 +158,16 @@ ECO_TOP_FROZEN := $(BUILD_ROOT)/bressay_ste/8_route.odb $(BUILD_ROOT)/bressay_st
 ECO_TOP_VIEWS  := $(ECO_TILE_VIEWS)/ste_tile.lef $(ECO_TILE_VIEWS)/ste_tile_ss.lib $(ECO_TILE_VIEWS)/ste_tile_ff.lib $(ECO_TILE_VIEWS)/ste_tile.gds
 ECO_XBAR_VIEWS := $(BUILD_ROOT)/ste_xbar/views/ste_xbar.lef $(BUILD_ROOT)/ste_xbar/views/ste_xbar_ss.lib $(BUILD_ROOT)/ste_xbar/views/ste_xbar_ff.lib $(BUILD_ROOT)/ste_xbar/views/ste_xbar.gds
 
-.PHONY: bressay_ste_eco.final
+.PHONY: bressay_ste_eco.final bressay_ste_eco.abstract
+
+define eco_top_stage
+	@echo "bressay_ste_eco: $(1) $(2)"
+	@LEVEL=bressay_ste LEVEL_DIR=$(ECO_TOP_DIR) BUILD_ROOT=$(ECO_TOP_BLOCKS) KIT_DIR=$(KIT_DIR) \
+	  THREADS=$(ECO_THREADS) BLOCKS="ste_tile ste_xbar" $(2) \
+	  openroad -no_splash -no_init -threads $(ECO_THREADS) -exit flow/$(1).tcl \
+	  > $(ECO_TOP_DIR)/logs/$(1)$(3).log 2>&1 \
+	  || (tail -25 $(ECO_TOP_DIR)/logs/$(1)$(3).log; exit 1)
+endef
 
 # As for the tile, the frozen top's and crossbar's files are hashed but
 # are no prerequisites.
@@ -181,6 +190,16 @@ $(ECO_TOP_DIR)/9_final.odb $(ECO_TOP_DIR)/views/bressay_ste.gds &: $(ECO_TOP_DIR
 	  || (tail -25 $(ECO_TOP_DIR)/logs/gds.log; exit 1)
 
 bressay_ste_eco.final: $(ECO_TOP_DIR)/9_final.odb
+
+# Abstract and timing models of the top with the ECO tiles, for the hand-off
+$(ECO_TOP_DIR)/abstract.hash: $(ECO_TOP_DIR)/9_final.odb FORCE
+	$(call content_hash,flow/abstract.tcl flow/late.tcl $(FLOW_SETUP) constraints/bressay_ste.func.sdc $(ECO_TOP_DIR)/9_final.odb)
+$(ECO_TOP_DIR)/views/bressay_ste.lef $(ECO_TOP_DIR)/views/bressay_ste_ss.lib $(ECO_TOP_DIR)/views/bressay_ste_tt.lib $(ECO_TOP_DIR)/views/bressay_ste_ff.lib &: $(ECO_TOP_DIR)/abstract.hash $(ECO_TOP_DIR)/9_final.odb
+	$(call eco_top_stage,abstract,MODEL_CORNER=ss,_ss)
+	$(call eco_top_stage,abstract,MODEL_CORNER=tt,_tt)
+	$(call eco_top_stage,abstract,MODEL_CORNER=ff,_ff)
+
+bressay_ste_eco.abstract: $(ECO_TOP_DIR)/views/bressay_ste.lef
 
 # Placement pictures of the ECO tile's changes, new cells and moved frozen
 # cells highlighted: runs/ste_tile_eco_changes.png (the tile) and

@@ -15,8 +15,9 @@ load_routed_stage 9_final $corner $out/views/$level.spef
 # slew from the top's wires added behind the tile's scan_in pins, which
 # flat timing showed (runs/flat_timing.rst). The slow and typical models
 # are written at 100 ps of input slew, and every model limits its data
-# inputs to that, so that the top is held to it. The fast model keeps
-# ideal edges, which give the shortest paths behind each pin, for hold.
+# inputs to that, so that the top is held to it. Their hold arcs are
+# moved below to ideal edges, which give the shortest paths behind each
+# pin, as the fast model is written.
 set input_slew 100
 set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
 if {$corner ne "ff"} {
@@ -53,13 +54,14 @@ write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $lev
 # write_timing_model leaves out the constraints' derates, and the top
 # derates the model's delay arcs but not its setup and hold arcs. Timed
 # flat, scan_en's setup in shift mode came out 102.6 ps and scan_in's
-# 36.9 ps worse than through the models, and the fast model's output
-# arcs, which take the latest arrival, put scan_out's hold 31.1 ps above
-# flat (runs/flat_timing.rst). Each input's setup and hold arcs take the
+# 36.9 ps worse than through the models, and output arcs that take the
+# latest arrival put scan_out's hold 31.1 ps above flat
+# (runs/flat_timing.rst). Each input's setup and hold arcs take the
 # difference that the derates make to the worst path from the pin, found
 # as slack plus the pin's arrival, so that the input delay's own
-# reference latency cancels. The fast model's output arcs take the
-# earliest arrival of each edge.
+# reference latency cancels. Hold arcs are taken at ideal input edges at
+# every corner, since a short edge from the top's wire shortens the path
+# behind the pin (a BUFx2 at SS is 21 ps faster at 20 ps than at 100 ps).
 proc input_keys {side} {
     set keys {}
     foreach port [all_inputs -no_clocks] {
@@ -90,7 +92,11 @@ proc output_arrivals {side edge} {
 }
 
 set derated_setup [input_keys max]
+set_input_transition 0 [all_inputs -no_clocks]
 set derated_hold [input_keys min]
+if {$corner ne "ff"} {
+    set_input_transition $input_slew [all_inputs -no_clocks]
+}
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
@@ -109,13 +115,20 @@ dict for {pin key} $raw_hold {
         dict set shifts $pin hold_rising [expr {[dict get $derated_hold $pin] - $key}]
     }
 }
-if {$corner eq "ff"} {
-    foreach edge {rise fall} {
-        set latest [output_arrivals max $edge]
-        dict for {pin earliest} [output_arrivals min $edge] {
-            if {[dict exists $latest $pin]} {
-                dict set shifts $pin cell_$edge [expr {$earliest - [dict get $latest $pin]}]
-            }
+
+# The top times setup and hold at each corner through one model. Each
+# clock-to-output arc of write_timing_model, which takes the latest
+# arrival, is followed by a copy that takes the earliest. The copy's
+# condition on the clock pin is always true, and is there because the
+# Liberty reader keeps only the first of two arcs that match in every
+# attribute. The timer then takes the later arc for setup and the earlier
+# one for hold.
+set early_shifts {}
+foreach edge {rise fall} {
+    set latest [output_arrivals max $edge]
+    dict for {pin earliest} [output_arrivals min $edge] {
+        if {[dict exists $latest $pin]} {
+            dict set early_shifts $pin cell_$edge [expr {$earliest - [dict get $latest $pin]}]
         }
     }
 }
@@ -125,10 +138,39 @@ if {$corner eq "ff"} {
 # ==========================================================================
 
 # Each data input gets the slew limit, and the tables above their shifts.
-proc shift_values {line shift} {
-    regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail
-    set shifted [lmap number [split $numbers ,] {format %.5f [expr {[string trim $number] + $shift}]}]
-    return "$head[join $shifted ,]$tail"
+proc shift_numbers {line shift} {
+    set parts [split $line {"}]
+    if {[regexp {^\s*index_} $line]} {
+        return $line
+    }
+    for {set index 1} {$index < [llength $parts]} {incr index 2} {
+        set numbers [lmap number [split [lindex $parts $index] ,] {format %.5f [expr {[string trim $number] + $shift}]}]
+        lset parts $index [join $numbers ,]
+    }
+    return [join $parts {"}]
+}
+
+# Earliest-arrival copy of a clock-to-output arc
+proc early_copy {group kinds} {
+    set related ""
+    foreach line $group {
+        regexp {related_pin : "([^"]+)";} $line -> related
+    }
+    set copy {}
+    set table ""
+    foreach line $group {
+        if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(\w*\) \{} $line -> table]} {
+        } elseif {[regexp {^\s*\}\s*$} $line]} {
+            set table ""
+        } elseif {[string match cell_* $table]} {
+            set line [shift_numbers $line [dict get $kinds $table]]
+        }
+        lappend copy $line
+        if {[regexp {^(\s*)timing_type : } $line -> indent]} {
+            lappend copy "${indent}when : \"$related + !$related\";"
+        }
+    }
+    return $copy
 }
 
 set model $out/views/${level}_$corner.lib
@@ -137,24 +179,42 @@ set lines [split [read $channel] "\n"]
 close $channel
 set limited 0
 set shifted 0
+set copied 0
 set current ""
 set type ""
-set table ""
+set group {}
+set depth 0
 set channel [open $model w]
 foreach line $lines {
+    if {$depth > 0} {
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth == 0} {
+            puts $channel [join $group "\n"]
+            if {[lsearch -regexp $group {timing_type : (rising|falling)_edge;}] >= 0} {
+                set kinds [dict get $early_shifts $current]
+                if {![dict exists $kinds cell_rise] || ![dict exists $kinds cell_fall]} {
+                    utl::error FLW 129 "$model: no earliest arrival of both edges at $current."
+                }
+                puts $channel [join [early_copy $group $kinds] "\n"]
+                incr copied
+            }
+        }
+        continue
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
         set current $pin_name
         set type ""
     } elseif {[regexp {^\s*bus\(} $line]} {
         set current ""
+    } elseif {[regexp {^\s*timing\(\) \{} $line] && [dict exists $early_shifts $current]} {
+        set group [list $line]
+        set depth 1
+        continue
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
-    } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
-    } elseif {[regexp {^\s*values\(} $line] && $current ne "" && [dict exists $shifts $current]} {
-        set key [expr {[string match cell_* $table] ? $table : $type}]
-        if {[dict exists $shifts $current $key] && ($type ne "rising_edge" || [string match cell_* $table])} {
-            set line [shift_values $line [dict get $shifts $current $key]]
-            incr shifted
-        }
+    } elseif {[regexp {^\s*values\(} $line] && [dict exists $shifts $current $type]} {
+        set line [shift_numbers $line [dict get $shifts $current $type]]
+        incr shifted
     }
     puts $channel $line
     if {[regexp {^(\s*)direction : input;} $line -> indent] && $current in $data_inputs} {
@@ -166,10 +226,14 @@ close $channel
 if {$limited != [llength $data_inputs]} {
     utl::error FLW 76 "$model: $limited of [llength $data_inputs] data inputs given a slew limit."
 }
+set outputs [llength [all_outputs]]
+if {$copied < $outputs} {
+    utl::error FLW 130 "$model: $copied earliest-arrival arcs for $outputs outputs."
+}
 set setup_shifts [lmap {pin kinds} $shifts {expr {[dict exists $kinds setup_rising] ? [dict get $kinds setup_rising] : 0}}]
 set hold_shifts [lmap {pin kinds} $shifts {expr {[dict exists $kinds hold_rising] ? [dict get $kinds hold_rising] : 0}}]
-utl::info FLW 80 [format "%s: %d tables shifted, setup arcs by up to %.1f ps, hold arcs by up to %.1f ps." \
-    $model $shifted [tcl::mathfunc::max {*}$setup_shifts] [tcl::mathfunc::max {*}$hold_shifts]]
+utl::info FLW 80 [format "%s: %d tables shifted, setup arcs by up to %.1f ps, hold arcs by up to %.1f ps, %d earliest-arrival arcs." \
+    $model $shifted [tcl::mathfunc::max {*}$setup_shifts] [tcl::mathfunc::max {*}$hold_shifts] $copied]
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }

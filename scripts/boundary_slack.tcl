@@ -4,8 +4,8 @@
 
 source scripts/flat_design.tcl
 
-# Setup is read at SS and hold at FF.
-set checked_side {SS max FF min}
+# Setup and hold are read at both corners.
+set side_name {max setup min hold}
 
 # ==========================================================================
 # Verdicts over the sessions
@@ -68,10 +68,6 @@ proc summarize {} {
     set checks {}
     dict for {session lines} $sessions {
         lassign [split $session _] kind mode corner
-        set check [dict get {SS setup FF hold} $corner]
-        if {[list $mode $check] ni $checks} {
-            lappend checks [list $mode $check]
-        }
         set shown 0
         foreach line $lines {
             set values [lrange $line 1 end]
@@ -100,12 +96,20 @@ proc summarize {} {
                     dict set left_out $instance [lindex $line 0] [string range $pin [string length $instance/] end] 1
                 }
                 pin {
-                    lassign $values instance pin direction slack start end
+                    lassign $values instance pin direction side slack start end
+                    set check "$side $corner"
+                    if {[list $mode $check] ni $checks} {
+                        lappend checks [list $mode $check]
+                    }
                     dict set directions $instance $pin $direction
                     dict set entries $instance $pin [list $mode $check] $kind [list $slack $start $end]
                 }
                 untimed {
-                    lassign $values instance pin direction reason
+                    lassign $values instance pin direction side reason
+                    set check "$side $corner"
+                    if {[list $mode $check] ni $checks} {
+                        lappend checks [list $mode $check]
+                    }
                     dict set directions $instance $pin $direction
                     dict set entries $instance $pin [list $mode $check] $kind [list $reason]
                 }
@@ -191,8 +195,8 @@ proc summarize {} {
     puts $stream "Slack at each partition pin, with the top timed on the partitions' Liberty"
     puts $stream "views (view) and with every level's netlist and parasitics (flat), and the"
     puts $stream "difference view minus flat, so that a positive difference is a view more"
-    puts $stream "optimistic than flat. Setup is read at SS and hold at FF. Each table lists"
-    puts $stream "the ten pins with the least flat slack.\n"
+    puts $stream "optimistic than flat. Setup and hold are read at SS and at FF. Each table"
+    puts $stream "lists the ten pins with the least flat slack.\n"
     foreach instance [lsort [dict keys $entries]] {
         foreach key $checks {
             lassign $key mode check
@@ -209,13 +213,13 @@ proc summarize {} {
                 }
             }
             set table [lsort -integer -index 0 $table]
-            set corner [dict get {setup SS hold FF} $check]
-            rst_table $stream "$instance, $mode mode, $check at $corner (ps)" \
+            lassign $check side corner
+            rst_table $stream "$instance, $mode mode, $side at $corner (ps)" \
                 [concat [list {Pin View Flat Difference}] [lmap row $table {lrange $row 1 end}]]
         }
     }
-    puts $stream "The largest difference of each partition, over both modes and checks, is"
-    puts $stream "listed below.\n"
+    puts $stream "The largest difference of each partition, over both modes, both checks and"
+    puts $stream "both corners, is listed below.\n"
     set table [list {Partition Pin Mode Check View Flat Difference}]
     foreach instance [lsort [dict keys $largest]] {
         lassign [dict get $largest $instance] difference pin mode check view flat
@@ -436,7 +440,6 @@ foreach entry [lrange $gaps 0 19] {
 # In a view session a path through an input pin ends at the model's check
 # on that pin and one through an output pin starts at the model's arc. In
 # a flat session both go on to the partition's registers.
-set side [dict get $checked_side $corner]
 dict for {instance level} $partitions {
     # The models list the supply pins as inputs. The database knows them,
     # and openroad crashes when the timer is asked about their nets.
@@ -457,7 +460,9 @@ dict for {instance level} $partitions {
             continue
         }
         if {![llength [get_nets -quiet -of_objects $pin]]} {
-            result untimed $instance $name $direction unconnected
+            foreach check {setup hold} {
+                result untimed $instance $name $direction $check unconnected
+            }
             continue
         }
         if {[carries_clock $pin]} {
@@ -465,36 +470,38 @@ dict for {instance level} $partitions {
             continue
         }
 
-        set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 \
-            -endpoint_path_count 1 -sort_by_slack]
-        if {[llength $ends]} {
-            set end [lindex $ends 0]
-            set start [get_full_name [get_property $end startpoint]]
-            set finish [get_full_name [get_property $end endpoint]]
-            set inside [expr {$direction eq "input" ? $finish : $start}]
-            if {[instance_of $inside] ne $instance} {
-                result untimed $instance $name $direction outside
+        dict for {side check} $side_name {
+            set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 \
+                -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $ends]} {
+                set end [lindex $ends 0]
+                set start [get_full_name [get_property $end startpoint]]
+                set finish [get_full_name [get_property $end endpoint]]
+                set inside [expr {$direction eq "input" ? $finish : $start}]
+                if {[instance_of $inside] ne $instance} {
+                    result untimed $instance $name $direction $check outside
+                    continue
+                }
+                result pin $instance $name $direction $check [ps [get_property $end slack]] $start $finish
                 continue
             }
-            result pin $instance $name $direction [ps [get_property $end slack]] $start $finish
-            continue
-        }
 
-        # No path
-        set reason none
-        set leaves [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]]
-        if {![get_property $pin is_hierarchical]} {
-            lappend leaves $pin
-        }
-        foreach leaf $leaves {
-            if {[get_property $leaf is_port] || [get_property $leaf is_hierarchical]} {
-                continue
+            # No path
+            set reason none
+            set leaves [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]]
+            if {![get_property $pin is_hierarchical]} {
+                lappend leaves $pin
             }
-            if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
-                set reason constant
+            foreach leaf $leaves {
+                if {[get_property $leaf is_port] || [get_property $leaf is_hierarchical]} {
+                    continue
+                }
+                if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
+                    set reason constant
+                }
             }
+            result untimed $instance $name $direction $check $reason
         }
-        result untimed $instance $name $direction $reason
     }
 }
 

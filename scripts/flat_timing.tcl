@@ -4,9 +4,8 @@
 
 source scripts/flat_design.tcl
 
-# Setup is judged at SS and hold at FF. The other side is reported.
-set judged_side {SS max FF min TT max}
-set side_name   {max setup min hold}
+# Setup and hold are judged at both corners.
+set side_name {max setup min hold}
 
 # ==========================================================================
 # Verdicts over the sessions
@@ -22,8 +21,8 @@ proc summarize {} {
     set shown {}
     set worst {}
     dict for {session lines} $sessions {
-        set judged ""
-        set crossing_shown 0
+        set corner [lindex [split $session _] end]
+        set crossing_shown {}
         foreach line $lines {
             set values [lrange $line 1 end]
             switch [lindex $line 0] {
@@ -42,28 +41,23 @@ proc summarize {} {
                     }
                 }
                 setup - hold {
-                    lassign $values slack total failing is_judged
-                    if {$is_judged} {
-                        set judged [lindex $line 0]
-                        puts [format "  %-9s %-5s WNS %8.1f ps  TNS %11.1f ps  %6d failing endpoints" \
-                            $session $judged $slack $total $failing]
-                    }
+                    lassign $values slack total failing
+                    puts [format "  %-9s %-5s WNS %8.1f ps  TNS %11.1f ps  %6d failing endpoints" \
+                        $session [lindex $line 0] $slack $total $failing]
                 }
                 region {
                     lassign $values instance side slack
-                    if {$side ne $judged} {
-                        continue
-                    }
                     set level [expr {[string match u_tile* $instance] ? "ste_tile" :
                         [string match u_xbar* $instance] ? "ste_xbar" : $::top}]
-                    if {![dict exists $worst $level $side] || $slack < [lindex [dict get $worst $level $side] 0]} {
-                        dict set worst $level $side [list $slack "$instance $session"]
+                    set key "$side $corner"
+                    if {![dict exists $worst $level $key] || $slack < [lindex [dict get $worst $level $key] 0]} {
+                        dict set worst $level $key [list $slack "$instance $session"]
                     }
                 }
                 crossing {
                     lassign $values side slack start end crossed
-                    if {$side eq $judged && !$crossing_shown} {
-                        set crossing_shown 1
+                    if {$side ni $crossing_shown} {
+                        lappend crossing_shown $side
                         puts [format "  %-9s worst %s across a boundary %.1f ps, %s, %s to %s" \
                             $session $side $slack $crossed $start $end]
                     }
@@ -77,16 +71,18 @@ proc summarize {} {
         set verdict PASS
         set text {}
         foreach side {setup hold} {
-            if {![dict exists $worst $level $side]} {
-                set verdict FAIL
-                lappend text "$side not timed"
-                continue
+            foreach corner {SS FF} {
+                if {![dict exists $worst $level "$side $corner"]} {
+                    set verdict FAIL
+                    lappend text "$side $corner not timed"
+                    continue
+                }
+                lassign [dict get $worst $level "$side $corner"] slack where
+                if {$slack < 0} {
+                    set verdict FAIL
+                }
+                lappend text "$side $corner [ps $slack] ps ($where)"
             }
-            lassign [dict get $worst $level $side] slack where
-            if {$slack < 0} {
-                set verdict FAIL
-            }
-            lappend text "$side [ps $slack] ps ($where)"
         }
         if {$level eq $::top} {
             lappend text "$unannotated loaded nets unannotated"
@@ -111,7 +107,6 @@ if {[info exists ::env(TIMING_SUMMARY)]} {
 # ==========================================================================
 
 load_flat_design
-set judged [dict get $judged_side $corner]
 
 # Annotation
 # A driver without parasitics counts only where its net has a load. The
@@ -152,7 +147,7 @@ foreach side {max min} {
     set worst [sta::worst_slack -$side]
     set total [sta::total_negative_slack -$side]
     set failing [sta::endpoint_violation_count $side]
-    result [dict get $side_name $side] [ps $worst] [ps $total] $failing [expr {$side eq $judged}]
+    result [dict get $side_name $side] [ps $worst] [ps $total] $failing
 }
 
 # Worst endpoint slack inside each instance, to compare with the

@@ -41,7 +41,7 @@ $(TIMING_SESSION_FILES): $(TIMING_OUT)/%.txt: timing-force
 # Verdicts
 # ==========================================================================
 
-# Setup at SS and hold at FF in both modes, and parasitics on every
+# Setup and hold at SS and FF in both modes, and parasitics on every
 # loaded net.
 own-flat_timing: $(foreach session,$(flat_timing_SESSIONS),$(TIMING_OUT)/flat_timing/$(session).txt)
 	@TIMING_SUMMARY="$(TIMING_OUT)/flat_timing $(flat_timing_SESSIONS)" tclsh scripts/flat_timing.tcl
