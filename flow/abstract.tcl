@@ -174,6 +174,7 @@ proc early_copy {group kinds} {
 }
 
 set model $out/views/${level}_$corner.lib
+set output_names [lmap port [all_outputs] {get_full_name $port}]
 set channel [open $model]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -192,10 +193,10 @@ foreach line $lines {
         if {$depth == 0} {
             puts $channel [join $group "\n"]
             if {[lsearch -regexp $group {timing_type : (rising|falling)_edge;}] >= 0} {
-                set kinds [dict get $early_shifts $current]
-                if {![dict exists $kinds cell_rise] || ![dict exists $kinds cell_fall]} {
+                if {![dict exists $early_shifts $current cell_rise] || ![dict exists $early_shifts $current cell_fall]} {
                     utl::error FLW 129 "$model: no earliest arrival of both edges at $current."
                 }
+                set kinds [dict get $early_shifts $current]
                 puts $channel [join [early_copy $group $kinds] "\n"]
                 incr copied
             }
@@ -207,7 +208,7 @@ foreach line $lines {
         set type ""
     } elseif {[regexp {^\s*bus\(} $line]} {
         set current ""
-    } elseif {[regexp {^\s*timing\(\) \{} $line] && [dict exists $early_shifts $current]} {
+    } elseif {[regexp {^\s*timing\(\) \{} $line] && $current in $output_names} {
         set group [list $line]
         set depth 1
         continue
@@ -225,10 +226,6 @@ foreach line $lines {
 close $channel
 if {$limited != [llength $data_inputs]} {
     utl::error FLW 76 "$model: $limited of [llength $data_inputs] data inputs given a slew limit."
-}
-set outputs [llength [all_outputs]]
-if {$copied < $outputs} {
-    utl::error FLW 130 "$model: $copied earliest-arrival arcs for $outputs outputs."
 }
 set setup_shifts [lmap {pin kinds} $shifts {expr {[dict exists $kinds setup_rising] ? [dict get $kinds setup_rising] : 0}}]
 set hold_shifts [lmap {pin kinds} $shifts {expr {[dict exists $kinds hold_rising] ? [dict get $kinds hold_rising] : 0}}]
