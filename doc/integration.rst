@@ -289,25 +289,23 @@ merging the two arcs. The kit's SRAMs have only a typical timing view, to
 which a 10% derate is applied at every corner, so every figure of a path
 through a macro, in the models and in this document, is an estimate.
 
-The models were compared with flat timing at every partition pin. The
-largest differences, view slack minus flat slack, are listed below.
+The models were compared with flat timing at every partition pin, for
+setup and hold at SS and at FF. The largest differences, view slack minus
+flat slack, are listed below.
 
-.. table:: Timing models against flat timing
+.. table:: Timing models against flat timing, Run commit_busy (ps)
 
-   ================================  =================  ==========  =====
-   Pins                              Setup at SS (ps)   Hold at FF  Bound
-                                                        (ps)        (ps)
-   ================================  =================  ==========  =====
-   Functional pins, both partitions  up to 4.2          up to 1.7   30
-   scan_in                           up to 7.2                      30
-   scan_out                                             up to 23.2  30
-   scan_en, shift mode               up to 1.8                      30
-   ================================  =================  ==========  =====
+   ==========  ===========  ==========  ===========  ==========  =====
+   Partition   Setup at SS  Hold at SS  Setup at FF  Hold at FF  Bound
+   ==========  ===========  ==========  ===========  ==========  =====
+   ste_tile    +29.5        +21.5       +39.6        +21.5       30
+   ste_xbar    +28.0        +21.1       +28.9        +21.0       30
+   ==========  ===========  ==========  ===========  ==========  =====
 
-The figures of the functional and scan_in and scan_en rows are those of
-Run boundary_views (runs/flat_timing.rst), on the run of record before
-this one. In Run release_1_0 the own boundary check passed with at most
-+23.8 ps (u_tile0/scan_out[1], hold) and +23.3 ps at the crossbar.
+The tile's setup at FF exceeds the bound at scan_in and scan_en, whose
+slack at FF is +395.5 ps and more, because the fast model's setup arcs are
+written at ideal input edges while the top drives those pins with slower
+ones (runs/commit_busy.rst).
 
 8. Sign-off state
 =================
@@ -387,18 +385,18 @@ missing file.
 10. Open items
 ==============
 
-The misses that stand at sign-off are listed below, with their figures
-from Run release_1_0. None of them changes a port or a budget.
+The misses that stand at sign-off are listed below, with the figures of
+the run that each names. None of them changes a port or a budget.
 
 .. table:: Open items
 
    ===================  ======================================================
    Item                 Miss
    ===================  ======================================================
-   Port registers       Flat at SS, the response registers of u_tile2 and
-                        u_tile3 are up to 58.1 ps after the mean of clk,
-                        and two top registers on the crossbar's egress
-                        boundary 51.4 ps before it, against 50 ps.
+   Port registers       Flat at SS, the response registers of u_tile2 are
+                        up to 56.3 ps after the mean of clk, against
+                        50 ps. The top's own port registers lie within
+                        44.4 ps (runs/commit_busy.rst, Run commit_busy).
                         Chip integration can rely on each level's own
                         spread in section 2.
    Action write loss    The frozen design loses the first of two

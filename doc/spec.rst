@@ -285,28 +285,30 @@ on 54 cells. The tile's own nets do not reach the other levels, and its
 input pins are held as described below.
 
 A partition's timing models are written with its input slew fixed, since
-their constraint arcs have no slew index. The SS and TT models are written
-at 100 ps on every data input and carry a max_transition of 100 ps on each
-of those pins, so the top's electrical check holds every net that drives a
-partition to that slew. The FF model is written with ideal input edges,
-which give the shortest paths behind each pin and so the largest hold
-requirement. Before this, nets at the top reached up to 1.1 ns at the
-tiles' scan_in and write-bus pins, which no check saw, and the models'
-ideal edges hid the delay that this added behind those pins.
+their constraint arcs have no slew index. The SS and TT models' setup arcs
+are written at 100 ps on every data input, and every model carries a
+max_transition of 100 ps on each of those pins, so the top's electrical
+check holds every net that drives a partition to that slew. Hold arcs are
+written with ideal input edges at every corner, which give the shortest
+paths behind each pin and so the largest hold requirement. A BUFx2 at SS
+takes 44.8 ps at a 20 ps input edge and about 66 ps at 100 ps, so hold
+arcs written at 100 ps would read a hold requirement up to 21 ps too small
+behind a pin that the top drives with a short edge. Before the limit, nets
+at the top reached up to 1.1 ns at the tiles' scan_in and write-bus pins,
+which no check saw.
 
 Flat timing is the reference for the boundary. The timing model writer
 leaves out the constraints' derates, and the top derates a model's delay
 arcs but not its setup and hold arcs. Each input's setup and hold arcs
 therefore take the difference that the 5% derates and the SRAMs' 10% make
 to the worst path from that pin, computed in the model's own session. The
-FF model's output arcs take the earliest arrival of each edge rather than
-the latest, since that model serves hold. At every pin of both partitions,
-scan pins included, the models may read setup and hold at most 30 ps
-better than flat timing, and the own check of the boundary holds them to
-that. On the run of record's databases the corrected models read at most
-21.8 ps better than flat (scan_out hold at FF) and at most 34.2 ps worse
-(runs/flat_timing.rst, Run boundary_views). Before the correction scan_en
-read 102.6 ps better in shift mode and scan_in 36.9 ps better.
+writer's clock-to-output arcs take the latest arrival. Each is followed by
+a copy that takes the earliest arrival of each edge, under a condition on
+the clock pin that is always true, so that the top reads the latest
+arrival for setup and the earliest for hold at every corner. At every pin
+of both partitions, scan pins included, the models may read setup and hold
+at most 30 ps better than flat timing at SS and at FF, and the own check of
+the boundary holds them to that.
 
 Scan paths are timed at the functional period in functional mode, with no
 exception. The flow needs them timed there, because it repairs their hold
@@ -753,8 +755,8 @@ request. Neither has been measured yet.
 Gates near the root make gated and free branches differ in insertion
 delay, which works against hold between the crossbar and the tiles. Each
 partition's tree is built to a stated insertion delay, the top is balanced
-to the partitions' registers, and hold is checked in flat timing at the
-fast corner.
+to the partitions' registers, and hold is checked in flat timing at both
+corners.
 
 11. Sizes and margins
 =====================
@@ -931,20 +933,19 @@ tile's repair at placement therefore gives a driver at most 32 loads, and
 the run of record met the library's slew at every corner (319.6, 252.6
 and 243.9 ps at SS, TT and FF; Run signoff_closed).
 
-The margins that sign-off found in the release run are listed below.
-The tile keeps the least hold margin, on paths to its action SRAMs, whose
-view is typical only, and the top the least setup margin flat, on the
-func-mode scan_in paths to the tiles.
+The margins that sign-off found in Run commit_busy are listed below. The
+tile keeps the least hold margin, on paths to its action SRAMs, whose view
+is typical only. Flat timing judges setup and hold at both corners.
 
-.. table:: Margins left at sign-off, Run release_1_0 (runs/release_1_0.rst)
+.. table:: Margins left at sign-off, Run commit_busy (runs/commit_busy.rst)
 
    ===========  ===========  ===========  ===========
    Level        Setup at SS  Hold at FF   Hold at SS
    ===========  ===========  ===========  ===========
    ste_tile     +21.3 ps     +6.0 ps      +20.5 ps
    ste_xbar     +23.2 ps     +4.6 ps      +32.1 ps
-   bressay_ste  +23.7 ps     +6.5 ps      +33.5 ps
-   Flat         +8.4 ps      +4.6 ps      not judged
+   bressay_ste  +25.3 ps     +10.1 ps     +31.3 ps
+   Flat         +17.4 ps     +4.6 ps      +31.3 ps
    ===========  ===========  ===========  ===========
 
 12. Floorplan
@@ -1262,8 +1263,10 @@ same function and ports. The crossbar was also made taller, first 120 rows
 and then 128 rows (86.616 x 35.640 um), the most that keeps its 50%
 starting utilization with its bank pins inside its outline. The other
 misses of those runs were mended in the flow, the constraints or the
-floorplan, or stand as open items. Later changes to the frozen design are
-made as ECOs on its database.
+floorplan, or stand as open items. One later change to the update engine
+makes COMMIT_BUSY fall on the edge on which the retire hold ends, as
+section 9.5 states, and it was laid out with a new run of the top. Other
+later changes to the frozen design are made as ECOs on its database.
 
 The die outline that the utilization targets give is listed below. It is
 the outline that the committed floorplan gives the top with the 128-row

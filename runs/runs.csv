@@ -98,3 +98,8 @@ ste_tile_eco,grt,-162.6,-8402.6,+7.0,-,-,-,-,eco_slide
 ste_tile_eco,grt,-383.9,-37515.7,-0.9,-,-,-,-,eco_slide
 ste_tile_eco,final,-163.3,-1191.9,+1.6,0,0,2122.2,13749,eco_slide
 ste_tile_eco,signoff,-163.3,-1192.0,+1.8,0,0,2122.2,13749,eco_slide
+ste_tile,signoff,+21.3,0,+6.0,0,0,2003.8,12537,commit_busy
+ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,commit_busy
+bressay_ste,grt,-36.3,-107.2,+24.1,0,-,-,-,commit_busy
+bressay_ste,final,+22.3,0,+5.2,0,0,-,-,commit_busy
+bressay_ste,signoff,+25.3,0,+10.1,0,0,2207.9,14458,commit_busy

@@ -14,36 +14,42 @@ copies, two banks each) and `ste_xbar` (the slot rotators), under the top
 
 ![bressay_ste routed with its partitions on the committed flow](runs/bressay_ste_final.png)
 
-**Release 1.0 is commit f0d9e40.** One `make signoff` from an empty build
-folder, on a clean clone of that commit, built every level of the frozen
-design and of the ECO to GDS, signed each off whole in both modes, built
-the hand-off and ran every own check on both, in 214 minutes
-(runs/release_1_0.rst, Run release_1_0). The run's records, its
-figures in runs/signoff.csv and the pending list brought to it land in
-the commits after f0d9e40. Those commits change no RTL, constraint or
-check file and none of the frozen design's flow; they change the ECO's
-stages (runs/eco.rst, Run eco_slide), so the ECO's figures below name the run
-that made them. The RTL is frozen, after one
-change to the crossbar's rotators that its routing called for
-(doc/spec.rst, section 17).
+**The frozen design is that of Run commit_busy** (runs/commit_busy.rst),
+made after release 1.0 (commit f0d9e40, runs/release_1_0.rst) for one RTL
+change and a correction of the timing models. COMMIT_BUSY now falls on the
+edge on which the retire hold ends, with ENGINE_BUSY, as the interface
+description states. Every model now serves hold at its own corner, with
+hold arcs at ideal input edges and clock-to-output arcs that give the
+earliest arrival for hold, and the flat and boundary checks judge setup
+and hold at both corners. The partitions were rebuilt from an empty build
+folder, with the same stages and figures as in release 1.0, and the top was
+laid out again on their new models. The RTL is frozen, after that change
+and one earlier change to the crossbar's rotators that its routing called
+for (doc/spec.rst, section 17).
 
-- ste_tile is **SIGNOFF PASS**, and passes `signoff run --release`.
-- ste_xbar is **SIGNOFF PASS**, and passes `signoff run --release`.
-- bressay_ste is **SIGNOFF PASS**, its levels check included, and passes
-  `signoff run --release`.
-- The ECO tile, ste_tile_eco, is **not signed off** (SIGNOFF OPEN).
-- The top with four ECO tiles, bressay_ste_eco, is **not signed off**
-  (SIGNOFF OPEN).
+- ste_tile is **SIGNOFF PASS**.
+- ste_xbar is **SIGNOFF PASS**.
+- bressay_ste is **SIGNOFF PASS**, its levels check included.
+- The ECO tile, ste_tile_eco, and the top with four ECO tiles,
+  bressay_ste_eco, were not signed off again on this build. Their figures
+  below are those of Run eco_slide, on the release's top, and both are
+  **not signed off**.
 
 Of the own checks on the frozen design, scan shift through every chain,
-the four-state reset, flat timing, clock-pin slew, the timing models
-against flat timing, floorplan, SLVT share, idle power and IR across
-levels pass. Port-register skew **fails**: flat at SS, the response
-registers of u_tile2 and u_tile3 sit up to 58.1 ps after the mean clock
-arrival and two top registers 51.4 ps before it, against 50 ps. Three
-attempts have missed this class, and it stands in signoff/pending with its
-figure and cause. The frozen design is therefore **not signed off** as a
-whole, although every level is SIGNOFF PASS.
+the four-state reset, flat timing (setup and hold at SS and FF), clock-pin
+slew, the timing models against flat timing, floorplan, SLVT share, idle
+power and IR across levels are run by `make own-checks`, and all pass
+but two. The timing models against flat timing **fail** on six pin checks
+of setup at FF, where the tiles' FF model reads scan_in and scan_en up to
+39.6 ps better than flat, since its setup arcs are written at ideal input
+edges; hold at both corners is within 21.5 ps. Port-register
+skew **fails**: flat at SS, the response registers of u_tile2 sit up to
+56.3 ps after the mean clock arrival, against 50 ps; the top's own port
+registers now lie within 44.4 ps. Three attempts have missed this class,
+and it stands in signoff/pending with its figure and cause. The frozen
+design is therefore **not signed off** as a whole, although every level is
+SIGNOFF PASS. The results of each own check in Run commit_busy are listed
+in runs/commit_busy.rst.
 
 The post-sign-off ECO merges a pending action write-back into a read of the
 same word (doc/spec.rst, section 18; doc/design_review.rst). Its RTL and
@@ -75,36 +81,37 @@ stand in signoff/pending with their figures and causes.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of the
-release run (Run release_1_0, commit f0d9e40) unless another run is
-named. Sign-off figures use extracted parasitics. The SRAMs have only a
+The table gives each target of the specification against the figure of
+the run that its last column names: Run commit_busy for the frozen design
+(runs/commit_busy.rst), Run release_1_0 (commit f0d9e40) and Run eco_slide
+for the ECO. Sign-off figures use extracted parasitics. The SRAMs have only a
 typical view, derated by 10%, so every timing figure through a macro is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS; each also passes `signoff run --release` | runs/release_1_0.rst |
+| Sign-off | SIGNOFF PASS at every level | ste_tile PASS; ste_xbar PASS; bressay_ste PASS (Run commit_busy); in Run release_1_0 each passed `signoff run --release` | runs/commit_busy.rst |
 | ECO sign-off | SIGNOFF PASS at every level, the ECO included | ste_tile_eco OPEN (setup -163.3 ps on 21 endpoints, slew on 58 pins at SS, one clock pin 80.1 ps at TT; hold met); bressay_ste_eco OPEN (output setup -0.8 ps at scan_out[3], levels); not signed off | runs/eco.rst (Run eco_slide) |
-| Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +23.7 ps; flat +8.4 ps | runs/release_1_0.rst, runs/signoff.csv |
-| Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +6.5 ps; flat +4.6 ps | runs/release_1_0.rst |
-| Flat timing | met across all levels | met in func and shift mode, scan paths at the functional period included; on the ECO's data of Run eco_slide -163.3 ps in the tile (fails), +3.7 ps at the top | runs/release_1_0.rst |
-| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 47.9 ps; own check at SS: 66.0, 45.8 and 69.0 ps; ECO tile 80.1 ps at TT in Run eco_slide (fails) | runs/release_1_0.rst |
+| Clock at SS | 1.0 GHz, setup met | ste_tile +21.3 ps; ste_xbar +23.2 ps; bressay_ste +25.3 ps; flat +17.4 ps | runs/commit_busy.rst, runs/signoff.csv |
+| Hold at FF | met, with at least the margins of the first pass (+2.3 to +3.2 ps) | ste_tile +6.0 ps; ste_xbar +4.6 ps; bressay_ste +10.1 ps; flat +4.6 ps | runs/commit_busy.rst |
+| Flat timing | met across all levels, setup and hold at SS and FF | met at every level in func and shift mode: setup at SS +17.4 ps (top), +25.4 ps (tile), +34.4 ps (crossbar); hold at FF +4.6 ps (crossbar), +6.0 ps (tile), +10.1 ps (top); hold at SS +31.3 ps (top), +34.2 ps (tile), +35.5 ps (crossbar); setup at FF +231.4 ps (top); on the ECO's data of Run eco_slide -163.3 ps in the tile (fails), +3.7 ps at the top | runs/commit_busy.rst |
+| Clock-pin slew | 60 ps at TT (sign-off), 75 ps at every corner (SDC) | sign-off at TT: ste_tile 36.6 ps, ste_xbar 29.8 ps, bressay_ste 48.4 ps; own check at SS: 66.0, 45.8 and 70.7 ps; ECO tile 80.1 ps at TT in Run eco_slide (fails) | runs/commit_busy.rst |
 | Data slew | 150 ps at SS at the top and crossbar, 100 ps at the partitions' inputs, the library's 320 ps in the tile | no pin over its limit at any level or corner; ste_tile 319.6 ps at SS, 243.9 ps at FF; ste_xbar 149.8 ps; ECO tile 58 pins over at SS in Run eco_slide (fails) | runs/release_1_0.rst |
-| Timing models against flat | within 30 ps at every pin | at most +23.8 ps (scan_out hold), every pin within the bound | runs/release_1_0.rst, runs/flat_timing.rst |
-| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off's clocks check passes at every level; flat: u_tile2 and u_tile3 response registers 58.1 ps late, two top registers 51.4 ps early (fails) | runs/release_1_0.rst |
-| Testbench | every run passes at every level | every run on RTL and every gate-level run passes at every level, the ECO tile's with +test=rmw_merge | runs/release_1_0.rst |
+| Timing models against flat | within 30 ps at every pin | hold at SS and FF within 21.5 ps and setup at SS within 29.5 ps at every pin; setup at FF, newly judged, up to +39.6 ps at the tiles' scan_in and scan_en pins, whose FF setup arcs are written at ideal edges (fails, slack there +395.5 ps and more) | runs/commit_busy.rst |
+| Port-register skew | 50 ps on clk, 100 ps on ctl_clk | sign-off's clocks check passes at every level; flat: u_tile2 response registers 56.3 ps late (fails), the top's port registers within 44.4 ps | runs/commit_busy.rst |
+| Testbench | every run passes at every level | every run on RTL and every gate-level run passes at every level (Run commit_busy), the ECO tile's with +test=rmw_merge (Run eco_slide) | runs/commit_busy.rst, runs/eco.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/release_1_0.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 30 and 19, tile 27 and 20, crossbar 28 and 14 | runs/commit_busy.rst |
 | Latency | 12 cycles, fixed | 12 | runs/bench.rst |
 | Throughput | 7.5 lookups per cycle sustained | 7,500 per 1,000 cycles | runs/bench.rst |
-| Placed cells | about 108,000 | 80,080 (4 x 12,537 tile, 15,281 crossbar, 14,651 top), fillers and taps left out; the ECO tile 13,749 (Run eco_slide) | runs/release_1_0.rst |
+| Placed cells | about 108,000 | 79,887 (4 x 12,537 tile, 15,281 crossbar, 14,458 top), fillers and taps left out; the ECO tile 13,749 (Run eco_slide) | runs/commit_busy.rst |
 | SRAM macros | 34 | 34 (WAYS = 4) | runs/sizing.rst |
 | Utilization | tile 52%, crossbar 50% at the start | tile 54.2%, crossbar 50.2% at global placement | runs/release_1_0.rst |
 | Channels | at most 12 um | tile pin channels 10.03 um | runs/release_1_0.rst |
 | Routing layers | partitions M6, top M7 | every level, the ECO's included: 0 router violations, drc passes | runs/release_1_0.rst |
-| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.25% top, 0.21% in all; 2.94% in all with the ECO tiles of Run release_1_0 | runs/release_1_0.rst |
+| SLVT share | at most 25% of cells | 0.22% tile, 0.15% crossbar, 0.46% top, 0.25% in all; 2.94% in all with the ECO tiles of Run release_1_0 | runs/commit_busy.rst |
 | Static drop | 3% per rail in all | ste_tile VDD 0.98%, VSS 0.86% of its 1%; ste_xbar 0.49% of its 1%; bressay_ste VDD 1.72%, VSS 1.74% of its 2%; all levels 2.70%; with the ECO tiles of Run release_1_0 2.73%; the ECO tile of Run eco_slide VDD 1.014% of its 1% (fails) | runs/release_1_0.rst |
-| Idle power | at most 15% of sustained | 7.68% (4.698 of 61.146 mW of standard cells); with the ECO tiles of Run release_1_0 7.74% | runs/release_1_0.rst |
+| Idle power | at most 15% of sustained | 7.69% (4.689 of 60.971 mW of standard cells); with the ECO tiles of Run release_1_0 7.74% | runs/commit_busy.rst |
 | ECO's own targets | die area unchanged, at most 3,000 cells added, frozen cells moved only along their rows by at most 5 um | die 15,962 um2 unchanged, 1,212 cells added, 4 frozen cells slid by at most 0.216 um (goals pass) | runs/eco.rst (Run eco_slide) |
 | Die outline | about 2:1 | 404.190 x 228.420 um, 1.77:1 | doc/spec.rst, section 17 |
 
