@@ -271,7 +271,7 @@ below.
    ======  ==================  ==================  ====================================
    SS      100 ps input slew   Ideal input edges   100 ps (max_transition)
    TT      100 ps input slew   Ideal input edges   100 ps (max_transition)
-   FF      Ideal input edges   Ideal input edges   100 ps (max_transition)
+   FF      100 ps input slew   Ideal input edges   100 ps (max_transition)
    ======  ==================  ==================  ====================================
 
 Ideal edges give the shortest path behind each pin, and so the largest

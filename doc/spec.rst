@@ -285,8 +285,8 @@ on 54 cells. The tile's own nets do not reach the other levels, and its
 input pins are held as described below.
 
 A partition's timing models are written with its input slew fixed, since
-their constraint arcs have no slew index. The SS and TT models' setup arcs
-are written at 100 ps on every data input, and every model carries a
+their constraint arcs have no slew index. Every model's setup arcs are
+written at 100 ps on every data input, and every model carries a
 max_transition of 100 ps on each of those pins, so the top's electrical
 check holds every net that drives a partition to that slew. Hold arcs are
 written with ideal input edges at every corner, which give the shortest

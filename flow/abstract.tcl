@@ -13,16 +13,15 @@ load_routed_stage 9_final $corner $out/views/$level.spef
 
 # Written with ideal input edges, the slow model hid what up to 1.1 ns of
 # slew from the top's wires added behind the tile's scan_in pins, which
-# flat timing showed (runs/flat_timing.rst). The slow and typical models
-# are written at 100 ps of input slew, and every model limits its data
-# inputs to that, so that the top is held to it. Their hold arcs are
-# moved below to ideal edges, which give the shortest paths behind each
-# pin, as the fast model is written.
+# flat timing showed (runs/flat_timing.rst), and the fast model read setup
+# at FF up to 39.6 ps above flat timing at the same pins
+# (runs/commit_busy.rst). Every model is written at 100 ps of input slew
+# and limits its data inputs to that, so that the top is held to it. The
+# hold arcs are moved below to ideal edges, which give the shortest paths
+# behind each pin.
 set input_slew 100
 set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
-if {$corner ne "ff"} {
-    set_input_transition $input_slew [all_inputs -no_clocks]
-}
+set_input_transition $input_slew [all_inputs -no_clocks]
 
 # The top joins the supply on the M6 straps alone, so the rail ends on M1
 # and M2 at the outline stay out of the abstract.
@@ -94,9 +93,7 @@ proc output_arrivals {side edge} {
 set derated_setup [input_keys max]
 set_input_transition 0 [all_inputs -no_clocks]
 set derated_hold [input_keys min]
-if {$corner ne "ff"} {
-    set_input_transition $input_slew [all_inputs -no_clocks]
-}
+set_input_transition $input_slew [all_inputs -no_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
