@@ -293,19 +293,16 @@ The models were compared with flat timing at every partition pin, for
 setup and hold at SS and at FF. The largest differences, view slack minus
 flat slack, are listed below.
 
-.. table:: Timing models against flat timing, Run commit_busy (ps)
+.. table:: Timing models against flat timing, Run model_slew (ps)
 
    ==========  ===========  ==========  ===========  ==========  =====
    Partition   Setup at SS  Hold at SS  Setup at FF  Hold at FF  Bound
    ==========  ===========  ==========  ===========  ==========  =====
-   ste_tile    +29.5        +21.5       +39.6        +21.5       30
-   ste_xbar    +28.0        +21.1       +28.9        +21.0       30
+   ste_tile    +29.6        +23.1       +13.9        +21.5       30
+   ste_xbar    +28.1        +22.6       +13.5        +21.0       30
    ==========  ===========  ==========  ===========  ==========  =====
 
-The tile's setup at FF exceeds the bound at scan_in and scan_en, whose
-slack at FF is +395.5 ps and more, because the fast model's setup arcs are
-written at ideal input edges while the top drives those pins with slower
-ones (runs/commit_busy.rst).
+Every pin lies within the bound (runs/model_slew.rst).
 
 8. Sign-off state
 =================
@@ -318,26 +315,22 @@ The sign-off state of each level and of the flat design is listed below.
    Level        Result  Setup at SS  Hold at FF  Run
                         (ps)         (ps)
    ===========  ======  ===========  ==========  ===============================
-   ste_tile     PASS    +21.3        +6.0        Run release_1_0
-   ste_xbar     PASS    +23.2        +4.6        Run release_1_0
-   bressay_ste  PASS    +23.7        +6.5        Run release_1_0
-   flat         met     +8.4         +4.6        Run release_1_0
+   ste_tile     PASS    +21.3        +6.0        Run commit_busy
+   ste_xbar     PASS    +23.2        +4.6        Run commit_busy
+   bressay_ste  PASS    +25.4        +11.4       Run model_slew
+   flat         met     +7.3         +4.6        Run model_slew
    ===========  ======  ===========  ==========  ===============================
 
 The ECO tile is routed and its views are built, but it is not signed
-off: setup at SS misses by 74.4 ps on 12 endpoints, 27 pins exceed the
-320 ps slew limit at SS, and one new flop's clock pin reads 61.4 ps at TT
-against 60 ps; hold is met at every corner. The top with four ECO tiles
-misses output setup by 38.0 ps at scan_out[2] in the functional mode
-(runs/release_1_0.rst, Run release_1_0; the tile's figures are also
-those of Run eco_kept_nets in runs/eco.rst). Both are SIGNOFF OPEN.
-The ECO's stages changed after that release (runs/eco.rst, Run
-eco_slide): with them the top meets scan_out[2] and misses scan_out[3]
-by 0.8 ps, and the ECO tile misses setup at SS by 163.3 ps on 21
-endpoints, the slew limit on 58 pins, the clock-pin slew at TT on one
-new flop (80.1 ps) and its 1% share of static drop (1.014%); hold is
-met. These misses are listed in section 10 and in signoff/pending, and
-the ECO variant must not be taken for signed off.
+off: setup at SS misses by 163.3 ps on 21 endpoints, 58 pins exceed the
+320 ps slew limit at SS, one new flop's clock pin reads 80.1 ps at TT
+against 60 ps, and the static drop on VDD reads 1.014% against the
+tile's 1% share; hold is met at every corner. The top with four ECO
+tiles meets setup (+17.9 ps at SS, at scan_out[3]) and hold (+11.4 ps
+at FF), and fails its levels check with the tile (runs/model_slew.rst,
+Run model_slew; the tile's figures equal those of Run eco_slide in
+runs/eco.rst). These misses are listed in section 10 and in
+signoff/pending, and the ECO variant must not be taken for signed off.
 
 9. Hand-off
 ===========
@@ -393,10 +386,11 @@ the run that each names. None of them changes a port or a budget.
    ===================  ======================================================
    Item                 Miss
    ===================  ======================================================
-   Port registers       Flat at SS, the response registers of u_tile2 are
-                        up to 56.3 ps after the mean of clk, against
-                        50 ps. The top's own port registers lie within
-                        44.4 ps (runs/commit_busy.rst, Run commit_busy).
+   Port registers       Flat at SS, the response registers of u_tile2 and
+                        u_tile3 are up to 56.7 ps after the mean of clk,
+                        against 50 ps. The top's own port registers lie
+                        within 44.5 ps (runs/model_slew.rst, Run
+                        model_slew).
                         Chip integration can rely on each level's own
                         spread in section 2.
    Action write loss    The frozen design loses the first of two
@@ -405,15 +399,12 @@ the run that each names. None of them changes a port or a budget.
                         on the frozen design puts another command between
                         them (interface description, section 8.1). The ECO
                         variant removes the loss.
-   ECO tile timing      The ECO tile misses setup at SS by 74.4 ps on 12
+   ECO tile timing      The ECO tile misses setup at SS by 163.3 ps on 21
                         paths into the write-back slots, the 320 ps slew
-                        limit on 27 pins at SS, and the 60 ps clock-pin
-                        slew at TT on one new flop (61.4 ps); hold is met.
-                        With four ECO tiles the top misses output setup by
-                        38.0 ps at scan_out[2] in the functional mode
-                        (runs/release_1_0.rst, Run release_1_0). With the
-                        ECO's stages of Run eco_slide (runs/eco.rst) the
-                        top misses 0.8 ps at scan_out[3], and the tile
-                        163.3 ps of setup, 58 slew pins, 80.1 ps of
-                        clock-pin slew and 1.014% of static drop.
+                        limit on 58 pins at SS, the 60 ps clock-pin slew
+                        at TT on one new flop (80.1 ps) and its 1% share
+                        of static drop (1.014%); hold is met. With four
+                        ECO tiles the top meets setup and hold and fails
+                        its levels check with the tile
+                        (runs/model_slew.rst, Run model_slew).
    ===================  ======================================================

@@ -933,19 +933,21 @@ tile's repair at placement therefore gives a driver at most 32 loads, and
 the run of record met the library's slew at every corner (319.6, 252.6
 and 243.9 ps at SS, TT and FF; Run signoff_closed).
 
-The margins that sign-off found in Run commit_busy are listed below. The
+The margins that sign-off found are listed below: the partitions' in Run
+commit_busy, the top's and flat timing in Run model_slew, which laid the
+top out again on the partitions' new FF models. The
 tile keeps the least hold margin, on paths to its action SRAMs, whose view
 is typical only. Flat timing judges setup and hold at both corners.
 
-.. table:: Margins left at sign-off, Run commit_busy (runs/commit_busy.rst)
+.. table:: Margins left at sign-off (runs/commit_busy.rst, runs/model_slew.rst)
 
    ===========  ===========  ===========  ===========
    Level        Setup at SS  Hold at FF   Hold at SS
    ===========  ===========  ===========  ===========
    ste_tile     +21.3 ps     +6.0 ps      +20.5 ps
    ste_xbar     +23.2 ps     +4.6 ps      +32.1 ps
-   bressay_ste  +25.3 ps     +10.1 ps     +31.3 ps
-   Flat         +17.4 ps     +4.6 ps      +31.3 ps
+   bressay_ste  +25.4 ps     +11.4 ps     +31.0 ps
+   Flat         +7.3 ps      +4.6 ps      +31.0 ps
    ===========  ===========  ===========  ===========
 
 12. Floorplan
@@ -2018,12 +2020,12 @@ of the chain's last flop through a buffer of its own beside the flop
 (eco_scan_split_buffer_0), so that the flop's net to its scan_out buffer
 keeps its frozen length; the budget itself is derived from the top's
 route in the frozen design's next release. With that buffer the ECO
-tile's Liberty view gives 614.6 ps from clk to scan_out[0] at SS, and the
-top with four ECO tiles meets scan_out[2]; it misses scan_out[3] by
-0.8 ps, from u_tile1/scan_out[1], whose chain ends on the new flop
-g_slot[1].half with its clock pin at 80.1 ps of slew at TT (666.7 ps from
-clk to scan_out[1] against 638.7 ps frozen; runs/eco.rst, Run
-eco_slide).
+tile's Liberty view gives 614.6 ps from clk to scan_out[0] at SS, and
+666.7 ps to scan_out[1], whose chain ends on the new flop g_slot[1].half
+(638.7 ps frozen; runs/eco.rst, Run eco_slide). On the frozen top of Run
+model_slew, the top with four ECO tiles meets output setup at every port,
+scan_out[3] from u_tile1/scan_out[1] by 17.9 ps
+(runs/model_slew.rst).
 
 The testbench allows twelve runs in one configuration. The ECO's
 configurations run +test=rmw_merge +case=orders, which holds every other

@@ -103,3 +103,10 @@ ste_xbar,signoff,+23.2,0,+4.6,0,0,2084.7,15281,commit_busy
 bressay_ste,grt,-36.3,-107.2,+24.1,0,-,-,-,commit_busy
 bressay_ste,final,+22.3,0,+5.2,0,0,-,-,commit_busy
 bressay_ste,signoff,+25.3,0,+10.1,0,0,2207.9,14458,commit_busy
+bressay_ste,grt,-24.5,-99.9,+24.1,0,-,-,-,model_slew
+bressay_ste,final,+25.4,0,+6.6,0,0,-,-,model_slew
+bressay_ste,signoff,+25.4,0,+11.4,0,0,2210.6,14473,model_slew
+ste_tile_eco,final,-163.3,-1191.9,+1.6,0,0,-,-,model_slew
+ste_tile_eco,signoff,-163.3,-1192.0,+1.8,0,0,2122.2,13749,model_slew
+bressay_ste_eco,final,+14.7,0,+6.6,0,0,-,-,model_slew
+bressay_ste_eco,signoff,+17.9,0,+11.4,0,0,2210.6,14473,model_slew
